@@ -107,9 +107,9 @@ symbol 0 and 1096 for the others. So the symbols of a slot fill it without gaps 
 symbol is played as samples 512 - CP to 511 (the CP, replayed from the tail) followed by samples 0
 to 511, one per take, starting with the take at its start.
 
-``fh_ready`` is high in every cycle except while the core is in reset (and for two cycles after,
-see Resets). The ingress never waits for a bank, so a symbol offered on consecutive cycles is taken
-in exactly 256 cycles.
+``fh_ready`` is high in every cycle except while the core is in reset and until the third ``clk``
+edge after ``rst_n`` rises (see Resets). The ingress never waits for a bank, so a symbol offered on
+consecutive cycles is taken in exactly 256 cycles.
 
 Beats with ``fh_sop`` low belong to the symbol opened by the last SOP beat. A beat with no symbol
 open, or beyond the 256th of its symbol, is accepted and discarded. A new SOP beat closes the symbol
@@ -134,14 +134,16 @@ The first rule that matches decides:
 2    ``fh_length`` /= 512, ``fh_slot`` > 19 or               header error: discarded, counted in
      ``fh_symbol`` > 13                                      ``HEADER_ERROR_COUNT``
 3    same frame and start as a half the stream holds         header error, as above
+     (in any state but free)
 4    start passed or ``d`` <= ``LEAD`` (32)                  late: discarded, takes no half, counted
 5    ``d`` > ``ADVANCE[s]``, or start far ahead              early: discarded, counted
 6    no free half in the stream                              early: discarded, counted
 7    otherwise                                               the lower-numbered free half is taken
 ===  ======================================================  =======================================
 
-A discarded symbol's beats are all accepted and dropped. The half states that rule 6 and 7 see
-are those at the start of the judging cycle, so a half freed in that same cycle is not yet free.
+A discarded symbol's beats are all accepted and dropped. Rules 3, 6 and 7 see the halves as the
+ticks at the ports up to the acceptance cycle left them: a half freed by a tick in the cycle after
+acceptance is not yet free, and neither is a half whose last read is granted in the judging cycle.
 
 Buffer halves
 ~~~~~~~~~~~~~
@@ -152,11 +154,14 @@ previous frame when ``start`` < 32).
 
 - At the deadline tick a full half becomes *armed*, and its stream may start reading it ahead of
   time. A half that is still filling is freed and counted late. A last beat written in the cycle of
-  the deadline tick is too late.
+  the deadline tick is too late: the half is armed only if its 256th beat is accepted at the port
+  at least three cycles before the deadline tick is at the port. The rest of a symbol whose half
+  was freed is discarded.
 - At the tick whose air time equals its start an armed half is released and plays. A half that is
   not armed by then (it missed its deadline check) is freed and counted late.
-- A playing half is freed once its last sample has been read from the banks, a few takes before its
-  play ends.
+- A playing half is freed once its last sample has been read from the banks. A stream reads at
+  most eight samples ahead, so this is at most eight takes before its last take.
+  ``STATUS.PLAYING`` stays set until the last take.
 - Clearing ``CTRL.STREAM_EN[s]`` frees both halves of stream s at once, counts nothing, ends its
   playout, empties its FIFO and discards the rest of any symbol of s being received.
 
@@ -165,8 +170,11 @@ for its air time. No half can be held for good: every taken half is freed by its
 latest.
 
 Prefetching starts only at a half's own deadline, when every earlier symbol of the stream has
-reached its start. A symbol that arrives before an earlier one (both within ``ADVANCE``) therefore
-plays at its own start, and both play at the times in their headers.
+reached its start. A symbol that arrives before an earlier one therefore never blocks it: when each
+finds a free half, both play at the times in their headers. With only two halves, a header that
+finds both taken is early under rule 6 even if its start is the earlier one. For example, while
+symbol 0 of a slot plays from half 0, symbol 2 takes half 1, and symbol 1 arriving after it is
+early and its air time plays zeros.
 
 
 Playout
@@ -183,12 +191,22 @@ FIFO never runs empty while its stream plays.
 An underrun is a take that finds the stream's FIFO empty while a symbol plays. The take uses zero,
 the stream's underrun counter and ``st_underrun[s]`` count it, and the next sample that the stream
 reads from the banks is dropped, so the stream stays aligned with the air time and the other three
-streams. Each FIFO entry also carries a first-sample flag. A release whose FIFO head is not the
-symbol's first sample treats that take as an underrun in the same way.
+streams. The dropped sample is the next one to reach the FIFO, and a sample that reaches it in
+the cycle of the underrun take is the one dropped. Clearing ``STREAM_EN[s]`` cancels any pending
+drop and discards reads in flight. Each FIFO entry also carries a first-sample flag. A release
+whose FIFO head is not the symbol's first sample discards that entry as the dropped sample, uses
+zero and counts an underrun. With the rules above this cannot happen, and the check stays as a
+guard.
 
-An underrun cannot happen at the ports while the air time and ticks follow the rules above: reads
-need 0.82 of the 8 bank slots per cycle on average, a read waits at most two cycles for a write, and
-the FIFO holds eight samples (about 39 cycles). It can be provoked with ticks closer than specified.
+An underrun cannot happen at the ports while the air time follows the rules above. Reads need 0.82
+of the eight bank slots per cycle on average. A read waits at most two cycles for a write and at
+most three more for reads of lower-numbered streams on the same bank, since the four streams read
+different banks when they are aligned. A read returns in five cycles, and the FIFO holds eight
+samples, about 39 cycles of takes. Even a tick in every cycle does not empty it. The only way to
+provoke an underrun at the ports is to break the air-time rule: an air-time jump from a symbol's
+deadline to just before its start leaves no time to prefetch, and the release finds the FIFO empty.
+After such a jump the DUC outputs of the next eight ticks are not specified, because takes no
+longer alternate with plain ticks. From then on every stream continues aligned.
 
 
 Interpolator
@@ -225,18 +243,23 @@ count.
 Status and interrupt
 --------------------
 
-``st_late[s]``, ``st_early[s]`` and ``st_underrun[s]`` pulse for one cycle, one cycle after each
-cycle in which stream s had that event. The counters count every event, two in one cycle included.
-``st_irq`` is high while any bit of ``IRQ_STATUS`` and ``IRQ_ENABLE`` are both set, one cycle after
-that is so.
+``st_late[s]``, ``st_early[s]`` and ``st_underrun[s]`` pulse for one cycle for each cycle in which
+stream s had that event, and the counters count every event, two in one cycle included. At the
+ports an event decided at a tick (late at a deadline or start, underrun at a take) pulses three
+cycles after the tick, and one decided at a header (late, early, header error) three cycles after
+the arrival, which is four cycles after the SOP beat is accepted.
+``st_irq`` is high while a bit is set in both ``IRQ_STATUS`` and ``IRQ_ENABLE``. It rises one cycle
+after the event's status pulse (one cycle into ``IRQ_STATUS``, one into ``st_irq``) and falls one cycle after the
+clearing write or the enable change reaches the register.
 
 
 Registers
 ---------
 
-APB4, 32-bit, word aligned, in the core clock domain. Every access takes about three ``pclk`` and
-three ``clk`` cycles (``apb_pready`` is low until the crossing returns). Byte strobes apply to every
-writable register.
+APB4, 32-bit, word aligned, in the core clock domain. The request reaches the core and is
+acknowledged in three ``clk`` edges, so an access on an idle bus has three or four wait states. An
+access right after another waits first for the previous acknowledge to fall, up to seven wait
+states. Byte strobes apply to every RW and W1C register. ``apb_prdata`` is zero on writes.
 
 ========  ======================  ======  ===============  =============================================
 Address   Name                    Access  Reset            Fields
@@ -251,15 +274,16 @@ Address   Name                    Access  Reset            Fields
 0x014     IRQ_ENABLE              RW      0                same layout as ``IRQ_STATUS``
 0x020+4s  ADVANCE[s], s = 0..3    RW      4384             [18:0] most samples a header may arrive
                                                            ahead of its start
-0x040+4s  LATE_COUNT[s]           RC      0                [15:0] late symbols, saturating
-0x050+4s  EARLY_COUNT[s]          RC      0                [15:0] early symbols, saturating
-0x060+4s  UNDERRUN_COUNT[s]       RC      0                [15:0] underruns, saturating
-0x070     HEADER_ERROR_COUNT      RC      0                [15:0] header errors, saturating
+0x040+4s  LATE_COUNT[s]           WC      0                [15:0] late symbols, saturating
+0x050+4s  EARLY_COUNT[s]          WC      0                [15:0] early symbols, saturating
+0x060+4s  UNDERRUN_COUNT[s]       WC      0                [15:0] underruns, saturating
+0x070     HEADER_ERROR_COUNT      WC      0                [15:0] header errors, saturating
 0x100+4k  COEF[k], k = 0..K-1     RW      designed values  [17:0] signed Q1.17
 ========  ======================  ======  ===============  =============================================
 
-RO registers ignore writes without an error. RC counters read their value, and any write clears
-them. W1C bits clear where a one is written. Unused bits read zero. The designed coefficients for
+RO registers ignore writes without an error. Reading a WC counter has no side effect, and any
+write to it clears it, whatever the data and strobes. W1C bits clear where a one is written in a
+strobed byte. Unused bits read zero, and ``COEF`` reads are not sign-extended. The designed coefficients for
 23 taps are given in ``integration.rst``.
 
 ``apb_pslverr`` is raised, with ``apb_prdata`` zero and no register changed, for:
@@ -286,11 +310,15 @@ domain.
 A core reset (``rst_n`` low) alone clears every half, descriptor, FIFO, counter and register, holds
 ``fh_ready`` low, and drives ``duc_valid``, ``duc_data`` and the status outputs to zero. The core leaves
 reset two ``clk`` edges after ``rst_n`` rises, and ``fh_ready`` rises one cycle later. The core's reset
-state reaches ``pclk`` through a two-flop synchronizer in both directions. While the ``pclk`` side sees
+state reaches ``pclk`` through a two-flop synchronizer, for assertion as well as release, so the APB
+outputs only ever change on ``pclk`` edges. That synchronizer is not reset by ``presetn``, because
+either reset value would be wrong after one of the two resets alone. While the ``pclk`` side sees
 the core in reset, every APB access ends in its first access cycle with ``apb_pslverr``, and a request
-already crossing is abandoned and ends the same way, unless its acknowledge has already been seen,
-in which case it ends normally with its read data. An access that begins three ``pclk`` cycles or
-more after the core left reset is served normally. No access ever takes effect after the reset.
+already crossing is abandoned and ends the same way, unless its acknowledge is seen in the same
+``pclk`` cycle or earlier, in which case it ends normally with its read data. Either way an access in
+flight ends within five ``pclk`` edges of ``rst_n`` falling. An access whose setup
+phase starts three ``pclk`` cycles or more after the core's synchronized reset rises is served
+normally. No access ever takes effect after the reset.
 
 An APB reset (``presetn`` low) alone leaves playout, ingress and every register untouched. The APB
 slave holds ``apb_pready`` low while it is in reset and for two ``pclk`` edges after ``presetn`` rises,

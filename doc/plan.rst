@@ -1,0 +1,229 @@
+FHB design plan
+===============
+
+The FHB is the fronthaul timing buffer and 2x sample-rate adapter of a four-antenna O-RAN small
+cell radio unit. It receives time-domain IQ symbols from the iFFT neighbour, buffers two symbols per
+antenna stream, starts each symbol on the air-time sample its header names, cyclic prefix first,
+interpolates every stream from 15.36 to 30.72 Msps with a half-band filter, and hands four streams
+to the DUC. The block also carries the uplink pass-through bus from the DDC to the fronthaul framer
+through two pipeline stages.
+
+The sky130hd part is a second source for a part that ships on IHP SG13G2 at the same 75 MHz, and it
+must be cycle-identical to it. One RTL serves both kits. Only the SRAM and clock-gate wrappers
+differ, and the kit is picked by the file list at build time. sky130hd is laid out and signed off.
+IHP SG13G2 is synthesized only, as the reference. What the ports and registers do is specified in
+``interface.rst``.
+
+
+Levels, clocks and modes
+------------------------
+
+We implement the block flat, as one level ``fhb``. Its 37,000 or so cells and eight macros fit one
+flow run on this machine, and no partition boundary would shorten a critical path. The IHP reference
+is the level ``fhb_ihp``, synthesized from the same RTL.
+
+=========  ==========================  ======================  ===================
+Clock      Domain                      ``func``                ``shift``
+=========  ==========================  ======================  ===================
+``clk``    core                        75 MHz (13.333 ns)      25 MHz (40 ns)
+``pclk``   APB, asynchronous to core   25 MHz (40 ns)          25 MHz (40 ns)
+=========  ==========================  ======================  ===================
+
+``rst_n`` resets the core domain and ``presetn`` the APB domain. In ``func``, ``scan_en`` and
+``test_mode`` are held at 0. In ``shift``, ``test_mode`` is held at 1 and both resets inactive, while
+``scan_en`` is timed as an input with the 16 ns shift budget, so the scan-enable net is timed in
+some mode. Every flop is on a scan chain: eight chains in ``clk`` and one in ``pclk``, so no chain
+mixes clocks and no lockup latch is needed.
+
+The only paths between the clocks are the APB request and acknowledge, the core reset state and
+the data that they qualify. Each is bounded by a maximum delay of one core period.
+
+
+Units
+-----
+
+=====================  ================================================================  ==========
+Module                 Job                                                               Domain
+=====================  ================================================================  ==========
+``fhb_ingress``        skid buffer, header judgement, half selection, write addresses    clk
+``fhb_bank_arb``       one access per bank per cycle, writes first, SRAM commands        clk
+``fhb_sram`` (x8)      kit wrapper: one 512x32 macro and its read-data register          clk
+``fhb_read_xbar``      read data and its stream tag back to the stream's FIFO            clk
+``fhb_stream_fifo``    eight-entry sample FIFO with a first-sample flag per entry        clk
+``fhb_align``          halves and descriptors, deadline and release, read engines,       clk
+                       takes
+``fhb_hbi``            delay lines of the eight rails, time-shared multipliers,          clk
+                       rounding, output schedule
+``fhb_apb``            APB4 slave and the ``pclk`` side of the crossing                  pclk
+``fhb_regs``           register file and the core side of the crossing                   clk
+``fhb_pass``           the two pass-through stages                                       clk
+``fhb_clock_gate``     kit wrapper for the clock-gate cell with test enable              both
+``fhb_sync``           two-flop synchronizer, plain flops                                both
+``fhb_reset_sync``     reset release with ``test_mode`` bypass, plain flops              both
+``fhb_pkg``            ``HB_TAPS`` and the designed coefficients
+=====================  ================================================================  ==========
+
+
+Buffer memory
+-------------
+
+Four streams with two halves of 512 samples need 4096 words, exactly eight banks of 512x32. The
+sample {stream, half, index} lives in bank ``(index[2:0] + 2 x stream) mod 8`` at word
+``{stream, half, index[8:3]}``. We skew the bank by stream because the four streams play aligned and
+read the same index at almost the same time. With the skew their four reads fall on four different
+banks of one parity.
+
+An ingress beat carries samples 2m and 2m+1, which land in one even and one odd bank. Since
+``2 x stream`` is even, bank bit 0 equals index bit 0, so even banks only ever take ``fh_data[31:0]``
+and odd banks ``fh_data[63:32]``, and there is no write-data select. Writes always win a bank, so
+the ingress never waits and ``fh_ready`` comes from flops. A read that loses tries again next cycle.
+When the ingress moves from stream s to stream s - 1 (mod 4), the last beat of one symbol and the
+first of the next hit the same bank pair, so a read can lose twice in a row.
+
+On sky130 each bank is a ``sky130_sram_2kbyte_1rw1r_32x512_8`` used through port 0 only, with port
+1 held off, so it behaves like the IHP single-port macro. On both kits a read issued at edge t
+returns its word from the wrapper's register at edge t+1. The sky130 macro drives ``dout0`` after
+the falling edge, and the Liberty allows only 27.6 fF on it, so the wrapper register sits beside
+the pins. ``wmask0`` is tied high because writes are whole samples. The macro limits the slew on
+``addr0`` to 40 ps, which no flop meets, so each ``addr0`` pin is driven by a ``clkinv_16`` that the
+floorplan script places beside it.
+
+Load: the four streams read 4 x 15.36 M = 61.4 M samples/s, 0.82 reads per cycle against eight
+bank slots, and an ingress burst takes two slots per cycle for 256 cycles.
+
+
+Time alignment and playout
+--------------------------
+
+Each half moves through free, filling, full, armed and playing. A half is armed at its late
+deadline, ``LEAD`` = 32 air-time samples before its start, if it is full by then, and only an armed
+half is read ahead. So a later symbol that arrived first never sits in the FIFO ahead of an earlier
+one, and both play at their own starts. A half is released on the tick of its start and freed when
+its last sample has been read.
+
+Each stream's read engine reads the CP from the buffer tail (indices 512 - CP to 511) and then
+indices 0 to 511 into an eight-entry FIFO, keeping FIFO entries and reads in flight at eight or
+fewer. A read takes five cycles from request to FIFO and can lose two cycles to writes, and the
+stream takes one sample every 4.9 cycles on average, so eight entries leave more than 30 cycles of
+slack. ``LEAD`` covers the fill from an idle stream: eight reads at up to three cycles each plus the
+read latency is about 30 cycles, and 32 samples are about 78 cycles.
+
+A take is a tick on an even air-time sample. On each take every stream pops one FIFO entry if it
+plays, and takes zero otherwise. An underrun (an empty FIFO at a take while playing) takes zero, is
+counted, and makes the read engine drop the next sample it delivers, so the stream stays aligned
+with the other three. The first-sample flag on each FIFO entry lets the release check that the head
+is the symbol's first sample.
+
+
+Interpolator
+------------
+
+The half-band has N = 4K - 1 taps (``HB_TAPS``, accepted 19 to 31), hence K distinct coefficients.
+One output phase is a pure delay, ``x[n-K+1]``. The other needs K products of pre-added sample pairs
+for each of the eight rails and each input sample. Following the resource-bound scheduling and
+allocation of the Tutorial on High-Level Synthesis (section 3), we bound the multipliers at 2K
+(17 x 18 signed, two pipeline stages) in two lanes of K. Each lane serves four rails, I and Q of
+two streams, in a four-cycle round started once per take, and takes are at least four cycles
+apart, so a lane is never asked for two rounds at once.
+
+Outputs are scheduled by tick count. The two phases of the sample taken at tick T leave at ticks
+T + 5 and T + 6, from holding registers that keep all eight rail results of a round until then.
+Scheduling on "the next tick after the result" would drop and repeat samples, because four tick
+gaps span 9 or 10 cycles (design review DR1). D = 5 is the least tick count that covers the
+pipeline when ticks are two cycles apart:
+
+==============================================  =========
+Release tick to first DUC sample                Cycles
+==============================================  =========
+``at_tick`` input register                      1
+take, FIFO head into the delay line             1
+pre-add, multiply (2), product sum (2), round   6
+four-rail round, last rail                      3
+result ready 10 cycles after the take,          12 or 13
+so D = 5 ticks, which span
+output register                                 1
+total at the port, within the limit of 16       14 or 15
+==============================================  =========
+
+
+APB and resets
+--------------
+
+The APB4 slave in ``pclk`` serves one transfer at a time. It holds the address, data, strobes and
+direction in flops without reset and crosses a request into ``clk`` with a four-phase request and
+acknowledge pair through ``fhb_sync``, so the held fields cross as qualified data. The register file
+lives in ``clk``. The core's reset state crosses into ``pclk`` through another ``fhb_sync``. We
+synchronize its assertion too, not only its release, so that ``apb_pready`` and ``apb_pslverr`` only
+change on ``pclk`` edges and a core reset cannot make the master sample them mid-change. The minimum
+``rst_n`` length of four ``pclk`` periods covers that synchronizer and the abandoned request.
+
+The pass-through stages have no reset, so the uplink keeps flowing through a core reset.
+
+
+Clock gating and scan
+---------------------
+
+``fhb_clock_gate`` wraps ``sky130_fd_sc_hd__sdlclkp_4`` or ``sg13g2_slgcp_1``. Gates sit on the
+interpolator delay lines, which shift once per take, on the FIFO storage, on the descriptor storage
+and on the APB register groups. ``test_mode`` opens every gate and bypasses the reset synchronizers.
+The scan ports are in the RTL from the start, outputs tied low, and the flow stitches the chains by
+location after placement. No chain ends on a synchronizer's first stage.
+
+
+Floorplan (sky130hd)
+--------------------
+
+Utilization here is standard-cell area (logic and taps, without fill or decap) over the core area
+less the macros and their 10 um keep-out halos. We start at 46% at placement.
+
+The eight macros (683.1 x 416.5 um each) and the logic form a 3 x 3 grid with the centre slot left
+for logic::
+
+     north:        pt_in (over the west vertical channel)
+            +--------+   +--------+   +--------+
+            |   TL   |   |   TC   |   |   TR   |   even banks, pins down
+            +--------+   +--------+   +--------+
+     west   ======= upper channel: even banks ======  east
+     fh_*   +--------+   +--------+   +--------+   duc_*
+            | ML even|   | logic  |   | MR odd |
+            +--------+   +--------+   +--------+
+            ======= lower channel: odd banks =======
+            +--------+   +--------+   +--------+
+            |   BL   |   |   BC   |   |   BR   |   odd banks, pins up
+            +--------+   +--------+   +--------+
+     south:   pt_out (west channel)   apb, at, st, scan, clk (east channel)
+
+Each macro's port-0 edge faces a horizontal channel, the even banks the upper one and the odd banks
+the lower one, so each channel carries one 32-bit write bus. Each macro is mirrored so that its
+control pins (``clk0``, ``csb0``, ``web0`` and part of ``addr0``) face a vertical channel or the logic
+slot, never the outline, where the rows are too short for taps (design review DR11). The outer
+columns sit at the core edge and the spare width goes to the vertical channels. The ingress
+registers sit at the west ends of the channels, the interpolators, FIFOs and crossbar fill the centre
+slot, and the DUC output registers sit at the east ends. Pass-through stage 1 sits at the north end
+of the west vertical channel and stage 2 at its south end.
+
+Signals use met1 to met4. The power grid uses met4 and met5 straps, met5 crossing the macros to
+their met4 supply pins, and met5 carries nothing else. The core and die sizes are derived in
+``flow/fhb/floorplan.tcl`` from the synthesized area, and the figures of each run are in ``runs/``.
+
+
+Known risks
+-----------
+
+=============================================  ======================================================
+Risk                                           Answer
+=============================================  ======================================================
+half-cycle SRAM read, typical-only model       wrapper register beside ``dout0``; 10% derate on the
+                                               macro; figures that rest on it are estimates
+SRAM data lost after the next rising edge      the wrapper register's clock must not arrive later
+                                               than its macro's ``clk0``; checked on the routed
+                                               database at both corners
+40 ps slew limit on ``addr0``                  a ``clkinv_16`` placed beside each pin; ``wmask0`` tied
+crossbar wires around the macro field          one full cycle from wrapper register to FIFO;
+                                               crossbar in the centre slot
+pass-through in the bank-bus channels          own vertical channel; bank buses in the horizontal
+                                               channels
+bank grant and ``fh_ready`` in one cycle       writes always win, so ``fh_ready`` never waits
+16-cycle latency bound                         the budget above, measured by the bench
+                                               (``release_cycles``)
+=============================================  ======================================================
