@@ -72,3 +72,11 @@ FORCE:
 ifneq ($(wildcard flow/pnr.mk),)
 include flow/pnr.mk
 endif
+
+# Clock tree, routing and the final views
+ifneq ($(wildcard flow/backend.mk),)
+include flow/backend.mk
+endif
+
+# Murphi models of the buffer-half protocol, outside CI
+include model/murphi/model.mk

@@ -19,7 +19,7 @@ Symbol length              512 samples at 15.36 Msps plus cyclic prefix (CP)
 CP                         44 samples for symbol 0 of a slot, 36 for symbols 1 to 13
 Late lead ``LEAD``         32 air-time samples
 Output delay ``D``         5 ticks
-Half-band length           ``HB_TAPS`` = 23 taps, K = (``HB_TAPS`` + 1) / 4 = 6 coefficients
+Half-band length           ``HB_TAPS`` = 19 taps, K = (``HB_TAPS`` + 1) / 4 = 5 coefficients
 =========================  =========================================================
 
 
@@ -284,7 +284,7 @@ Address   Name                    Access  Reset            Fields
 RO registers ignore writes without an error. Reading a WC counter has no side effect, and any
 write to it clears it, whatever the data and strobes. W1C bits clear where a one is written in a
 strobed byte. Unused bits read zero, and ``COEF`` reads are not sign-extended. The designed coefficients for
-23 taps are given in ``integration.rst``.
+19 taps are given in ``integration.rst``.
 
 ``apb_pslverr`` is raised, with ``apb_prdata`` zero and no register changed, for:
 

@@ -45,7 +45,8 @@ Units
 =====================  ================================================================  ==========
 Module                 Job                                                               Domain
 =====================  ================================================================  ==========
-``fhb_ingress``        skid buffer, header judgement, half selection, write addresses    clk
+``fhb_ingress``        input register, header judgement, half selection, write           clk
+                       addresses
 ``fhb_bank_arb``       one access per bank per cycle, writes first, SRAM commands        clk
 ``fhb_sram`` (x8)      kit wrapper: one 512x32 macro and its read-data register          clk
 ``fhb_read_xbar``      read data and its stream tag back to the stream's FIFO            clk
@@ -76,7 +77,9 @@ banks of one parity.
 An ingress beat carries samples 2m and 2m+1, which land in one even and one odd bank. Since
 ``2 x stream`` is even, bank bit 0 equals index bit 0, so even banks only ever take ``fh_data[31:0]``
 and odd banks ``fh_data[63:32]``, and there is no write-data select. Writes always win a bank, so
-the ingress never waits and ``fh_ready`` comes from flops. A read that loses tries again next cycle.
+the ingress never waits and ``fh_ready`` comes from a flop. Nothing downstream ever stalls, so the
+skid buffer of the first plan reduces to one input register, and its second entry would never be
+written. A read that loses tries again next cycle.
 When the ingress moves from stream s to stream s - 1 (mod 4), the last beat of one symbol and the
 first of the next hit the same bank pair, so a read can lose twice in a row.
 
@@ -112,7 +115,8 @@ A take is a tick on an even air-time sample. On each take every stream pops one 
 plays, and takes zero otherwise. An underrun (an empty FIFO at a take while playing) takes zero, is
 counted, and makes the read engine drop the next sample it delivers, so the stream stays aligned
 with the other three. The first-sample flag on each FIFO entry lets the release check that the head
-is the symbol's first sample.
+is the symbol's first sample. A late symbol holds no half and plays nothing, so zeros never enter
+a FIFO and the entries need no zero flag.
 
 
 Interpolator

@@ -1,11 +1,53 @@
 """Bit-exact port model of the FHB, one core clock cycle per step."""
 
+import os
+import re
+
+PACKAGE = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "rtl", "fhb_pkg.sv")
+LENGTHS = (19, 23, 27, 31)
+
+
+def package_halfband(path=PACKAGE):
+    """HB_TAPS and its designed coefficients, read from the RTL package so that they have one source."""
+    text = open(path).read()
+    text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
+    text = re.sub(r"//[^\n]*", "", text)
+    found = re.findall(r"\blocalparam\s+int\s+HB_TAPS\s*=\s*([^;]*);", text)
+    if len(found) != 1 or not found[0].strip().isdigit():
+        raise ValueError(f"{path}: expected one HB_TAPS = <number>, found {found}")
+    taps = int(found[0])
+    if taps not in LENGTHS:
+        raise ValueError(f"{path}: HB_TAPS = {taps} is not one of {LENGTHS}")
+    block = re.search(rf"\b{taps}\s*:\s*begin\s*case\s*\(\s*index\s*\)(.*?)endcase\s*end\b", text, re.S)
+    if not block:
+        raise ValueError(f"{path}: no coefficient case for {taps} taps")
+    entries = re.findall(r"\b(\d+)\s*:\s*value\s*=\s*(-?\d+)\s*;", block.group(1))
+    rest = re.sub(r"\b\d+\s*:\s*value\s*=\s*-?\d+\s*;", "", block.group(1))
+    rest = re.sub(r"\bdefault\s*:\s*value\s*=\s*0\s*;", "", rest)
+    if rest.strip():
+        raise ValueError(f"{path}: unparsed text in the {taps}-tap case: {rest.strip()!r}")
+    count = (taps + 1) // 4
+    values = {}
+    for index, value in entries:
+        if int(index) in values:
+            raise ValueError(f"{path}: coefficient {index} of {taps} taps given twice")
+        values[int(index)] = int(value)
+    if sorted(values) != list(range(count)):
+        raise ValueError(f"{path}: {taps} taps need coefficients 0 to {count - 1}, found {sorted(values)}")
+    coefficients = [values[k] for k in range(count)]
+    if any(not -(1 << 17) <= c < 1 << 17 for c in coefficients):
+        raise ValueError(f"{path}: a {taps}-tap coefficient is outside Q1.17")
+    if sum(coefficients) != 1 << 16:
+        raise ValueError(f"{path}: {taps}-tap coefficients sum to {sum(coefficients)}, not 65536")
+    return taps, coefficients
+
+
 FRAME = 307200
 FRAMES = 1024
 SLOT = 15360
 LEAD = 32
 D = 5
-HB_TAPS = 23
+HB_TAPS, DESIGNED_COEFFICIENTS = package_halfband()
 K = (HB_TAPS + 1) // 4
 ADVANCE_RESET = 4384
 SYMBOL_SAMPLES = 512

@@ -2,7 +2,6 @@
 
 import argparse
 import os
-import re
 import sys
 import zlib
 
@@ -53,19 +52,11 @@ UNDERRUN_EXACT = 1
 UNDERRUN_COUNTED = 2
 
 
-def designed_coefficients():
-    """The 23-tap defaults, read from the package so that they have one source."""
-    path = os.path.join(ROOT, "rtl", "fhb_pkg.sv")
-    text = open(path).read()
-    block = re.search(r"\b23\s*:\s*begin(.*?)endcase", text, re.S)
-    if not block:
-        raise SystemExit(f"{path}: no 23-tap coefficient case")
-    values = dict((int(i), int(v)) for i, v in re.findall(r"(\d+)\s*:\s*value\s*=\s*(-?\d+)\s*;",
-                                                            block.group(1)))
-    coefficients = [values[k] for k in range(m.K)]
-    if sum(coefficients) != 65536:
-        raise SystemExit(f"{path}: 23-tap coefficients sum to {sum(coefficients)}")
-    return coefficients
+def fitted(values):
+    """The innermost K of a test coefficient set, index 0 outermost as in COEF."""
+    if len(values) < m.K:
+        raise ValueError(f"{len(values)} test coefficients for K = {m.K}")
+    return values[len(values) - m.K:]
 
 
 def advance_air(air, step=1):
@@ -360,7 +351,7 @@ def check_guards(run, model):
             continue
         found = [outcome for cycle, header, outcome in model.judged
                  if header.get("record") is intent_symbol]
-        if intent in ("late_deadline", "played"):
+        if intent in ("late_deadline", "played", "held"):
             if found != ["taken"]:
                 raise ValueError(f"{run.name}: symbol at {intent_symbol['cycle']} judged {found}")
         elif found != [intent]:
@@ -368,11 +359,18 @@ def check_guards(run, model):
                              f"meant {intent}")
     for record in run.symbols:
         intent = record["intent"]
-        if intent not in ("played", "late_deadline"):
+        if intent not in ("played", "late_deadline", "held"):
             continue
         start = m.symbol_start(record["slot"], record["symbol"])
         released = [r for r in model.releases if r[1] == record["stream"]
                     and run.ticks[r[2]][1:] == (record["frame"], start)]
+        if intent == "held":
+            holding = [half for half in model.streams[record["stream"]].halves
+                       if half.held() and (half.frame, half.start) == (record["frame"], start)]
+            if released or not holding:
+                raise ValueError(f"{run.name}: symbol {record['frame']}:{record['slot']}:"
+                                 f"{record['symbol']} on stream {record['stream']} not held to the end")
+            continue
         if (intent == "played") != bool(released):
             raise ValueError(f"{run.name}: symbol {record['frame']}:{record['slot']}:{record['symbol']} "
                              f"on stream {record['stream']} meant {intent}, released {released}")
@@ -598,8 +596,8 @@ def run_ticks(defaults):
     run.gap_ticks([2, 3] * 40)
     run.standard_until(40, third + 1096 + 300, phase=151)
 
-    cycle = setup(run, 8, 0xF, coefficients=[131071, -131072, 4660, -22002, 97000, 1],
-                  irq_enable=0x1FFF)
+    coefficients = fitted([-7000, 2000, 131071, -131072, 4660, -22002, 97000, 1])
+    cycle = setup(run, 8, 0xF, coefficients=coefficients, irq_enable=0x1FFF)
     cycle = burst(run, cycle, [0, 1, 2, 3], 40, 5, 1, intent="played")
     cycle = burst(run, cycle, [1, 3, 0, 2], 40, 5, 2, intent="played", scale=2)
     burst(run, run.when(40, second + 60), [3, 2, 1, 0], 40, 5, 3, intent="played", scale=5)
@@ -701,8 +699,8 @@ def run_registers(defaults):
     """Every register: reset values, access types, strobes, errors, and their effect on playout."""
     run = Run("registers", 5, 20000, defaults)
     run.standard_ticks(1)
-    run.standard_until(5, m.SLOT + m.symbol_start(0, 9) + 200, phase=90)
     slot1 = [m.SLOT + m.symbol_start(0, n) for n in range(14)]
+    run.standard_until(5, slot1[13] + 200, phase=90)
     items = [("r", address) for address in m.register_addresses()]
     for address in (0x018, 0x01C, 0x030, 0x080, 0x0FC, 0x100 + 4 * m.K, 0xFFC, 0x001, 0x00A, 0x103):
         items.append(("r", address))
@@ -721,7 +719,7 @@ def run_registers(defaults):
               ("w", m.ADDR_COEF, 0xFFFFFFFF), ("r", m.ADDR_COEF),
               ("w", m.ADDR_COEF + 8, 0x00020000, 0x4), ("r", m.ADDR_COEF + 8),
               ("w", m.ADDR_CTRL, 0xFFFFFFFF, 0x0), ("r", m.ADDR_CTRL)]
-    coefficients = [-1000, 3000, -9000, 20000, -40000, 92536]
+    coefficients = fitted([250, -600, -1000, 3000, -9000, 20000, -40000, 92536])
     items += [("w", m.ADDR_COEF + 4 * k, c & 0x3FFFF) for k, c in enumerate(coefficients)]
     items += [("r", m.ADDR_COEF + 4 * k) for k in range(m.K)]
     items += [("w", m.ADDR_CTRL, 0xF), ("w", m.ADDR_COEF + 4, 0x1111), ("r", m.ADDR_COEF + 4),
@@ -759,7 +757,35 @@ def run_registers(defaults):
     run.read(at(slot1[7] + 550), m.ADDR_LATE + 4)
     run.write(at(slot1[7] + 600), m.ADDR_CTRL, 0xF)
     burst(run, at(slot1[7] + 700), [1, 3, 0], 5, 1, 8, intent="played", scale=1)
-    cycle = final_reads(run, run.when(5, slot1[9] + 12))
+
+    # Two streams play on while the other two are disabled, one in its cyclic prefix and one
+    # about 230 samples into the symbol. A disabled stream's read engine keeps its last word
+    # address, so any leak of it into another stream's read of the same bank shows.
+    burst(run, at(slot1[8] + 200), [1, 2, 0, 3], 5, 1, 9, intent="played", scale=2)
+    body = 2 * (36 + 224) - 10
+    run.write(at(slot1[9] + 24), m.ADDR_CTRL, 0xE)
+    run.write(at(slot1[9] + body), m.ADDR_CTRL, 0xC)
+    cycle = burst(run, at(slot1[9] + body + 40), [2, 3], 5, 1, 10, intent="played", scale=1)
+
+    # Enabled again only once the filter has shifted out the last samples taken before
+    run.write(at(slot1[9] + body + 70), m.ADDR_CTRL, 0xF)
+    burst(run, max(cycle, at(slot1[9] + body + 110)), [1, 0], 5, 1, 10, intent="played", scale=1)
+    run.write(at(slot1[10] + 24), m.ADDR_CTRL, 0xB)
+    run.write(at(slot1[10] + body), m.ADDR_CTRL, 0x3)
+
+    # Headers for the next frame whose start samples pass in this frame keep their halves
+    # through those samples, so a second header with the same frame and start is a header error
+    advances = [("w", m.ADDR_ADVANCE + 4 * s, 400000) for s in range(4)]
+    cycle = run.writes(at(slot1[10] + body + 40), advances)
+    run.write(cycle, m.ADDR_CTRL, 0xF)
+    cycle = at(slot1[11] + 100)
+    for s in range(4):
+        for symbol in (12, 13):
+            run.send(cycle, s, 6, 1, symbol, beats=1, intent="held")
+            cycle += 1
+    run.send(at(slot1[12] + 20), 1, 6, 1, 12, beats=1, intent="duplicate")
+    run.send(at(slot1[13] + 20), 1, 6, 1, 13, beats=1, intent="duplicate")
+    cycle = final_reads(run, run.when(5, slot1[13] + 60))
     finish(run, cycle + 20)
     return run
 
@@ -785,14 +811,15 @@ def run_resets(defaults):
     def at(sample):
         return run.when(300, sample) - 1
 
-    cycle = setup(run, 8, 0xF, coefficients=[300, -2000, 7000, -18000, 60000, 18304])
+    coefficients = fitted([-40, 90, 300, -2000, 7000, -18000, 60000, 18304])
+    cycle = setup(run, 8, 0xF, coefficients=coefficients)
     cycle = burst(run, cycle, [0, 1, 2, 3], 300, 10, 2, intent="played")
     burst(run, cycle, [3, 2, 1, 0], 300, 10, 3, intent="played", scale=2)
 
     # APB reset alone while all four streams play
     run.op(at(starts[2] + 300), OP_APB_RESET)
     run.read(at(starts[2] + 300), m.ADDR_CTRL, 0xF, flags=F_AFTER_RESET)
-    run.read(at(starts[2] + 400), m.ADDR_COEF + 20)
+    run.read(at(starts[2] + 400), m.ADDR_COEF + 4 * (m.K - 1))
 
     # core reset alone in the middle of an ingress burst and of playout
     # the reset stalls the burst, whose later symbols then follow on, their headers unjudged
@@ -825,7 +852,8 @@ def run_underrun(defaults):
     run.gap_ticks([1, 1])
     run.gap_ticks([3] * 10)
     run.standard_until(77, starts[7] + 300, phase=140)
-    cycle = setup(run, 8, 0xF, coefficients=[-500, 2500, -8000, 21000, -45000, 95536])
+    coefficients = fitted([60, -150, -500, 2500, -8000, 21000, -45000, 95536])
+    cycle = setup(run, 8, 0xF, coefficients=coefficients)
     cycle = burst(run, cycle, [0, 1, 2, 3], 77, 4, 3, intent="played")
     cycle = burst(run, run.when(77, starts[4] + 40), [3, 2, 1, 0], 77, 4, 5, intent="played")
     burst(run, cycle, [0, 1, 2, 3], 77, 4, 6, intent="played", scale=1)
@@ -860,7 +888,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("runs", nargs="*")
     args = parser.parse_args()
-    defaults = designed_coefficients()
+    defaults = m.DESIGNED_COEFFICIENTS
     builders = {"workload": run_workload, "ticks": run_ticks, "headers": run_headers,
                 "registers": run_registers, "resets": run_resets, "underrun": run_underrun,
                 "apb_resets": run_apb_resets}

@@ -5,7 +5,7 @@ package fhb_pkg;
   localparam int COEF_WIDTH = 18;
 
   // Half-band length N = 4K - 1, one of 19, 23, 27 or 31
-  localparam int HB_TAPS = 23;
+  localparam int HB_TAPS = 19;
   localparam int HB_COEFS = (HB_TAPS + 1) / 4;
 
   // Designed coefficients, Q1.17, index 0 outermost. The values are printed

@@ -3,14 +3,14 @@
 
 module fhb_tb;
 
-  localparam int K = 6;
+  localparam int K = (fhb_pkg::HB_TAPS + 1) / 4;
   localparam int D = 5;
   localparam int APB_WINDOW = 48;
   localparam int AFTER_RESET_WINDOW = 120;
   localparam int APB_HANG_CYCLES = 64;
   localparam int ADVANCE_RESET = 4384;
   localparam logic [31:0] IDENT = 32'h4648_4201;
-  localparam logic [31:0] CONFIG = 32'h0005_2017;
+  localparam logic [31:0] CONFIG = {12'd0, 4'(D), 8'd32, 8'(fhb_pkg::HB_TAPS)};
   localparam real CORE_RESET_NS = 160.0;
   localparam real APB_RESET_NS = 80.0;
 
@@ -570,7 +570,7 @@ module fhb_tb;
   always @(negedge clk) begin
     pass_through();
     if (reset_seen) begin
-      if (!rst_n || edges_since_rise < 3) begin
+      if (!rst_n || edges_since_rise < (test_mode ? 1 : 3)) begin
         if (fh_ready !== 1'b0)
           fail("fh_ready high in core reset or within two cycles of its end");
       end else if (fh_ready !== 1'b1) begin
@@ -1056,6 +1056,32 @@ module fhb_tb;
     end
     for (int a = 12'h040; a <= 12'h070; a += 4)
       expect_read(12'(a), 0, "counters after APB resets");
+
+    // With test_mode high both resets bypass their synchronizers, so fh_ready rises one cycle
+    // after rst_n and an access right after presetn rises finds an idle slave
+    @(posedge clk);
+    #2;
+    test_mode = 1'b1;
+    core_reset(1'b0);
+    #(CORE_RESET_NS);
+    @(posedge clk);
+    #2;
+    core_reset(1'b1);
+    #(3 * 40 + 3 * period_ns);
+    @(posedge pclk);
+    #5;
+    apb_reset(1'b0);
+    #(APB_RESET_NS);
+    apb_reset(1'b1);
+    @(negedge pclk);
+    simple_access(1'b0, 12'h000, 0, rdata, error, n);
+    if (error || rdata !== IDENT || n < 4 || n > 5)
+      fail($sformatf("access after APB reset in test mode: data %08h error %b in %0d cycles", rdata,
+                     error, n));
+    repeat (3) @(posedge pclk);
+    @(posedge clk);
+    #2;
+    test_mode = 1'b0;
     $display("APB reset test done at cycle %0d", cycle);
   endtask
 
