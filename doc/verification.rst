@@ -1,0 +1,90 @@
+FHB verification
+================
+
+The block is verified at its ports by a self-checking SystemVerilog bench (``tb/fhb_tb.sv``),
+written from ``interface.rst`` by an engineer who did not write the RTL. A bit-exact Python model
+(``model/fhb_model.py``) steps through every core cycle and gives the expected DUC samples of every
+stream, the status pulses and the counters. ``model/fhb_vectors.py`` builds each run's stimulus,
+runs the model and writes the vectors in ``tests/cases/fhb/`` (``make -C tests/cases``). Sample data
+comes from a per-symbol LFSR that the bench computes too, so the files hold headers, ticks, APB
+scripts and the expected outputs. Every DUC sample of every stream is compared, and the data must
+hold between ticks, so a dropped or repeated sample fails.
+
+The model and the bench take ``HB_TAPS`` and the designed coefficients from ``rtl/fhb_pkg.sv``.
+
+
+Runs
+----
+
+=================  ============================================================================
+``+test=``         What it checks
+=================  ============================================================================
+``workload``       All four streams play back-to-back symbols across a slot boundary (symbol 0's
+                   long CP) and the frame and air-time wrap, while the ingress sends 256-beat
+                   bursts in descending stream order (DR9). Prints the three figures.
+``ticks``          Tick patterns with four-gap spans of 8 to 12 cycles, runs of 2 and 3, and
+                   random spacing (DR1). Every sample compared.
+``headers``        Header errors (length, slot, symbol, duplicate) followed by good symbols
+                   (DR3). ADVANCE and LEAD boundaries, every frame-difference class, both halves
+                   held, reversed arrival on an idle stream (second review R3), the last beat
+                   swept across the deadline, two late events in one cycle.
+``registers``      Every register: reset values, access types, strobes, errors, W1C, WC counters,
+                   COEF writes while enabled, CTRL cleared mid-play. Two streams disabled while
+                   the others read the same banks, and headers for the next frame with ADVANCE
+                   above a frame.
+``resets``         Each reset alone in mid-traffic, both together, an access in the first cycle
+                   after each, the pass-through checked every cycle (DR8).
+``underrun``       An air-time jump from the deadline to the start underruns every stream at its
+                   release (DR7). The next symbol must be exact on all four streams.
+``apb_resets``     A core reset alone in each ``pclk`` cycle of a read and a write (DR2, R1), an
+                   APB reset alone in each cycle of a write's crossing (DR6), and the reset
+                   bypass of ``test_mode``.
+=================  ============================================================================
+
+In every run the bench also checks ``fh_ready`` around resets, the pass-through, that the APB
+outputs change only on ``pclk`` edges, the APB wait states, and that the status outputs are zero in
+reset. All seven runs take about 1.4 s in Verilator. The bench passes on the RTL with either kit's
+wrappers.
+
+The workload prints ``FIGURE ingress_cycles 256``, ``FIGURE underruns 0`` and
+``FIGURE release_cycles 15`` (signoff bench run of commit 09cf403).
+
+
+Mutants
+-------
+
+Sign-off draws 30 mutants over all modules and 20 in control logic. On commit 09cf403 the bench
+catches 28 of 30 and 20 of 20. The two survivors cannot be caught at the ports:
+
+- A clock gate's test enable stuck at 0 (``g_stream[3].u_fifo.g_entry[6]``). With ``test_mode``
+  low, as functional operation requires, the pin is 0 anyway. With it high, the specification
+  defines no observable result for gated data, and ``scan_out`` is tied low in the RTL. The scan
+  shift simulation of the stitched netlist is where such a fault shows.
+- ``air_frame`` without its reset (``rtl/fhb.sv``). The air-time input register loads ``at_frame``
+  on every edge, and nothing reads it before the first edge after reset: tick compares are gated by
+  the reset ``air_tick`` and act only on held halves, and the first header is judged three edges
+  later.
+
+
+Not tested
+----------
+
+- Counter saturation at 65535, which needs too many events for a short run.
+- Three collisions that the APB crossing hides from the ports: a ``CTRL`` write and a header in one
+  cycle, a counter event and its clearing write in one cycle, and an ``IRQ_STATUS`` event and a W1C
+  of that bit in one cycle.
+- A half that is not armed by its start. It is reachable only by an air-time jump over a deadline.
+- The timing of the ``st_underrun`` pulses in the ``underrun`` run, where they are counted only.
+
+
+Model checking
+--------------
+
+``make model`` runs two Murphi models with Debian's rumur, outside CI: ``model/murphi/halves.m``
+(the buffer-half protocol of one stream, message by message) and ``model/murphi/pipeline.m`` (the
+ingress judging stage and the controller, cycle by cycle). They check ownership, data, order, that
+no half is held for good, and deadlock, at scaled sizes (LEAD of 2 to 8, play lengths of 4 or 5
+takes, FIFO of 2 or 3). They leave out frames and their wrap, header error rule 2, the counters and
+interrupt, the other three streams (which appear only as lost bank slots), the bank map, real
+latencies, the interpolator, the resets and the timing of the APB crossing. Both finish in about
+100 s. Their five findings are rows M1 to M5 of ``design_review.rst``.
