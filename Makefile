@@ -57,7 +57,7 @@ check-port-test:
 
 # Continuous integration
 ci:
-	$(SIGNOFF) run signoff/fhb.toml -j $(THREADS) --only lock,design,bench
+	$(SIGNOFF) run signoff/fhb.toml -j $(THREADS) --only lock,design,bench,mutants
 	$(MAKE) place
 	$(SIGNOFF) run signoff/fhb.toml -j $(THREADS) --early build/fhb/3_place.odb
 	$(MAKE) ihp

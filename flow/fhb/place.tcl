@@ -1,0 +1,131 @@
+# Placement of fhb after global placement and stitching
+
+set block [ord::get_db_block]
+
+# No chain may end on a synchronizer's first stage, whose output could be
+# metastable at scan_out. Such a flop swaps places with the one before it.
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set bterm [$block findBTerm [string map [list \{\} $chain] $scan_out_pattern]]
+  set out_net [$bterm getNet]
+  set last [net_driver $out_net]
+  if {$last eq {} || ![string match $sync_first_stage [[$last getInst] getName]]} continue
+  set last [$last getInst]
+  set into_last [[$last findITerm $scan_input_pin] getNet]
+  set before [net_driver $into_last]
+  if {$before eq {} || [[$before getMTerm] getName] ne "Q"} {
+    error "[$last getName] ends [$bterm getName] and has no flop right before it"
+  }
+  set before [$before getInst]
+  set into_before [[$before findITerm $scan_input_pin] getNet]
+  [$last findITerm $scan_input_pin] connect $into_before
+  [$before findITerm $scan_input_pin] connect $out_net
+  $bterm connect $into_last
+  puts "[$bterm getName] now ends on [$before getName] in place of [$last getName]"
+}
+
+# Tie cells that only drove the unstitched scan outputs
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__conb_1"} continue
+  set used 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} { set used 1 }
+  }
+  if {!$used} {
+    puts "removing unused tie cell [$inst getName]"
+    odb::dbInst_destroy $inst
+  }
+}
+
+# Read-data registers. The macro drives dout0 after the falling edge and the
+# wrapper must capture it at the next rising edge, so each register and the
+# cell in front of it go right outside the halo at their pin, where the
+# placer, drawn by the crossbar, does not put them.
+set halo [expr {round($macro_halo * $dbu)}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+foreach macro [$block getInsts] {
+  if {[[$macro getMaster] getName] ne $sram_master} continue
+  set macro_box [$macro getBBox]
+  foreach iterm [$macro getITerms] {
+    if {![string match {dout0*} [[$iterm getMTerm] getName]]} continue
+    set pin [$iterm getBBox]
+    set logic {}
+    set registers {}
+    set nets [list [$iterm getNet]]
+    for {set depth 0} {$depth < 5 && [llength $nets]} {incr depth} {
+      set next {}
+      foreach net $nets {
+        foreach load [$net getITerms] {
+          set cell [$load getInst]
+          if {$cell eq $macro || [$load isOutputSignal] || $cell in $logic || $cell in $registers} continue
+          if {[$cell findITerm CLK] ne "NULL"} {
+            lappend registers $cell
+            continue
+          }
+          lappend logic $cell
+          foreach output [$cell getITerms] {
+            if {[$output isOutputSignal]} { lappend next [$output getNet] }
+          }
+        }
+      }
+      set nets $next
+    }
+    if {[llength $registers] == 0} {
+      error "no register behind [$macro getName]/[[$iterm getMTerm] getName], only [lmap cell $logic {$cell getName}]"
+    }
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    foreach cells [list $logic $registers] step {1 2} {
+      if {[$pin yMin] == [$macro_box yMin]} {
+        set y [expr {[$macro_box yMin] - $halo - $step * $row_height}]
+      } else {
+        set y [expr {[$macro_box yMax] + $halo + ($step - 1) * $row_height}]
+      }
+      foreach cell $cells {
+        $cell setLocation [expr {$x - [[$cell getMaster] getWidth] / 2}] $y
+      }
+    }
+  }
+}
+
+# Pass-through stages. The first sits at the north end of the west vertical
+# channel and the second at its south end, so the full cycle between them
+# takes the long run down the channel and each port sees a short wire.
+set core [$block getCoreArea]
+foreach {pattern edge} {pt_in_* north pt_out_* south} {
+  foreach bterm [$block getBTerms] {
+    if {![string match $pattern [$bterm getName]]} continue
+    set nets [list [$bterm getNet]]
+    set registers {}
+    for {set depth 0} {$depth < 3 && [llength $nets]} {incr depth} {
+      set next {}
+      foreach net $nets {
+        foreach iterm [$net getITerms] {
+          set cell [$iterm getInst]
+          if {[$cell findITerm CLK] ne "NULL"} {
+            if {($edge eq "north" && ![$iterm isOutputSignal]) || ($edge eq "south" && [$iterm isOutputSignal])} {
+              lappend registers $cell
+            }
+          } elseif {$edge eq "north" && ![$iterm isOutputSignal]} {
+            foreach output [$cell getITerms] {
+              if {[$output isOutputSignal]} { lappend next [$output getNet] }
+            }
+          } elseif {$edge eq "south" && [$iterm isOutputSignal]} {
+            foreach input [$cell getITerms] {
+              if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend next [$input getNet] }
+            }
+          }
+        }
+      }
+      set nets $next
+    }
+    if {[llength $registers] != 1} {
+      error "[$bterm getName] meets [llength $registers] registers, expected one pass-through stage"
+    }
+    set register [lindex $registers 0]
+    set pin [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set x [expr {([$pin xMin] + [$pin xMax] - [[$register getMaster] getWidth]) / 2}]
+    set y [expr {$edge eq "north" ? [$core yMax] - $row_height : [$core yMin]}]
+    $register setLocation $x $y
+  }
+}

@@ -1,0 +1,73 @@
+# Block settings for fhb on sky130hd
+
+set design fhb
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/fhb"}]
+set report_dir $build_dir/reports
+set block_dir flow/fhb
+file mkdir $report_dir
+
+# Inputs
+set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "$build_dir/synth.v"}]
+set func_sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/fhb_func.sdc"}]
+
+# Kit
+set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
+set tech_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
+set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+set slow_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
+set sram_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/${sram_master}_TT_1p8V_25C.lib
+
+# The SRAM LEF is a run-time copy with antenna gate area on its inputs,
+# made by the make fragment, so that the flow repairs nets into the macros.
+set sram_lef $build_dir/kit/$sram_master.lef
+
+set site unithd
+set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance 14
+set dont_use_cells {*probe* *lpflow* *clkbufkapwr* *clkinvkapwr*}
+set tie_high_port sky130_fd_sc_hd__conb_1/HI
+set tie_low_port sky130_fd_sc_hd__conb_1/LO
+set tie_separation 5
+
+# Floorplan
+set target_utilization [expr {[info exists ::env(UTILIZATION)] ? $::env(UTILIZATION) : 0.46}]
+set aspect_ratio 1.6
+set macro_halo 10.0
+set min_vertical_channel 135.0
+set min_horizontal_channel 90.0
+set die_margin 12.0
+set pin_order $block_dir/pin_order.cfg
+set address_pre_master sky130_fd_sc_hd__inv_16
+set address_buffer_master sky130_fd_sc_hd__buf_8
+
+# Routing
+set signal_layers met1-met4
+set clock_layers met3-met4
+
+# Scan
+set scan_swaps {sky130_fd_sc_hd__sdfrbp_1 sky130_fd_sc_hd__sdfrtp_1}
+set scan_flop_pattern sky130_fd_sc_hd__sdf*
+set scan_enable_port scan_en
+set scan_enable_pin SCE
+set scan_input_pin SCD
+set test_controls {scan_en test_mode}
+
+# Power grid
+set met4_strap_pitch 27.14
+set met5_strap_pitch 27.2
+set pdn_macro_halo 2.0
+
+# Placement
+set place_density 0.60
+set place_padding 1
+set high_fanout 200
+set buffer_fanout 32
+set fanout_buffer_master sky130_fd_sc_hd__buf_8
+set scan_chains_per_clock 8
+set scan_chain_clocks {clk clk clk clk clk clk clk clk pclk}
+set scan_chains [llength $scan_chain_clocks]
+set scan_in_pattern "scan_in\[{}\]"
+set scan_out_pattern "scan_out\[{}\]"
+set sync_first_stage {*stage_1*}
+set utilization_tolerance 4.0
