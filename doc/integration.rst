@@ -10,7 +10,9 @@ the plan with the floorplan in ``plan.rst``.
 Hand-off views
 --------------
 
-``make views`` rebuilds every view from the routed database:
+The views below are written from the routed database. The flow does not reach routing yet, so
+today only the constraints, the pin order and the IHP reference netlist exist; the rest of the table
+is what the hand-off will hold.
 
 ==============  =================================  ===========================================
 View            File                               Notes
