@@ -116,7 +116,8 @@ Second review
      - serious
      - The wrapper register's clock must not arrive after its macro's ``clk0``. Checked on the
        routed database at both corners.
-     - clock-tree report of the routed block (not built yet)
+     - ``scripts/clock_report.tcl`` on the clock-tree database (``runs/cts_19taps.rst``); on the
+       routed database once routing runs
    * - R3
      - A later symbol prefetched ahead of an earlier one blocks it or plays early.
      - serious

@@ -1,0 +1,113 @@
+# Physical flow after placement: clock tree, routing, fill and the final views
+#
+# The stamps and the stage runner are those of flow/pnr.mk, which is
+# included first. Each stage reruns when the hashes of its inputs change.
+
+BACKEND_SRAM_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(PNR_SRAM)_TT_1p8V_25C.lib
+BACKEND_SRAM_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(PNR_SRAM).gds
+BACKEND_PLATFORM := $(FLOW_HOME)/platforms/sky130hd
+BACKEND_CELL_GDS := $(BACKEND_PLATFORM)/gds/sky130_fd_sc_hd.gds
+BACKEND_TIMING_LIB := $(PNR_BUILD)/kit/$(PNR_SRAM)_TT_1p8V_25C.lib
+KLAYOUT ?= klayout
+
+.PHONY: cts route final gds
+
+cts: $(PNR_BUILD)/4_cts.odb $(PNR_BUILD)/reports/4_cts_clock.rpt
+route: $(PNR_BUILD)/5_route.odb
+final: $(PNR_BUILD)/final.odb $(PNR_BUILD)/final.def $(PNR_BUILD)/reports/6_final_clock.rpt
+gds: $(PNR_BUILD)/final.gds
+
+# Run-time copy of the SRAM timing view without its 0.04 ns max_transition,
+# which stops repair at the slow corner. The SDC and the sign-off limits
+# keep the real limit.
+$(PNR_STAMPS)/sram_lib: pnr-force
+	$(call pnr_stamp,$(BACKEND_SRAM_LIB) flow/backend.mk)
+
+$(BACKEND_TIMING_LIB): $(PNR_STAMPS)/sram_lib
+	@mkdir -p $(@D)
+	sed '/max_transition *: *0\.04 *;/d' $(BACKEND_SRAM_LIB) > $@
+	@if cmp -s $@ $(BACKEND_SRAM_LIB); then echo "no 0.04 ns max_transition found in $(BACKEND_SRAM_LIB)"; rm $@; exit 1; fi
+
+# Clock tree, macro clocks and repair after the tree
+BACKEND_CTS_INPUTS = $(PNR_STAMPS)/place $(PNR_STAMPS)/sram_lib $(PNR_SDC) flow/lib/cts.tcl \
+  $(PNR_BLOCK)/setup.tcl $(PNR_BLOCK)/clock.tcl
+
+$(PNR_STAMPS)/cts: pnr-force $(PNR_STAMPS)/place $(PNR_STAMPS)/sram_lib
+	$(call pnr_stamp,$(BACKEND_CTS_INPUTS),$(PNR_TOOLS))
+
+$(PNR_BUILD)/4_cts.odb: $(PNR_STAMPS)/cts $(PNR_BUILD)/3_place.odb $(BACKEND_TIMING_LIB)
+	$(call pnr_stage,flow/lib/cts.tcl,4_cts)
+
+# Clock arrivals, and each bank's read-data registers against its clk0.
+# A failed report is kept beside the target for reading.
+$(PNR_STAMPS)/clock_report: pnr-force
+	$(call pnr_stamp,scripts/clock_report.tcl $(PNR_BLOCK)/clock.tcl,$(PNR_TOOLS))
+
+define clock_report
+	@echo "clock report on $(1) -> $@"
+	@if $(PNR_ENV) CLOCK_DB=$(1) CLOCK_SPEF=$(2) $(OPENROAD) -threads $(THREADS) -no_init -exit \
+	    scripts/clock_report.tcl > $@.new 2>&1; then \
+	  mv $@.new $@; \
+	else \
+	  mv $@.new $@.failed; grep -E '^(FAIL|Error)' $@.failed; exit 1; \
+	fi
+endef
+
+$(PNR_BUILD)/reports/4_cts_clock.rpt: $(PNR_STAMPS)/clock_report $(PNR_BUILD)/4_cts.odb
+	$(call clock_report,$(PNR_BUILD)/4_cts.odb,)
+
+# Global route, antennas and detailed route. The routed result depends on
+# the router's thread count, so that is part of the stamp.
+$(PNR_STAMPS)/route: pnr-force $(PNR_STAMPS)/cts
+	$(call pnr_stamp,$(PNR_STAMPS)/cts flow/lib/route.tcl $(PNR_BLOCK)/setup.tcl,$(THREADS) $(PNR_TOOLS))
+
+$(PNR_BUILD)/5_route.odb: $(PNR_STAMPS)/route $(PNR_BUILD)/4_cts.odb
+	$(call pnr_stage,flow/lib/route.tcl,5_route)
+
+# Fill, final database and DEF, extracted timing
+$(PNR_STAMPS)/final: pnr-force $(PNR_STAMPS)/route
+	$(call pnr_stamp,$(PNR_STAMPS)/route flow/lib/finish.tcl $(PNR_BLOCK)/setup.tcl,$(PNR_TOOLS))
+
+$(PNR_BUILD)/final.odb: $(PNR_STAMPS)/final $(PNR_BUILD)/5_route.odb
+	$(call pnr_stage,flow/lib/finish.tcl,6_final)
+
+$(PNR_BUILD)/final.def $(PNR_BUILD)/final.spef: $(PNR_BUILD)/final.odb
+	@test -f $@
+
+$(PNR_BUILD)/reports/6_final_clock.rpt: $(PNR_STAMPS)/clock_report $(PNR_BUILD)/final.odb $(PNR_BUILD)/final.spef
+	$(call clock_report,$(PNR_BUILD)/final.odb,$(PNR_BUILD)/final.spef)
+
+# GDS. KLayout finds the LEFs that its technology file names relative to
+# the DEF's folder, and a DEF streamed with wrong paths loses its vias with
+# warnings only, so the run-time technology file names them from there.
+# The technology file also maps the metal fill that a DEF may carry to the
+# kit's fill layers (met1 36/28 to met5 59/28).
+$(PNR_STAMPS)/gds: pnr-force $(PNR_STAMPS)/final
+	$(call pnr_stamp,$(PNR_STAMPS)/final $(BACKEND_PLATFORM)/sky130hd.lyt $(BACKEND_CELL_GDS) \
+	  $(BACKEND_SRAM_GDS) $(PNR_SRAM_LEF) flow/backend.mk,$(shell $(KLAYOUT) -v))
+
+BACKEND_FILL_MAP := 'met1.FILL : 36/28';'met2.FILL : 41/28';'met3.FILL : 34/28';'met4.FILL : 51/28';'met5.FILL : 59/28';
+
+$(PNR_BUILD)/kit/klayout.lyt: $(PNR_STAMPS)/gds
+	@mkdir -p $(@D)
+	lefs=""; for lef in $(BACKEND_PLATFORM)/lef/sky130_fd_sc_hd.tlef $(BACKEND_PLATFORM)/lef/sky130_fd_sc_hd_merged.lef \
+	    $(PNR_BUILD)/kit/$(PNR_SRAM).lef; do \
+	  lefs="$$lefs<lef-files>$$(realpath --relative-to=$(PNR_BUILD) $$lef)</lef-files>"; \
+	done; \
+	sed -e "s|<lef-files>.*</lef-files>|$$lefs|" -e "s|layer_map('areaid|layer_map($(BACKEND_FILL_MAP)'areaid|" \
+	  $(BACKEND_PLATFORM)/sky130hd.lyt > $@
+	@grep -q "met5.FILL : 59/28" $@ || { echo "fill layers not mapped in $@"; exit 1; }
+
+$(PNR_BUILD)/final.gds: $(PNR_STAMPS)/gds $(PNR_BUILD)/final.def $(PNR_BUILD)/kit/klayout.lyt
+	@mkdir -p $(PNR_LOGS)
+	@echo "klayout final.def -> $@"
+	@start=$$(date +%s); \
+	if $(KLAYOUT) -zz -rd design_name=$(PNR_DESIGN) -rd in_def=$(PNR_BUILD)/final.def \
+	    -rd in_files="$(BACKEND_CELL_GDS) $(BACKEND_SRAM_GDS)" -rd seal_file="" -rd layer_map="" \
+	    -rd out_file=$@.new -rd tech_file=$(PNR_BUILD)/kit/klayout.lyt \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(PNR_LOGS)/6_gds.log 2>&1 \
+	  && ! grep -iE 'warning|error' $(PNR_LOGS)/6_gds.log; then \
+	  mv $@.new $@; echo "6_gds $$(( $$(date +%s) - start )) s" > $(PNR_LOGS)/6_gds.time; \
+	else \
+	  tail -n 20 $(PNR_LOGS)/6_gds.log; rm -f $@.new; exit 1; \
+	fi

@@ -1,0 +1,1 @@
+# ECO steps of fhb on the routed database; none so far

@@ -1,0 +1,185 @@
+# Clock tree stage: trees for clk and pclk, macro clocks, repair after the tree
+source $::env(BLOCK_SETUP)
+source $block_dir/clock.tcl
+read_db $build_dir/3_place.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set failures {}
+
+# Timing views at the slow and fast corners. The SRAM has a typical view
+# only, read at both corners and derated by the SDC. Its run-time copy has
+# no 0.04 ns max_transition, which stops repair at the slow corner.
+set fast_lib [file join [file dirname $slow_lib] sky130_fd_sc_hd__ff_n40C_1v95.lib]
+set sram_timing_lib $build_dir/kit/[file tail $sram_lib]
+define_corners slow fast
+read_liberty -corner slow $slow_lib
+read_liberty -corner fast $fast_lib
+read_liberty -corner slow $sram_timing_lib
+read_liberty -corner fast $sram_timing_lib
+set_dont_use $dont_use_cells
+
+tee -variable sdc_messages -quiet [list read_sdc $func_sdc]
+if {[string trim $sdc_messages] ne ""} {
+  puts $sdc_messages
+  lappend failures "warnings while reading $func_sdc before the tree"
+}
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Macro clock pins leave the tree builder's sinks
+set macros {}
+foreach macro [get_cells -filter "ref_name == $sram_master" *] {
+  set name [get_full_name $macro]
+  if {![regexp {\[(\d+)\]} $name -> bank]} { error "no bank index in $name" }
+  set iterm [[sta::sta_to_db_inst $macro] findITerm $clock_sram_pin]
+  $iterm disconnect
+  dict set macros $bank $name
+}
+if {[lsort -integer [dict keys $macros]] ne {0 1 2 3 4 5 6 7}} {
+  error "expected banks 0 to 7 of $sram_master, found [lsort -integer [dict keys $macros]]"
+}
+
+# Trees
+set start [clock seconds]
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_enable -sink_clustering_size $clock_sink_cluster_size \
+  -sink_clustering_max_diameter $clock_sink_cluster_diameter -repair_clock_nets -dont_use_dummy_load
+puts "clock_tree_synthesis took [expr {[clock seconds] - $start}] s"
+
+# Clock port buffers. The tree starts at the die centre, and a clkbuf_16
+# beside each clock pin takes the long wire from the port, which the port's
+# own driver would otherwise drive with a slew of well over 1 ns.
+set core [$block getCoreArea]
+foreach clock [all_clocks] {
+  set port [get_name [lindex [get_property $clock sources] 0]]
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL"} continue
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
+  insert_buffer -buffer_cell $clock_root_buffer -net [get_nets $port] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name ${port}_port_buffer -net_name ${port}_port
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Register clock pins above the slew limit at the slow corner, by net
+proc slow_clock_nets {} {
+  global clock_max_slew
+  set scene [sta::find_scene slow]
+  set nets {}
+  foreach pin [all_registers -clock_pins -edge_triggered] {
+    set vertex [lindex [$pin vertices] 0]
+    set slew [expr {max([$vertex slew_scenes_string rise $scene max 0 4], [$vertex slew_scenes_string fall $scene max 0 4])}]
+    if {$slew > $clock_max_slew} { dict set nets [get_full_name [get_nets -of_objects $pin]] 1 }
+  }
+  return [dict keys $nets]
+}
+
+# Slow clock nets, their registers regrouped under new buffers
+set register_clock_pins {}
+foreach pin [all_registers -clock_pins -edge_triggered] { dict set register_clock_pins [get_full_name $pin] 1 }
+set square [expr {round($clock_split_square * $dbu)}]
+set split 0
+for {set round 1} {$round <= 3} {incr round} {
+  set nets [slow_clock_nets]
+  puts "round $round: [llength $nets] clock nets over $clock_max_slew ns"
+  if {[llength $nets] == 0} break
+  foreach net $nets {
+    set groups {}
+    foreach pin [get_pins -of_objects [get_nets $net] -filter "direction == input"] {
+      if {![dict exists $register_clock_pins [get_full_name $pin]]} continue
+      lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+      dict lappend groups "[expr {$x / $square}],[expr {$y / $square}]" [list $pin $x $y]
+    }
+    dict for {key members} $groups {
+      set x [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / double([llength $members]) / $dbu}]
+      set y [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]] / double([llength $members]) / $dbu}]
+      incr split
+      insert_buffer -buffer_cell $clock_split_buffer -load_pins [lmap member $members {lindex $member 0}] \
+        -location [list $x $y] -buffer_name clock_split_$split -net_name clock_split_$split
+    }
+  }
+  estimate_parasitics -placement
+}
+if {[llength [slow_clock_nets]]} { lappend failures "clock nets over $clock_max_slew ns at the slow corner: [slow_clock_nets]" }
+
+# Macro clocks, each from the leaf net of its bank's latest read-data
+# register through a buffer beside that register
+dict for {bank name} $macros {
+  set wrapper [file dirname $name]
+  set clock_pins [get_pins -of_objects [get_cells $wrapper/$clock_read_data_registers] -filter "direction == input && is_clock"]
+  if {[llength $clock_pins] == 0} { error "no read-data registers in $wrapper" }
+  set latest {}
+  foreach pin $clock_pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$latest eq {} || $arrival > [lindex $latest 0]} { set latest [list $arrival $pin] }
+  }
+  set register [lindex $latest 1]
+  set leaf [[sta::sta_to_db_pin $register] getNet]
+  [[sta::sta_to_db_inst [get_cells $name]] findITerm $clock_sram_pin] connect $leaf
+  dict set macro_registers $bank $register
+  puts "$name/$clock_sram_pin joins [$leaf getName] after [get_full_name $register]"
+}
+estimate_parasitics -placement
+dict for {bank name} $macros {
+  lassign [[sta::sta_to_db_inst [get_cells -of_objects [dict get $macro_registers $bank]]] getLocation] x y
+  insert_buffer -buffer_cell $clock_macro_buffer -load_pins [get_pins $name/$clock_sram_pin] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name macro_clock_$bank -net_name macro_clock_$bank
+}
+detailed_placement
+
+# Port budgets follow the tree
+set ::clock_tree_built 1
+tee -variable sdc_messages -quiet [list read_sdc $func_sdc]
+if {[string trim $sdc_messages] ne ""} {
+  puts $sdc_messages
+  lappend failures "warnings while reading $func_sdc after the tree"
+}
+
+# Setup repair in functional mode, then hold repair with the test controls
+# free, so that the shift paths get their hold buffers too. Legalizing the
+# hold buffers can push dense logic apart, so setup is repaired once more
+# on the legal placement.
+estimate_parasitics -placement
+set start [clock seconds]
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+unset_case_analysis [get_ports $test_controls]
+repair_timing -hold -hold_margin $hold_margin
+set_case_analysis 0 [get_ports $test_controls]
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+puts "repair_timing took [expr {[clock seconds] - $start}] s"
+
+# Legal placement
+detailed_placement
+optimize_mirroring
+if {[catch {check_placement -verbose} message]} { lappend failures "illegal placement: $message" }
+global_connect
+
+write_db $build_dir/4_cts.odb
+
+# Timing after the tree at both corners, functional mode
+estimate_parasitics -placement
+set report $report_dir/4_cts_timing.rpt
+set file [open $report w]
+foreach corner {slow fast} {
+  puts $file [format "%-4s setup wns %8.3f tns %9.3f   hold wns %8.3f tns %9.3f" $corner \
+    [sta::worst_slack -max -scene $corner] [sta::total_negative_slack -max -scene $corner] \
+    [sta::worst_slack -min -scene $corner] [sta::total_negative_slack -min -scene $corner]]
+}
+close $file
+tee -file $report -append -quiet {report_checks -scenes slow -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3}
+tee -file $report -append -quiet {report_checks -scenes fast -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 3}
+tee -file $report -append -quiet {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+puts [exec head -n 2 $report]
+
+if {[llength $failures]} {
+  foreach failure $failures { puts "FAIL: $failure" }
+  exit 1
+}

@@ -1,0 +1,87 @@
+# Final stage: fill, final database and DEF, then timing on extracted parasitics
+source $::env(BLOCK_SETUP)
+read_db $build_dir/5_route.odb
+set block [ord::get_db_block]
+set failures {}
+
+# Fill
+set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+filler_placement $fill_cells
+global_connect
+if {[catch {check_placement -verbose} message]} { lappend failures "illegal placement: $message" }
+
+# The database and DEF are written before extraction, which drops the
+# detailed router's patches
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
+
+# Timing views at the slow and fast corners, as in the clock tree stage
+set fast_lib [file join [file dirname $slow_lib] sky130_fd_sc_hd__ff_n40C_1v95.lib]
+set sram_timing_lib $build_dir/kit/[file tail $sram_lib]
+define_corners slow fast
+read_liberty -corner slow $slow_lib
+read_liberty -corner fast $fast_lib
+read_liberty -corner slow $sram_timing_lib
+read_liberty -corner fast $sram_timing_lib
+
+set ::clock_tree_built 1
+tee -variable sdc_messages -quiet [list read_sdc $func_sdc]
+if {[string trim $sdc_messages] ne ""} {
+  puts $sdc_messages
+  lappend failures "warnings while reading $func_sdc"
+}
+
+# Parasitics, read back for each corner
+set start [clock seconds]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/final.spef
+foreach corner {slow fast} { read_spef -corner $corner $build_dir/final.spef }
+puts "extraction took [expr {[clock seconds] - $start}] s"
+
+# Timing at both corners, functional mode
+set report $report_dir/6_final_timing.rpt
+set file [open $report w]
+foreach corner {slow fast} {
+  puts $file [format "%-4s setup wns %8.3f tns %9.3f   hold wns %8.3f tns %9.3f" $corner \
+    [sta::worst_slack -max -scene $corner] [sta::total_negative_slack -max -scene $corner] \
+    [sta::worst_slack -min -scene $corner] [sta::total_negative_slack -min -scene $corner]]
+}
+close $file
+tee -file $report -append -quiet {report_checks -scenes slow -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3}
+tee -file $report -append -quiet {report_checks -scenes fast -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 3}
+tee -file $report -append -quiet {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+puts [exec head -n 2 $report]
+
+# addr0 slew at the slow corner against the macro's own limit, which the
+# run-time timing view leaves out, so we read it from the kit's Liberty
+set file [open $sram_lib]
+set liberty [read $file]
+close $file
+if {![regexp {bus\s*\(\s*addr0\s*\)[^\}]*?max_transition\s*:\s*([0-9.]+)} $liberty -> limit]} {
+  error "no max_transition on addr0 in $sram_lib"
+}
+set scene [sta::find_scene slow]
+set report [open $report_dir/6_final_addr0_slew.rpt w]
+puts $report [format "%-40s %8s %8s %s" pin slew_ns limit_ns driver]
+set worst 0.0
+set over 0
+foreach pin [lsort [get_pins -of_objects [get_cells -filter "ref_name == $sram_master" *] -filter "lib_pin_name =~ addr0*"]] {
+  set vertex [lindex [$pin vertices] 0]
+  set slew [expr {max([$vertex slew_scenes_string rise $scene max 0 4], [$vertex slew_scenes_string fall $scene max 0 4])}]
+  set driver [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]]
+  puts $report [format "%-40s %8.4f %8.4f %s" [get_full_name $pin] $slew $limit $driver]
+  set worst [expr {max($worst, $slew)}]
+  if {$slew > $limit} { incr over }
+}
+puts $report [format "worst addr0 slew %.4f ns at the slow corner, %d pins over %.3f ns" $worst $over $limit]
+close $report
+
+# Antennas on the final layout
+set antenna_violations [check_antennas -report_file $report_dir/6_final_antennas.rpt]
+if {$antenna_violations > 0} { lappend failures "$antenna_violations antenna violations" }
+
+if {[llength $failures]} {
+  foreach failure $failures { puts "FAIL: $failure" }
+  exit 1
+}

@@ -1,0 +1,156 @@
+# Routing stage: global route, repair, antennas, detailed route
+source $::env(BLOCK_SETUP)
+read_db $build_dir/4_cts.odb
+set block [ord::get_db_block]
+set failures {}
+
+# Timing views at the slow and fast corners, as in the clock tree stage
+set fast_lib [file join [file dirname $slow_lib] sky130_fd_sc_hd__ff_n40C_1v95.lib]
+set sram_timing_lib $build_dir/kit/[file tail $sram_lib]
+define_corners slow fast
+read_liberty -corner slow $slow_lib
+read_liberty -corner fast $fast_lib
+read_liberty -corner slow $sram_timing_lib
+read_liberty -corner fast $sram_timing_lib
+set_dont_use $dont_use_cells
+
+set ::clock_tree_built 1
+tee -variable sdc_messages -quiet [list read_sdc $func_sdc]
+if {[string trim $sdc_messages] ne ""} {
+  puts $sdc_messages
+  lappend failures "warnings while reading $func_sdc"
+}
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# Total overflow from the last congestion table that global_route printed
+proc overflow {log} {
+  set total {}
+  foreach line [split $log \n] {
+    if {[regexp {^Total\s.*\s(\d+)\s*$} $line -> total]} continue
+  }
+  if {$total eq {}} { error "no congestion table in the global router's output" }
+  return $total
+}
+
+# Global route. The resources of met1 and met2 are cut harder than the
+# stock 0.2, because pin access on those layers is what makes detailed
+# routing slow here, and met3 and met4 keep most of theirs for the long
+# bank buses and the pass-through bus.
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.1
+set_global_routing_layer_adjustment met4 0.1
+set congestion_report $report_dir/5_1_congestion.rpt
+set route_report $report_dir/5_1_global_route.rpt
+file delete $congestion_report
+set start [clock seconds]
+pin_access
+if {[catch {tee -file $route_report -quiet {global_route -congestion_iterations 30 -congestion_report_file $congestion_report -verbose}} message]} {
+  puts "FAIL: global route: $message (overflow in $congestion_report)"
+  exit 1
+}
+puts "global_route took [expr {[clock seconds] - $start}] s"
+set file [open $route_report]
+set overflow [overflow [read $file]]
+close $file
+if {$overflow > 0} {
+  puts "FAIL: global route overflow $overflow, see $congestion_report"
+  exit 1
+}
+
+# Timing on global routes, functional mode
+estimate_parasitics -global_routing
+set report $report_dir/5_1_grt_timing.rpt
+set file [open $report w]
+foreach corner {slow fast} {
+  puts $file [format "%-4s setup wns %8.3f tns %9.3f   hold wns %8.3f tns %9.3f" $corner \
+    [sta::worst_slack -max -scene $corner] [sta::total_negative_slack -max -scene $corner] \
+    [sta::worst_slack -min -scene $corner] [sta::total_negative_slack -min -scene $corner]]
+}
+close $file
+tee -file $report -append -quiet {report_checks -scenes slow -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3}
+tee -file $report -append -quiet {report_checks -scenes fast -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 3}
+puts [exec head -n 2 $report]
+
+# Repair on global-route parasitics, rerouting only what moved
+set start [clock seconds]
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+unset_case_analysis [get_ports $test_controls]
+repair_timing -hold -hold_margin 0.05
+set_case_analysis 0 [get_ports $test_controls]
+detailed_placement
+tee -file $route_report -append -quiet {global_route -end_incremental -congestion_report_file $congestion_report}
+puts "repair on global routes took [expr {[clock seconds] - $start}] s"
+
+# Antennas. The run-time SRAM LEF gives the macro inputs a gate area, so
+# nets into the banks are held to the rule too.
+set antenna_diode sky130_fd_sc_hd__diode_2
+set start [clock seconds]
+tee -file $route_report -append -quiet {repair_antennas $antenna_diode -iterations 5 -ratio_margin 30}
+puts "repair_antennas took [expr {[clock seconds] - $start}] s"
+if {[catch {check_placement -verbose} message]} { lappend failures "illegal placement: $message" }
+check_antennas -report_file $report_dir/5_1_grt_antennas.rpt
+
+set file [open $route_report]
+set overflow [overflow [read $file]]
+close $file
+if {$overflow > 0} {
+  puts "FAIL: global route overflow $overflow after repair, see $congestion_report"
+  exit 1
+}
+global_connect
+
+# Detailed route on met1 to met4
+set bottom_layer [lindex [split $signal_layers -] 0]
+set top_layer [lindex [split $signal_layers -] 1]
+set drc_report $report_dir/5_route_drc.rpt
+puts "detailed_route on [ord::thread_count] threads"
+set start [clock seconds]
+detailed_route -output_drc $drc_report -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+  -droute_end_iter 64 -verbose 1
+puts "detailed_route took [expr {[clock seconds] - $start}] s"
+
+# Antennas after detailed routing, repaired and rerouted a few times
+for {set round 1} {$round <= 3} {incr round} {
+  if {[check_antennas] == 0} break
+  repair_antennas $antenna_diode -ratio_margin 30
+  detailed_route -output_drc $drc_report -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -droute_end_iter 64 -verbose 1
+}
+check_antennas -report_file $report_dir/5_route_antennas.rpt
+
+write_db $build_dir/5_route.odb
+
+# Routing summary
+set markers 0
+set file [open $drc_report]
+foreach line [split [read $file] \n] {
+  if {[string match {*violation type:*} $line]} { incr markers }
+}
+close $file
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} { lappend unrouted [$net getName] }
+}
+set antenna_violations [check_antennas]
+set report [open $report_dir/5_route_summary.rpt w]
+puts $report "global route overflow $overflow"
+puts $report "detailed route violations $markers"
+puts $report "antenna violations $antenna_violations"
+puts $report "unrouted nets [llength $unrouted]"
+close $report
+puts [exec cat $report_dir/5_route_summary.rpt]
+
+if {$markers > 0} { lappend failures "$markers detailed route violations, see $drc_report" }
+if {$antenna_violations > 0} { lappend failures "$antenna_violations antenna violations" }
+if {[llength $unrouted]} { lappend failures "unrouted nets: [lrange $unrouted 0 9]" }
+if {[llength $failures]} {
+  foreach failure $failures { puts "FAIL: $failure" }
+  exit 1
+}

@@ -13,7 +13,8 @@ IHP SG13G2, cycle-identical to it at 75 MHz. IHP is synthesized only, as the ref
 The picture is the placed database of commit 09cf403 (run `place_19taps_ks`).
 
 **Status: not signed off.** The RTL, the bench and the flow through global placement are in
-place. Clock tree, routing, GDS and the full sign-off run are not done yet.
+place, and the clock-tree stage has run once (`runs/cts_19taps.rst`). The routing, fill and GDS
+stages are written but have not completed a run, and the full sign-off run has not been made.
 
 ## Targets and measured results
 
@@ -30,12 +31,16 @@ place. Clock tree, routing, GDS and the full sign-off run are not done yet.
 | Release to first DUC sample | 16 cycles at most | `bench_max_release_cycles` 15 | 09cf403, signoff bench |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | 09cf403, signoff mutants |
 | Flop counts, IHP against sky130 | equal outside the wrappers | 6,217 and 6,217, no foreign cell | 09cf403, `make check-port` |
+| Setup after the clock tree | met at ss and ff | ss -0.223 ns, ff +5.020 ns (estimate) | 0e90f00, `cts_19taps` |
+| Hold after the clock tree | met at ss and ff | ss +0.131 ns, ff +0.034 ns (estimate) | 0e90f00, `cts_19taps` |
+| SRAM read-data register clocked no later than `clk0` | every bank, both corners | met, least margin 0.067 ns | 0e90f00, `cts_19taps` |
 | Static IR drop | 3% per rail | not run | |
 | Setup and hold after routing, both modes | met | not run | |
 | DRC, LVS, antennas | clean | not run | |
 
-Open items: the one setup miss at placement (a coefficient register into the first multiplier
-stage), fifteen tied SRAM pins over the 40 ps slew limit, and everything after placement.
+Open items: the setup miss after the clock tree (0.223 ns, mostly 0.86 ns of skew in the `clk`
+tree), fifteen tied SRAM pins over the 40 ps slew limit, routing, GDS, IR drop and the full
+sign-off run.
 
 ## Layout of the repository
 
@@ -44,9 +49,9 @@ stage), fifteen tied SRAM pins over the 40 ps slew limit, and everything after p
 | `rtl/` | SystemVerilog, one module per file; kit wrappers in `rtl/sky130/` and `rtl/ihp/` |
 | `tb/`, `model/`, `tests/cases/` | self-checking bench, Python reference model, vector generator and vectors, Murphi models |
 | `constraints/` | SDC for the modes `func` and `shift`, for both kits |
-| `flow/` | the project's Tcl flow: synthesis, floorplan, power grid, placement |
+| `flow/` | the project's Tcl flow: synthesis, floorplan, power grid, placement, clock tree, routing |
 | `designs/`, `signoff/` | design descriptions and sign-off settings, with the specification's locked limits |
-| `scripts/` | the project's own checks: port check, floorplan check |
+| `scripts/` | the project's own checks: port check, floorplan check, clock report |
 | `doc/` | plan, interface specification, design review, verification and integration notes |
 | `runs/` | the table of runs, run records and the layout picture |
 
@@ -59,7 +64,7 @@ The test command is
 It runs the sign-off command's lock, design, bench and mutant checks, synthesis and placement of
 `fhb`, the early sign-off checks on the placed database and on the IHP netlist, the port check and
 the floorplan check. `.ci/run` calls it on a clean checkout. Other targets: `make synth`,
-`make ihp`, `make place`, `make check-floorplan`, `make layout-picture`, and `make model` (the
+`make ihp`, `make place`, `make check-floorplan`, `make layout-picture`, `make cts`, and `make model` (the
 Murphi models, which need Debian's `rumur`).
 
 The project needs the installed tools Yosys (with `read_slang`), OpenROAD, OpenSTA, Verilator,
