@@ -80,3 +80,6 @@ endif
 
 # Murphi models of the buffer-half protocol, outside CI
 include model/murphi/model.mk
+
+# Own checks: four-state reset check and scan shift through every chain
+include scripts/own_checks.mk

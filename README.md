@@ -37,6 +37,8 @@ stages are written but have not completed a run, and the full sign-off run has n
 | Static IR drop | 3% per rail | not run | |
 | Setup and hold after routing, both modes | met | not run | |
 | DRC, LVS, antennas | clean | not run | |
+| Scan chains | eight in `clk`, one in `pclk` | 801 x 7, 797 and 77 flops, all shift correctly | 20f47be, `make check-scan` on `place_19taps_ks` |
+| Control outputs after reset | never unknown | met in a four-state Icarus run | 20f47be, `make check-x` |
 
 Open items: the setup miss after the clock tree (0.223 ns, mostly 0.86 ns of skew in the `clk`
 tree), fifteen tied SRAM pins over the 40 ps slew limit, routing, GDS, IR drop and the full
@@ -51,7 +53,7 @@ sign-off run.
 | `constraints/` | SDC for the modes `func` and `shift`, for both kits |
 | `flow/` | the project's Tcl flow: synthesis, floorplan, power grid, placement, clock tree, routing |
 | `designs/`, `signoff/` | design descriptions and sign-off settings, with the specification's locked limits |
-| `scripts/` | the project's own checks: port check, floorplan check, clock report |
+| `scripts/` | the project's own checks: port check, floorplan check, clock report, four-state reset check, scan shift through every chain |
 | `doc/` | plan, interface specification, design review, verification and integration notes |
 | `runs/` | the table of runs, run records and the layout picture |
 
@@ -64,7 +66,7 @@ The test command is
 It runs the sign-off command's lock, design, bench and mutant checks, synthesis and placement of
 `fhb`, the early sign-off checks on the placed database and on the IHP netlist, the port check and
 the floorplan check. `.ci/run` calls it on a clean checkout. Other targets: `make synth`,
-`make ihp`, `make place`, `make check-floorplan`, `make layout-picture`, `make cts`, and `make model` (the
+`make ihp`, `make place`, `make check-floorplan`, `make layout-picture`, `make cts`, `make check-x` and `make check-scan` (each with a `-test` target that shows it failing on a broken copy), and `make model` (the
 Murphi models, which need Debian's `rumur`).
 
 The project needs the installed tools Yosys (with `read_slang`), OpenROAD, OpenSTA, Verilator,
