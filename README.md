@@ -37,8 +37,8 @@ stages are written but have not completed a run, and the full sign-off run has n
 | Static IR drop | 3% per rail | not run | |
 | Setup and hold after routing, both modes | met | not run | |
 | DRC, LVS, antennas | clean | not run | |
-| Scan chains | eight in `clk`, one in `pclk` | 801 x 7, 797 and 77 flops, all shift correctly | 20f47be, `make check-scan` on `place_19taps_ks` |
-| Control outputs after reset | never unknown | met in a four-state Icarus run | 20f47be, `make check-x` |
+| Scan chains | eight in `clk`, one in `pclk` | 801 x 7, 797 and 77 flops, all shift correctly | 1456d6b, `make check-scan` on `place_19taps_ks` |
+| Control outputs after reset | never unknown | met in a four-state Icarus run | 1456d6b, `make check-x` |
 
 Open items: the setup miss after the clock tree (0.223 ns, mostly 0.86 ns of skew in the `clk`
 tree), fifteen tied SRAM pins over the 40 ps slew limit, routing, GDS, IR drop and the full
