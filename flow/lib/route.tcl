@@ -47,7 +47,7 @@ set route_report $report_dir/5_1_global_route.rpt
 file delete $congestion_report
 set start [clock seconds]
 pin_access
-if {[catch {tee -file $route_report -quiet {global_route -congestion_iterations 30 -congestion_report_file $congestion_report -verbose}} message]} {
+if {[catch {tee -file $route_report -quiet [list global_route -congestion_iterations 30 -congestion_report_file $congestion_report -verbose]} message]} {
   puts "FAIL: global route: $message (overflow in $congestion_report)"
   exit 1
 }
@@ -83,7 +83,7 @@ unset_case_analysis [get_ports $test_controls]
 repair_timing -hold -hold_margin 0.05
 set_case_analysis 0 [get_ports $test_controls]
 detailed_placement
-tee -file $route_report -append -quiet {global_route -end_incremental -congestion_report_file $congestion_report}
+tee -file $route_report -append -quiet [list global_route -end_incremental -congestion_report_file $congestion_report]
 puts "repair on global routes took [expr {[clock seconds] - $start}] s"
 
 # Antennas. The run-time SRAM LEF gives the macro inputs a gate area, so
