@@ -58,7 +58,8 @@
       "+test=registers",
       "+test=resets",
       "+test=underrun",
-      "+test=apb_resets"
+      "+test=apb_resets",
+      "+test=counters"
     ]
   },
   "spec": "doc/interface.rst",

@@ -39,11 +39,15 @@ Runs
 ``apb_resets``     A core reset alone in each ``pclk`` cycle of a read and a write (DR2, R1), an
                    APB reset alone in each cycle of a write's crossing (DR6), and the reset
                    bypass of ``test_mode``.
+``counters``       65,540 header errors at one a cycle, with a symbol playing on stream 1 and
+                   every DUC sample compared. ``HEADER_ERROR_COUNT`` must saturate at 65535 and
+                   hold there, clear on a write with no byte strobes, and count again after a
+                   W1C of its ``IRQ_STATUS`` bit, with ``st_irq`` following ``IRQ_ENABLE``.
 =================  ============================================================================
 
 In every run the bench also checks ``fh_ready`` around resets, the pass-through, that the APB
 outputs change only on ``pclk`` edges, the APB wait states, and that the status outputs are zero in
-reset. All seven runs take about 1.4 s in Verilator. The bench passes on the RTL with either kit's
+reset. All eight runs take about 1.3 s in Verilator. The bench passes on the RTL with either kit's
 wrappers.
 
 The workload prints ``FIGURE ingress_cycles 256``, ``FIGURE underruns 0`` and
@@ -69,7 +73,8 @@ catches 28 of 30 and 20 of 20. The two survivors cannot be caught at the ports:
 Not tested
 ----------
 
-- Counter saturation at 65535, which needs too many events for a short run.
+- Saturation of the other twelve counters, and an event in the cycle that takes a counter from
+  65534 to 65535.
 - Three collisions that the APB crossing hides from the ports: a ``CTRL`` write and a header in one
   cycle, a counter event and its clearing write in one cycle, and an ``IRQ_STATUS`` event and a W1C
   of that bit in one cycle.

@@ -129,11 +129,12 @@ class Run:
 
     # ingress
     def send(self, cycle, stream, frame, slot, symbol, length=512, beats=256, sop=True, scale=0,
-             gap_period=0, gap_length=0, intent=None):
+             gap_period=0, gap_length=0, intent=None, sop_each_beat=False):
         self.seed = m.lfsr_step(self.seed * 2654435761 % (1 << 32) | 1)
         record = dict(cycle=cycle, stream=stream, frame=frame, slot=slot, symbol=symbol,
                       length=length, beats=beats, sop=sop, scale=scale, gap_period=gap_period,
-                      gap_length=gap_length, seed=self.seed, intent=intent)
+                      gap_length=gap_length, seed=self.seed, intent=intent,
+                      sop_each_beat=sop_each_beat)
         if self.symbols and cycle <= self.symbols[-1]["cycle"]:
             raise ValueError(f"{self.name}: symbols out of order at {cycle}")
         self.symbols.append(record)
@@ -229,7 +230,8 @@ class Driver:
             self.idle -= 1
             return None
         record = self.records[self.index]
-        return dict(sop=record["sop"] and self.beat == 0, stream=record["stream"],
+        sop = record["sop"] and (self.beat == 0 or record["sop_each_beat"])
+        return dict(sop=sop, stream=record["stream"],
                     frame=record["frame"], slot=record["slot"], symbol=record["symbol"],
                     length=record["length"], data=self.words[self.beat], record=record)
 
@@ -297,6 +299,9 @@ def simulate(run):
 
         def do_read(model, cycle, op=op):
             value, error = model.register_read(op["address"])
+            if op.get("meant") is not None and (value, error) != (op["meant"], False):
+                raise ValueError(f"{run.name}: read 0x{op['address']:03x} at {op['cycle']} gives "
+                                 f"{value:#x} error {error}, meant {op['meant']:#x}")
             if op["expect"] is None:
                 op["expect"] = value
             if op["error"] is None:
@@ -345,15 +350,21 @@ def check_guards(run, model):
             for cycle, header, outcome in model.judged:
                 if op["cycle"] - 2 <= cycle <= op["cycle"] + op["window"] + 2 and header["stream"] == s:
                     raise ValueError(f"{run.name}: header judged at {cycle} while ADVANCE[{s}] changes")
+    outcomes = {}
+    for cycle, header, outcome in model.judged:
+        outcomes.setdefault(id(header.get("record")), []).append(outcome)
     for intent_symbol in run.symbols:
         intent = intent_symbol["intent"]
         if intent is None:
             continue
-        found = [outcome for cycle, header, outcome in model.judged
-                 if header.get("record") is intent_symbol]
+        found = outcomes.get(id(intent_symbol), [])
         if intent in ("late_deadline", "played", "held"):
             if found != ["taken"]:
                 raise ValueError(f"{run.name}: symbol at {intent_symbol['cycle']} judged {found}")
+        elif intent_symbol["sop_each_beat"]:
+            if found != [intent] * intent_symbol["beats"]:
+                raise ValueError(f"{run.name}: {len(found)} headers from {intent_symbol['cycle']} "
+                                 f"judged {sorted(set(found))}, meant {intent_symbol['beats']} {intent}")
         elif found != [intent]:
             raise ValueError(f"{run.name}: symbol at {intent_symbol['cycle']} judged {found}, "
                              f"meant {intent}")
@@ -470,7 +481,8 @@ def symbol_words(run):
     for r in run.symbols:
         words.append(r["cycle"] << 104 | r["stream"] << 102 | r["frame"] << 92 | r["slot"] << 87
                      | r["symbol"] << 83 | r["length"] << 73 | int(r["sop"]) << 72 | r["beats"] << 62
-                     | r["scale"] << 58 | r["gap_period"] << 50 | r["gap_length"] << 42 | r["seed"])
+                     | r["scale"] << 58 | r["gap_period"] << 50 | r["gap_length"] << 42
+                     | int(r["sop_each_beat"]) << 32 | r["seed"])
     words.append((1 << 128) - 1)
     return [f"{w:032x}" for w in words]
 
@@ -875,6 +887,46 @@ def run_underrun(defaults):
     return run
 
 
+def run_counters(defaults):
+    """HEADER_ERROR_COUNT saturates under a bad header in every cycle while a symbol plays, holds
+    at 65535 and is cleared by any write."""
+    start = 3 * m.SLOT
+    run = Run("counters", 33, start - 3000, defaults)
+    errors = 0x10000 + 4
+    run.standard_ticks((errors + 3000) * 256 // 625)
+    cycle = setup(run, 8, 0x3, irq_enable=1 << m.IRQ_HEADER_ERROR)
+    cycle = run.send(cycle + 4, 1, 33, 3, 0, intent="played")["cycle"] + 256
+
+    # one-beat headers back to back on streams 0 and 1, each failing one of the three field checks
+    faults = [dict(length=100), dict(slot=25), dict(symbol=14)]
+    left = errors
+    while left:
+        beats = min(1023, left)
+        fields = dict(slot=3, symbol=1, length=512)
+        fields.update(faults[len(run.symbols) % 3])
+        run.send(cycle, len(run.symbols) % 2, 33, beats=beats, sop_each_beat=True, intent="header_error",
+                 **fields)
+        cycle += beats
+        left -= beats
+
+    # held at 65535 by further events, then cleared by a write without strobes
+    cycle += 20
+    run.read(cycle, m.ADDR_HEADER_ERROR, meant=0xFFFF)
+    run.read(cycle + 50, m.ADDR_IRQ_STATUS, meant=1 << m.IRQ_HEADER_ERROR)
+    run.send(cycle + 110, 0, 33, 21, 0, beats=1, intent="header_error")
+    run.send(cycle + 111, 1, 33, 3, 2, length=0, beats=1, intent="header_error")
+    run.read(cycle + 120, m.ADDR_HEADER_ERROR, meant=0xFFFF)
+    run.write(cycle + 170, m.ADDR_HEADER_ERROR, 0xFFFFFFFF, strobe=0x0)
+    run.read(cycle + 230, m.ADDR_HEADER_ERROR, meant=0)
+    run.write(cycle + 280, m.ADDR_IRQ_STATUS, 1 << m.IRQ_HEADER_ERROR)
+    run.send(cycle + 340, 0, 33, 3, 15, beats=1, intent="header_error")
+    run.read(cycle + 350, m.ADDR_HEADER_ERROR, meant=1)
+    cycle = final_reads(run, cycle + 400)
+    run.standard_ticks(max(0, (cycle + 20 - run.next_cycle()) * 256 // 625 + 1))
+    finish(run, cycle + 20)
+    return run
+
+
 def run_apb_resets(defaults):
     """Core and APB resets in each cycle of accesses; the streams stay disabled."""
     run = Run("apb_resets", 7, 1000, defaults)
@@ -891,7 +943,7 @@ def main():
     defaults = m.DESIGNED_COEFFICIENTS
     builders = {"workload": run_workload, "ticks": run_ticks, "headers": run_headers,
                 "registers": run_registers, "resets": run_resets, "underrun": run_underrun,
-                "apb_resets": run_apb_resets}
+                "apb_resets": run_apb_resets, "counters": run_counters}
     for name, builder in builders.items():
         if args.runs and name not in args.runs:
             continue

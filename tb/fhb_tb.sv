@@ -511,7 +511,7 @@ module fhb_tb;
     if (symbol_active && idle == 0) begin
       offered = 1'b1;
       fh_valid = 1'b1;
-      fh_sop = record[72] && beat == 0;
+      fh_sop = record[72] && (beat == 0 || record[32]);
       fh_data = beat_data;
       if (fh_sop) begin
         fh_stream = record[103:102];
@@ -537,7 +537,7 @@ module fhb_tb;
     if (!(offered && fh_ready === 1'b1))
       return;
     beat++;
-    if (beat == 256 && record[72] && cycle - offer_start + 1 > ingress_cycles)
+    if (beat == 256 && record[72] && !record[32] && cycle - offer_start + 1 > ingress_cycles)
       ingress_cycles = cycle - offer_start + 1;
     if (beat == int'(record[71:62])) begin
       symbol_active = 1'b0;
