@@ -20,12 +20,14 @@ gds: $(PNR_BUILD)/final.gds
 # Run-time copy of the SRAM timing view without its 0.04 ns max_transition,
 # which stops repair at the slow corner. The SDC and the sign-off limits
 # keep the real limit.
+BACKEND_LIB_EDIT := /max_transition *: *0\.04 *;/d
+
 $(PNR_STAMPS)/sram_lib: pnr-force
-	$(call pnr_stamp,$(BACKEND_SRAM_LIB) flow/backend.mk)
+	$(call pnr_stamp,$(BACKEND_SRAM_LIB),$(BACKEND_LIB_EDIT))
 
 $(BACKEND_TIMING_LIB): $(PNR_STAMPS)/sram_lib
 	@mkdir -p $(@D)
-	sed '/max_transition *: *0\.04 *;/d' $(BACKEND_SRAM_LIB) > $@
+	sed '$(BACKEND_LIB_EDIT)' $(BACKEND_SRAM_LIB) > $@
 	@if cmp -s $@ $(BACKEND_SRAM_LIB); then echo "no 0.04 ns max_transition found in $(BACKEND_SRAM_LIB)"; rm $@; exit 1; fi
 
 # Clock tree, macro clocks and repair after the tree
@@ -104,10 +106,10 @@ $(PNR_BUILD)/final.gds: $(PNR_STAMPS)/gds $(PNR_BUILD)/final.def $(PNR_BUILD)/ki
 	@start=$$(date +%s); \
 	if $(KLAYOUT) -zz -rd design_name=$(PNR_DESIGN) -rd in_def=$(PNR_BUILD)/final.def \
 	    -rd in_files="$(BACKEND_CELL_GDS) $(BACKEND_SRAM_GDS)" -rd seal_file="" -rd layer_map="" \
-	    -rd out_file=$@.new -rd tech_file=$(PNR_BUILD)/kit/klayout.lyt \
+	    -rd out_file=$(@:.gds=.new.gds) -rd tech_file=$(PNR_BUILD)/kit/klayout.lyt \
 	    -r $(FLOW_HOME)/util/def2stream.py > $(PNR_LOGS)/6_gds.log 2>&1 \
 	  && ! grep -iE 'warning|error' $(PNR_LOGS)/6_gds.log; then \
-	  mv $@.new $@; echo "6_gds $$(( $$(date +%s) - start )) s" > $(PNR_LOGS)/6_gds.time; \
+	  mv $(@:.gds=.new.gds) $@; echo "6_gds $$(( $$(date +%s) - start )) s" > $(PNR_LOGS)/6_gds.time; \
 	else \
-	  tail -n 20 $(PNR_LOGS)/6_gds.log; rm -f $@.new; exit 1; \
+	  tail -n 20 $(PNR_LOGS)/6_gds.log; rm -f $(@:.gds=.new.gds); exit 1; \
 	fi

@@ -52,13 +52,14 @@ proc worst_slew {pin corner} {
 }
 
 # Names of the driver pins on the clock path into a pin, from the pin up
-# to the port
+# to the clock port, which ends the list
 proc clock_drivers {pin} {
   set drivers {}
   set iterm [sta::sta_to_db_pin $pin]
   while {[llength $drivers] < 100} {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [llength [$net getBTerms]]} { return $drivers }
+    if {$net eq "NULL"} { return $drivers }
+    if {[llength [$net getBTerms]]} { return [lappend drivers [[lindex [$net getBTerms] 0] getName]] }
     set driver {}
     foreach other [$net getITerms] {
       if {[$other isOutputSignal]} { set driver $other }
@@ -156,7 +157,8 @@ foreach bank [lsort -integer [dict keys $banks]] {
         set worst {}
         break
       }
-      set common_pin [get_pins $common]
+      set common_pin [get_pins -quiet $common]
+      if {[llength $common_pin] == 0} { set common_pin [get_ports $common] }
       if {[catch {rising_arrival $pin $corner} arrival] || [catch {rising_arrival $common_pin $corner} common_arrival]} {
         lappend failures "no clock arrival at [get_full_name $pin] or its common driver at the $corner corner"
         set worst {}

@@ -29,6 +29,11 @@ what = "unread_input"
 names = ["apb_pprot"]
 reason = "the specification ignores the APB protection bits"
 
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "the slave starts a transfer on psel and raises pready only after the crossing to clk and back, several pclk cycles after the access phase has begun, so penable carries no information for it"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }

@@ -15,12 +15,18 @@ set clock_max_slew 0.25
 set clock_split_buffer sky130_fd_sc_hd__clkbuf_8
 set clock_split_square 80.0
 
+# Leaf balancing at the slow corner
+set clock_balance_clock clk
+set clock_leaf_spread 0.35
+set clock_balance_rounds 4
+set clock_balance_buffer sky130_fd_sc_hd__clkbuf_8
+
 # Macro clocks. The macro drives its read data after the falling edge and
 # drops it soon after the next rising edge at clk0, so a read-data register
 # clocked after its macro can lose the word. We take clk0 out of the tree
 # builder's sinks and feed it after the tree from the leaf net of the
-# latest of the bank's read-data registers, through one more buffer placed
-# beside that register.
+# latest of the bank's read-data registers, through a buffer beside that
+# register and another beside the pin.
 set clock_sram_pin clk0
 set clock_read_data_registers read_data*
 set clock_macro_buffer sky130_fd_sc_hd__clkbuf_16

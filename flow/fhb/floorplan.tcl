@@ -203,9 +203,9 @@ foreach row [$block getRows] {
   lappend rows [list [$box yMin] [$box xMin] [$box xMax] [$row getOrient]]
 }
 
-proc place_beside {inst x y} {
+proc place_beside {inst x y {padding 0}} {
   global occupied rows dbu site_width
-  set width [[$inst getMaster] getWidth]
+  set width [expr {[[$inst getMaster] getWidth] + 2 * $padding * round($site_width * $dbu)}]
   set site [expr {round($site_width * $dbu)}]
   set best {}
   foreach row $rows {
@@ -233,7 +233,7 @@ proc place_beside {inst x y} {
   if {$best eq {}} { error "no free site beside [$inst getName]" }
   lassign $best cost left row_y orient
   $inst setOrient $orient
-  $inst setLocation $left $row_y
+  $inst setLocation [expr {$left + $padding * round($site_width * $dbu)}] $row_y
   $inst setPlacementStatus FIRM
   dict lappend occupied $row_y [list $left [expr {$left + $width}]]
 }
@@ -289,5 +289,47 @@ dict for {bank macro} $banks {
     [$buffer findITerm X] connect $buffered
     set box [$pre getBBox]
     place_beside $buffer [expr {$outward > 0 ? [$box xMax] + 1 : [$box xMin] - 1}] [$box yMin]
+  }
+}
+
+# Tie cells at the macros' constant pins (port 1 and the write mask). The
+# placer draws them away from their pins, and a long constant net breaks
+# the macros' 40 ps slew limit, so each is held beside its pin. The
+# floorplan stage calls this after repair_tie_fanout. The padding of one
+# site is the one that every legalization gives conb_1.
+set tie_padding 1
+proc place_macro_ties {} {
+  global banks halo tie_padding
+  dict for {bank macro} $banks {
+    set macro_box [$macro getBBox]
+    foreach iterm [$macro getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [[$iterm getMTerm] getIoType] ne "INPUT"} continue
+      set tie {}
+      foreach load [$net getITerms] {
+        if {[$load isOutputSignal] && [[[$load getInst] getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} {
+          set tie [$load getInst]
+        }
+      }
+      if {$tie eq {}} continue
+      if {[llength [$net getITerms]] != 2} {
+        error "[$tie getName] drives [llength [$net getITerms]] pins, expected one macro pin"
+      }
+      set pin [$iterm getBBox]
+      set width [[$tie getMaster] getWidth]
+      set height [[$tie getMaster] getHeight]
+      set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+      set y [expr {([$pin yMin] + [$pin yMax]) / 2 - $height / 2}]
+      if {[$pin xMin] == [$macro_box xMin]} {
+        set x [expr {[$macro_box xMin] - $halo - $width}]
+      } elseif {[$pin xMax] == [$macro_box xMax]} {
+        set x [expr {[$macro_box xMax] + $halo + $width}]
+      } elseif {[$pin yMin] == [$macro_box yMin]} {
+        set y [expr {[$macro_box yMin] - $halo - $height}]
+      } else {
+        set y [expr {[$macro_box yMax] + $halo}]
+      }
+      place_beside $tie $x $y $tie_padding
+    }
   }
 }

@@ -6,6 +6,30 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set failures {}
 
+# Buffers without loads. Repair during global placement buffers the nets
+# from each flop's output to its own scan input, which tie the scan inputs
+# until stitching, and stitching then leaves some of those buffers driving
+# nothing. They go, and so does any buffer that drove only them.
+set removed 0
+while 1 {
+  set dead {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![string match {*__buf_*} [$master getName]]} continue
+    set output [$inst findITerm X]
+    set net [$output getNet]
+    if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} { lappend dead $inst }
+  }
+  if {[llength $dead] == 0} break
+  foreach inst $dead {
+    set net [[$inst findITerm X] getNet]
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} { odb::dbNet_destroy $net }
+    incr removed
+  }
+}
+puts "$removed buffers without loads removed"
+
 # Timing views at the slow and fast corners. The SRAM has a typical view
 # only, read at both corners and derated by the SDC. Its run-time copy has
 # no 0.04 ns max_transition, which stops repair at the slow corner.
@@ -39,7 +63,8 @@ if {[lsort -integer [dict keys $macros]] ne {0 1 2 3 4 5 6 7}} {
   error "expected banks 0 to 7 of $sram_master, found [lsort -integer [dict keys $macros]]"
 }
 
-# Trees
+# Trees. Dummy loads are left out, because with both corners loaded the
+# tree builder finds no master for its dummy cell and stops (CTS-0118).
 set start [clock seconds]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
@@ -106,6 +131,58 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 if {[llength [slow_clock_nets]]} { lappend failures "clock nets over $clock_max_slew ns at the slow corner: [slow_clock_nets]" }
 
+# Leaf balancing. The tree builder leaves the leaf nets of clk spread over
+# 0.8 ns at the slow corner, mostly between the small gated trees and the
+# far corners of the register tree, so every leaf net that arrives more
+# than the allowed spread before the latest one gets a buffer at its root,
+# and the check is repeated.
+proc leaf_arrivals {clock} {
+  set registers {}
+  foreach pin [all_registers -clock_pins -edge_triggered -clock $clock] { dict set registers [get_full_name $pin] 1 }
+  set leaves {}
+  set trunks {}
+  foreach pin [all_registers -clock_pins -edge_triggered -clock $clock] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival < -1e9 || $arrival > 1e9} continue
+    set net [get_full_name [get_nets -of_objects $pin]]
+    if {[dict exists $trunks $net]} continue
+    if {![dict exists $leaves $net]} {
+      foreach load [get_pins -of_objects [get_nets $net] -filter "direction == input"] {
+        if {![dict exists $registers [get_full_name $load]]} { dict set trunks $net 1 }
+      }
+      if {[dict exists $trunks $net]} continue
+    }
+    if {![dict exists $leaves $net] || $arrival < [dict get $leaves $net]} { dict set leaves $net $arrival }
+  }
+  return $leaves
+}
+set balanced 0
+for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
+  set leaves [leaf_arrivals $clock_balance_clock]
+  set latest [tcl::mathfunc::max {*}[dict values $leaves]]
+  set early [dict keys [dict filter $leaves script {net arrival} {expr {$arrival < $latest - $clock_leaf_spread}}]]
+  puts [format "balance round %d: latest leaf %.3f ns, %d of %d leaf nets earlier than %.3f ns" \
+    $round $latest [llength $early] [dict size $leaves] [expr {$latest - $clock_leaf_spread}]]
+  if {[llength $early] == 0} break
+  foreach net $early {
+    set loads [get_pins -of_objects [get_nets $net] -filter "direction == input"]
+    set xs {}
+    set ys {}
+    foreach load $loads {
+      lassign [[sta::sta_to_db_inst [get_cells -of_objects $load]] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $dbu}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $dbu}]
+    incr balanced
+    insert_buffer -buffer_cell $clock_balance_buffer -load_pins $loads -location [list $x $y] \
+      -buffer_name clock_balance_$balanced -net_name clock_balance_$balanced
+  }
+  estimate_parasitics -placement
+}
+puts "$balanced leaf balancing buffers"
+
 # Macro clocks, each from the leaf net of its bank's latest read-data
 # register through a buffer beside that register
 dict for {bank name} $macros {
@@ -124,11 +201,24 @@ dict for {bank name} $macros {
   puts "$name/$clock_sram_pin joins [$leaf getName] after [get_full_name $register]"
 }
 estimate_parasitics -placement
+
+# A second buffer beside clk0 drives the pin itself, since the wire from
+# the registers' edge to the control edge is long enough to break the
+# clock-pin slew limit at the typical corner.
+set halo [expr {round(($macro_halo + 2.0) * $dbu)}]
 dict for {bank name} $macros {
   lassign [[sta::sta_to_db_inst [get_cells -of_objects [dict get $macro_registers $bank]]] getLocation] x y
   insert_buffer -buffer_cell $clock_macro_buffer -load_pins [get_pins $name/$clock_sram_pin] \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
     -buffer_name macro_clock_$bank -net_name macro_clock_$bank
+  set macro [sta::sta_to_db_inst [get_cells $name]]
+  set pin [[$macro findITerm $clock_sram_pin] getBBox]
+  set box [$macro getBBox]
+  set x [expr {[$pin xMin] == [$box xMin] ? [$box xMin] - $halo : [$box xMax] + $halo}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  insert_buffer -buffer_cell $clock_macro_buffer -load_pins [get_pins $name/$clock_sram_pin] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name macro_clock_pin_$bank -net_name macro_clock_pin_$bank
 }
 detailed_placement
 

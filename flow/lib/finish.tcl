@@ -66,7 +66,9 @@ set report [open $report_dir/6_final_addr0_slew.rpt w]
 puts $report [format "%-40s %8s %8s %s" pin slew_ns limit_ns driver]
 set worst 0.0
 set over 0
-foreach pin [lsort [get_pins -of_objects [get_cells -filter "ref_name == $sram_master" *] -filter "lib_pin_name =~ addr0*"]] {
+set pins [get_pins -of_objects [get_cells -filter "ref_name == $sram_master" *] -filter "lib_pin_name =~ addr0*"]
+foreach name [lsort -dictionary [lmap pin $pins {get_full_name $pin}]] {
+  set pin [get_pins $name]
   set vertex [lindex [$pin vertices] 0]
   set slew [expr {max([$vertex slew_scenes_string rise $scene max 0 4], [$vertex slew_scenes_string fall $scene max 0 4])}]
   set driver [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]]

@@ -50,5 +50,6 @@ source $block_dir/pins.tcl
 # One tie cell for each constant pin, beside it
 repair_tie_fanout -separation $tie_separation $tie_high_port
 repair_tie_fanout -separation $tie_separation $tie_low_port
+if {[info procs place_macro_ties] ne ""} { place_macro_ties }
 
 write_db $build_dir/2_1_floorplan.odb

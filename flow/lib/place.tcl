@@ -36,7 +36,7 @@ unset_case_analysis [get_ports $test_controls]
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] ne "FIRM"} continue
   foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal]} continue
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
     set_dont_touch [get_nets [[$iterm getNet] getName]]
     foreach load [[$iterm getNet] getITerms] {
       if {[[[$load getInst] getMaster] isBlock]} { set_dont_touch [get_cells [$inst getName]] }
