@@ -78,8 +78,14 @@ ifneq ($(wildcard flow/backend.mk),)
 include flow/backend.mk
 endif
 
+# Hand-off views: abstract, timing models, netlist, parasitics and constraints
+include flow/views.mk
+
 # Murphi models of the buffer-half protocol, outside CI
 include model/murphi/model.mk
 
 # Own checks: four-state reset check and scan shift through every chain
 include scripts/own_checks.mk
+
+# Bench on the IHP netlist with the kit's own cell models
+include scripts/gatesim_ihp.mk

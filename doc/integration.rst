@@ -10,22 +10,61 @@ the plan with the floorplan in ``plan.rst``.
 Hand-off views
 --------------
 
-The views below are written from the routed database. The flow does not reach routing yet, so
-today only the constraints, the pin order and the IHP reference netlist exist; the rest of the table
-is what the hand-off will hold.
+``make views`` writes the views below from the final database (``build/fhb/final.odb``) into
+``build/views/``. Each timing view is written in an openroad session of its own, with only that
+corner's cell Liberty loaded, because with several corners loaded the fast model would take the slow
+clock-to-output. So far the views have been written only from the placed database, with estimated
+parasitics, to test the scripts.
 
-==============  =================================  ===========================================
-View            File                               Notes
-==============  =================================  ===========================================
-layout          ``build/fhb/final.gds``            every via streamed, fill included
-abstract        ``build/views/fhb.lef``            pins on met2 to met4, met5 supply straps
-timing          ``build/views/fhb_CORNER.lib``     one file per corner, each written alone
-netlist         ``build/views/fhb.v``              with scan chains and clock tree
-parasitics      ``build/views/fhb_CORNER.spef``    slow with max RC, fast with min RC
-constraints     ``constraints/fhb_func.sdc``,      one file per mode
-                ``constraints/fhb_shift.sdc``
-pin order       ``flow/fhb/pin_order.cfg``         the team's own pin order, by edge
-==============  =================================  ===========================================
+==============  ==================================  ==========================================
+View            File                                Notes
+==============  ==================================  ==========================================
+layout          ``build/fhb/final.gds``             every via streamed, fill included
+abstract        ``build/views/fhb.lef``             pins on met2 to met4, met5 supply straps
+timing          ``build/views/fhb_slow.lib``,       functional mode, one corner each
+                ``build/views/fhb_fast.lib``,
+                ``build/views/fhb_typical.lib``
+netlist         ``build/views/fhb.v``               scan chains and clock tree, no supply pins
+parasitics      ``build/views/fhb_slow.spef``,      one file per corner, from OpenRCX
+                ``build/views/fhb_fast.spef``,
+                ``build/views/fhb_typical.spef``
+constraints     ``build/views/fhb_func.sdc``,       one file per mode, copied from
+                ``build/views/fhb_shift.sdc``       ``constraints/``
+pin order       ``flow/fhb/pin_order.cfg``          the team's own pin order, by edge
+==============  ==================================  ==========================================
+
+Each corner pairs a cell library with a set of the PDK's OpenRCX extraction rules. The SRAM has only
+a typical Liberty (TT, 1.8 V, 25 C), which is read at every corner, so any arc that passes through a
+macro is an estimate. Each corner's log counts the port paths through a macro. On the placed
+database there were none, because the ports are registered on both sides of the banks.
+
+=========  ====================================  ==============
+Corner     Cell Liberty                          Parasitics
+=========  ====================================  ==============
+slow       ``sky130_fd_sc_hd__ss_100C_1v60``     max RC
+fast       ``sky130_fd_sc_hd__ff_n40C_1v95``     min RC
+typical    ``sky130_fd_sc_hd__tt_025C_1v80``     nominal RC
+=========  ====================================  ==============
+
+The abstract covers every layer from nwell to met4 with one obstruction over the whole block. The met5 supply straps
+are the ``VDD`` and ``VSS`` pins, and met5 carries no other shape, so the chip may route met5 between
+the straps. The netlist leaves out the supply pins and the cells that have none but supply pins
+(taps and fill), because it serves gate-level simulation and timing at the chip, and the supplies
+are joined on met5 from the abstract.
+
+Note the following when the timing views are used at the chip:
+
+- The models are written from a copy of ``fhb_func.sdc`` without ``set_driving_cell``, so that the
+  chip's own driver is not counted twice on every arc from an input.
+- ``write_timing_model`` sets the SDC's derates aside, so the models carry neither the 5% on-chip
+  variation nor the 10% on the SRAM. The chip must apply its own derating to the block.
+- Each arc holds one delay, the latest at its corner. A hold check at the chip against
+  ``fhb_fast.lib`` is therefore optimistic by the spread between the early and late paths to that
+  output.
+- ``scan_en`` and ``test_mode`` are held low, so they and the scan ports have no arcs, and nor have
+  the inputs that reach no register (``apb_penable``, for example). ``VDD`` and ``VSS`` appear as
+  plain inputs without arcs.
+- The clock insertion delay of ``clk`` and ``pclk`` is in each model as its clock tree path.
 
 The IHP reference netlist comes from ``make ihp`` (``build/fhb_ihp/synth.v``). It is synthesized
 only.

@@ -1,0 +1,97 @@
+# Hand-off views from the final database, one openroad session each
+
+# Another database, such as the placed one, can stand in for the final one,
+# with VIEWS_PARASITICS = placement where it is not routed. Since the routing
+# stamp holds THREADS, give make views the flow's own thread count, or the
+# final database is routed again.
+VIEWS_DB ?= $(PNR_BUILD)/final.odb
+VIEWS_DIR ?= build/views
+VIEWS_PARASITICS ?= extracted
+STA ?= sta
+
+VIEWS_STAMPS := $(VIEWS_DIR)/stamps
+VIEWS_CORNERS := slow fast typical
+VIEWS_LEF := $(VIEWS_DIR)/$(PNR_DESIGN).lef
+VIEWS_NETLIST := $(VIEWS_DIR)/$(PNR_DESIGN).v
+VIEWS_LIBS := $(VIEWS_CORNERS:%=$(VIEWS_DIR)/$(PNR_DESIGN)_%.lib)
+VIEWS_SPEFS := $(VIEWS_CORNERS:%=$(VIEWS_DIR)/$(PNR_DESIGN)_%.spef)
+VIEWS_CHECKS := $(VIEWS_CORNERS:%=$(VIEWS_DIR)/logs/check_%.log)
+VIEWS_SDC_COPIES := $(VIEWS_DIR)/$(PNR_DESIGN)_func.sdc $(VIEWS_DIR)/$(PNR_DESIGN)_shift.sdc
+
+# Corners: cell Liberty and extraction rules
+VIEWS_CELL_LIBS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+VIEWS_CELL_LIBERTY_slow := $(VIEWS_CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib
+VIEWS_CELL_LIBERTY_fast := $(VIEWS_CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib
+VIEWS_CELL_LIBERTY_typical := $(VIEWS_CELL_LIBS)/sky130_fd_sc_hd__tt_025C_1v80.lib
+VIEWS_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+VIEWS_RULES_slow := $(VIEWS_RULES).max.calibre
+VIEWS_RULES_fast := $(VIEWS_RULES).min.calibre
+VIEWS_RULES_typical := $(VIEWS_RULES).nom.calibre
+
+.PHONY: views views-check-test
+
+views: $(VIEWS_LEF) $(VIEWS_NETLIST) $(VIEWS_LIBS) $(VIEWS_SPEFS) $(VIEWS_CHECKS) $(VIEWS_SDC_COPIES)
+
+# $(call views_update,command): the command's output becomes the target
+# only where it differs, so that an unchanged copy keeps its date
+define views_update
+	@mkdir -p $(@D)
+	@$(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Constraints by mode, as handed over
+$(VIEWS_SDC_COPIES): pnr-force
+	$(call views_update,cat constraints/$(@F))
+
+# Run-time copy of the functional SDC without set_driving_cell, whose cell
+# write_timing_model would count into every arc from an input
+VIEWS_SDC := $(VIEWS_DIR)/model/$(notdir $(PNR_SDC))
+
+$(VIEWS_SDC): pnr-force
+	$(call views_update,sed '/^[[:space:]]*set_driving_cell\b/d' $(PNR_SDC))
+	@if grep -v '^[[:space:]]*#' $@ | grep -q set_driving_cell; then echo "set_driving_cell left in $@"; rm $@; exit 1; fi
+
+# The stage runner with the views' own logs and settings
+VIEWS_ENV = VIEWS_DIR=$(VIEWS_DIR) VIEWS_DB=$(VIEWS_DB) VIEWS_SDC=$(VIEWS_SDC) VIEWS_PARASITICS=$(VIEWS_PARASITICS)
+$(VIEWS_LEF) $(VIEWS_LIBS): private PNR_LOGS = $(VIEWS_DIR)/logs
+$(VIEWS_LEF): private PNR_ENV += VIEW=abstract $(VIEWS_ENV)
+$(VIEWS_LIBS): private PNR_ENV += VIEW=$* VIEWS_CELL_LIBERTY=$(VIEWS_CELL_LIBERTY_$*) VIEWS_RULES=$(VIEWS_RULES_$*) $(VIEWS_ENV)
+
+# Abstract and netlist
+$(VIEWS_STAMPS)/abstract: pnr-force $(VIEWS_DB)
+	$(call pnr_stamp,$(VIEWS_DB) flow/lib/views.tcl $(PNR_BLOCK)/setup.tcl,$(PNR_TOOLS))
+
+$(VIEWS_LEF): $(VIEWS_STAMPS)/abstract
+	$(call pnr_stage,flow/lib/views.tcl,views_abstract)
+
+$(VIEWS_NETLIST): $(VIEWS_LEF)
+	@test -f $@
+
+# Timing model and parasitics of each corner
+$(VIEWS_CORNERS:%=$(VIEWS_STAMPS)/%): $(VIEWS_STAMPS)/%: pnr-force $(VIEWS_DB) $(VIEWS_SDC)
+	$(call pnr_stamp,$(VIEWS_DB) $(VIEWS_SDC) flow/lib/views.tcl $(PNR_BLOCK)/setup.tcl $(VIEWS_CELL_LIBERTY_$*) \
+	  $(BACKEND_SRAM_LIB) $(VIEWS_RULES_$*) $(BACKEND_PLATFORM)/setRC.tcl,$* $(VIEWS_PARASITICS) $(PNR_TOOLS))
+
+$(VIEWS_LIBS): $(VIEWS_DIR)/$(PNR_DESIGN)_%.lib: $(VIEWS_STAMPS)/%
+	$(call pnr_stage,flow/lib/views.tcl,views_$*)
+
+$(VIEWS_SPEFS): $(VIEWS_DIR)/$(PNR_DESIGN)_%.spef: $(VIEWS_DIR)/$(PNR_DESIGN)_%.lib
+	@test -f $@
+
+# Each model read back in sta, with the pins of the abstract
+views_check = VIEW=check VIEWS_DIR=$(VIEWS_DIR) VIEWS_MODEL=$(1) VIEWS_LEF=$(VIEWS_LEF) VIEWS_CELL=$(PNR_DESIGN) \
+  timeout 600 $(STA) -no_init -no_splash -exit flow/lib/views.tcl
+
+$(VIEWS_CHECKS): $(VIEWS_DIR)/logs/check_%.log: $(VIEWS_DIR)/$(PNR_DESIGN)_%.lib $(VIEWS_LEF)
+	@echo "sta read-back of $< -> $@"
+	@if $(call views_check,$<) > $@.new 2>&1; then mv $@.new $@; else cat $@.new; mv $@.new $@.failed; exit 1; fi
+
+# The same check on a copy of the typical model without apb_pready
+views-check-test: $(VIEWS_DIR)/$(PNR_DESIGN)_typical.lib $(VIEWS_LEF)
+	@mkdir -p $(VIEWS_DIR)/test
+	sed '/^ *pin("apb_pready") {/,/^    }/d' $< > $(VIEWS_DIR)/test/no_pready.lib
+	! cmp -s $< $(VIEWS_DIR)/test/no_pready.lib
+	@if $(call views_check,$(VIEWS_DIR)/test/no_pready.lib) > $(VIEWS_DIR)/test/check.log 2>&1; then \
+	  echo "the read-back check passed a model without apb_pready"; exit 1; fi
+	grep "FAIL: pins of the abstract missing from the model: {apb_pready output}" $(VIEWS_DIR)/test/check.log
