@@ -57,7 +57,7 @@ check-port-test:
 
 # Continuous integration
 ci:
-	$(SIGNOFF) run signoff/fhb.toml -j $(THREADS) --only lock,design,bench,mutants
+	$(SIGNOFF) run signoff/fhb.toml -j $(THREADS) --only lock,design,bench,mutants,coverage
 	$(MAKE) place
 	$(SIGNOFF) run signoff/fhb.toml -j $(THREADS) --early build/fhb/3_place.odb
 	$(MAKE) ihp
@@ -65,6 +65,29 @@ ci:
 	$(SIGNOFF) run signoff/fhb_ihp.toml -j $(THREADS) --early build/fhb_ihp/synth.v
 	$(MAKE) check-port check-port-test
 	$(MAKE) check-floorplan
+
+# Full rebuild and sign-off, outside CI. Every check runs even after one
+# fails, and the target fails at the end if any did.
+SIGNOFF_CHECKS := check-port check-port-test check-floorplan check-floorplan-test check-clock-test check-x check-x-test \
+  check-scan check-scan-test check-gatesim-ihp check-gatesim-ihp-test
+
+.PHONY: signoff
+signoff:
+	@mkdir -p build
+	@rm -f build/signoff_times.txt
+	@start=$$(date +%s); $(MAKE) final gds ihp; echo "build to GDS $$(( $$(date +%s) - start )) s" >> build/signoff_times.txt
+	@cat build/fhb/logs/*.time >> build/signoff_times.txt
+	@status=0; \
+	start=$$(date +%s); $(SIGNOFF) run signoff/fhb.toml -j $(THREADS) || status=1; \
+	echo "signoff fhb $$(( $$(date +%s) - start )) s" >> build/signoff_times.txt; \
+	start=$$(date +%s); $(SIGNOFF) run signoff/fhb_ihp.toml -j $(THREADS) --only lock,design,bench,size || status=1; \
+	echo "signoff fhb_ihp $$(( $$(date +%s) - start )) s" >> build/signoff_times.txt; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  start=$$(date +%s); $(MAKE) $$check SCAN_DB=build/fhb/final.odb || { status=1; echo "FAILED: $$check"; }; \
+	  echo "$$check $$(( $$(date +%s) - start )) s" >> build/signoff_times.txt; \
+	done; \
+	start=$$(date +%s); $(MAKE) views || status=1; echo "views $$(( $$(date +%s) - start )) s" >> build/signoff_times.txt; \
+	cat build/signoff_times.txt; exit $$status
 
 FORCE:
 

@@ -44,7 +44,8 @@ First review
    * - DR4
      - No flop meets the SRAM's 40 ps slew limit on ``addr0`` and ``wmask0`` at the slow corner.
      - serious
-     - ``wmask0`` tied high. Each ``addr0`` pin is driven by a ``clkinv_16`` placed beside it.
+     - ``wmask0`` tied high, each tie cell fixed beside its pin. Each ``addr0`` pin is driven by a
+       ``clkinv_16`` placed beside it.
      - placed and routed slew report on every ``addr0`` pin (``runs/``)
    * - DR5
      - With ``scan_en`` held in both modes, the scan-enable net is timed in no mode.

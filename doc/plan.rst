@@ -208,7 +208,25 @@ of the west vertical channel and stage 2 at its south end.
 
 Signals use met1 to met4. The power grid uses met4 and met5 straps, met5 crossing the macros to
 their met4 supply pins, and met5 carries nothing else. The core and die sizes are derived in
-``flow/fhb/floorplan.tcl`` from the synthesized area, and the figures of each run are in ``runs/``.
+``flow/fhb/floorplan.tcl`` from the synthesized area, grown by the measured ratio of placed to
+synthesized area (1.094), so that utilization at placement comes out at 46%. That gives a core of
+2328.5 x 1455.2 um, vertical channels of 139 um and horizontal channels of 94 and 101 um. The
+figures of each run are in ``runs/``.
+
+The global router may not cross a bank. The SRAM's obstructions leave gaps on met1 to met4,
+which the router would otherwise take as free tracks, so the flow gives each bank's interior no
+routing resources. Clock nets may use met1 to met4 like signals, since limiting them to met3 and
+met4 overflowed met3 along the banks' edges.
+
+
+Clock tree
+----------
+
+The tree builder's leaves of ``clk`` spread over about 0.8 ns at the slow corner, between the small
+trees behind the clock gates and the far corners of the register tree. After the tree, every leaf
+net that arrives more than 0.35 ns before the latest gets one more buffer at its root, in up to four
+rounds. Each bank's ``clk0`` is then hung on the leaf net of its latest read-data register through
+two buffers, one beside the register and one beside the pin.
 
 
 Known risks
@@ -222,7 +240,8 @@ half-cycle SRAM read, typical-only model       wrapper register beside ``dout0``
 SRAM data lost after the next rising edge      the wrapper register's clock must not arrive later
                                                than its macro's ``clk0``; checked on the routed
                                                database at both corners
-40 ps slew limit on ``addr0``                  a ``clkinv_16`` placed beside each pin; ``wmask0`` tied
+40 ps slew limit on ``addr0``                  a ``clkinv_16`` placed beside each pin; ``wmask0`` tied,
+                                               each tie cell fixed beside its pin
 crossbar wires around the macro field          one full cycle from wrapper register to FIFO;
                                                crossbar in the centre slot
 pass-through in the bank-bus channels          own vertical channel; bank buses in the horizontal

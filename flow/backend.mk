@@ -73,11 +73,11 @@ $(PNR_STAMPS)/final: pnr-force $(PNR_STAMPS)/route
 $(PNR_BUILD)/final.odb: $(PNR_STAMPS)/final $(PNR_BUILD)/5_route.odb
 	$(call pnr_stage,flow/lib/finish.tcl,6_final)
 
-$(PNR_BUILD)/final.def $(PNR_BUILD)/final.spef: $(PNR_BUILD)/final.odb
+$(PNR_BUILD)/final.def $(PNR_BUILD)/final_slow.spef $(PNR_BUILD)/final_fast.spef: $(PNR_BUILD)/final.odb
 	@test -f $@
 
-$(PNR_BUILD)/reports/6_final_clock.rpt: $(PNR_STAMPS)/clock_report $(PNR_BUILD)/final.odb $(PNR_BUILD)/final.spef
-	$(call clock_report,$(PNR_BUILD)/final.odb,$(PNR_BUILD)/final.spef)
+$(PNR_BUILD)/reports/6_final_clock.rpt: $(PNR_STAMPS)/clock_report $(PNR_BUILD)/final.odb $(PNR_BUILD)/final_slow.spef
+	$(call clock_report,$(PNR_BUILD)/final.odb,$(PNR_BUILD)/final_CORNER.spef)
 
 # GDS. KLayout finds the LEFs that its technology file names relative to
 # the DEF's folder, and a DEF streamed with wrong paths loses its vias with

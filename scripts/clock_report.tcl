@@ -28,7 +28,7 @@ source $platform_dir/setRC.tcl
 
 # Parasitics: the final stage's SPEF where given, else placement estimates
 if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
-  foreach corner $corners { read_spef -corner $corner $::env(CLOCK_SPEF) }
+  foreach corner $corners { read_spef -corner $corner [string map [list CORNER $corner] $::env(CLOCK_SPEF)] }
   set parasitics "extracted ($::env(CLOCK_SPEF))"
 } else {
   estimate_parasitics -placement

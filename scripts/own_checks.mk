@@ -64,3 +64,22 @@ check-scan-test: $(OWNCHECK)/fhb_scan.v $(OWNCHECK)/sram_model.v
 	@if timeout 1200 vvp -n $(OWNCHECK)/scan_check_cut.vvp $$(cat $(OWNCHECK)/scan_lengths.txt) \
 	  > $(OWNCHECK)/scan_check_test.txt 2>&1; then echo "scan check passed a cut chain"; exit 1; fi
 	grep 'SCAN-CHECK FAIL chain $(SCAN_CUT_CHAIN) ' $(OWNCHECK)/scan_check_test.txt
+
+# Floorplan check on a copy of the placed database with bank 0 turned round
+.PHONY: check-floorplan-test check-clock-test
+check-floorplan-test: $(PNR_BUILD)/3_place.odb
+	@mkdir -p $(OWNCHECK)
+	BREAK_IN=$< BREAK_OUT=$(OWNCHECK)/floorplan_broken.odb BREAK_WHAT=orientation \
+	  $(OPENROAD) -no_init -exit scripts/break_layout.tcl > $(OWNCHECK)/floorplan_break.log 2>&1
+	@if $(PNR_ENV) PLACED_DB=$(OWNCHECK)/floorplan_broken.odb $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl \
+	  > $(OWNCHECK)/floorplan_test.txt 2>&1; then echo "floorplan check passed a turned bank"; exit 1; fi
+	grep -m 2 'FAIL: g_bank\\\[0\\\].u_bank/u_macro faces' $(OWNCHECK)/floorplan_test.txt
+
+# Clock report on a copy of the clock-tree database with bank 0's clk0 on the port buffer
+check-clock-test: $(PNR_BUILD)/4_cts.odb
+	@mkdir -p $(OWNCHECK)
+	BREAK_IN=$< BREAK_OUT=$(OWNCHECK)/clock_broken.odb BREAK_WHAT=macro_clock \
+	  $(OPENROAD) -no_init -exit scripts/break_layout.tcl > $(OWNCHECK)/clock_break.log 2>&1
+	@if $(PNR_ENV) CLOCK_DB=$(OWNCHECK)/clock_broken.odb CLOCK_SPEF= $(OPENROAD) -threads 4 -no_init -exit \
+	  scripts/clock_report.tcl > $(OWNCHECK)/clock_test.txt 2>&1; then echo "clock report passed an early clk0"; exit 1; fi
+	grep -m 2 '^FAIL.*bank 0' $(OWNCHECK)/clock_test.txt

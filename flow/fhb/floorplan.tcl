@@ -33,7 +33,7 @@ set site_width [expr {[$site_master getWidth] / double($dbu)}]
 set row_height [expr {[$site_master getHeight] / double($dbu)}]
 set tap [[ord::get_db] findMaster $tap_master]
 set tap_fraction [expr {[$tap getWidth] / double($dbu) / (2.0 * $tap_distance)}]
-set free_area_needed [expr {$cell_area / ($target_utilization - $tap_fraction)}]
+set free_area_needed [expr {$cell_area * $placement_growth / ($target_utilization - $tap_fraction)}]
 puts [format "Standard-cell area %.0f um2, free area for %.0f%% with taps %.0f um2" \
   $cell_area [expr {100 * $target_utilization}] $free_area_needed]
 

@@ -33,6 +33,12 @@ set tie_separation 5
 # Floorplan
 set target_utilization [expr {[info exists ::env(UTILIZATION)] ? $::env(UTILIZATION) : 0.46}]
 set aspect_ratio 1.6
+
+# Repair and legalization add to the synthesized area. The factor is the
+# measured ratio of standard cells and taps at placement to the floorplan's
+# estimate (451,180 to 412,534 um2), so that utilization at placement comes
+# out at the target.
+set placement_growth 1.094
 set macro_halo 10.0
 set min_vertical_channel 135.0
 set min_horizontal_channel 90.0
@@ -43,7 +49,7 @@ set address_buffer_master sky130_fd_sc_hd__buf_8
 
 # Routing
 set signal_layers met1-met4
-set clock_layers met3-met4
+set clock_layers met1-met4
 
 # Scan
 set scan_swaps {sky130_fd_sc_hd__sdfrbp_1 sky130_fd_sc_hd__sdfrtp_1}

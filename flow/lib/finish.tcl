@@ -31,12 +31,21 @@ if {[string trim $sdc_messages] ne ""} {
   lappend failures "warnings while reading $func_sdc"
 }
 
-# Parasitics, read back for each corner
+# Parasitics of each corner, from the kit's maximum and minimum extraction
+# rules. The technology LEF gives the cuts no resistance, so each takes the
+# kit's own value in ohms, from its Magic extraction rules.
 set start [clock seconds]
+set tech [ord::get_db_tech]
+foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
+  [$tech findLayer $layer] setResistance $ohms
+}
+set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/final.spef
-foreach corner {slow fast} { read_spef -corner $corner $build_dir/final.spef }
+foreach {corner bound} {slow max fast min} {
+  extract_parasitics -ext_model_file $rules.$bound.calibre
+  write_spef $build_dir/final_$corner.spef
+}
+foreach corner {slow fast} { read_spef -corner $corner $build_dir/final_$corner.spef }
 puts "extraction took [expr {[clock seconds] - $start}] s"
 
 # Timing at both corners, functional mode
