@@ -59,7 +59,11 @@ $(PNR_BUILD)/reports/4_cts_clock.rpt: $(PNR_STAMPS)/clock_report $(PNR_BUILD)/4_
 	$(call clock_report,$(PNR_BUILD)/4_cts.odb,)
 
 # Global route, antennas and detailed route. The routed result depends on
-# the router's thread count, so that is part of the stamp.
+# the router's thread count, so that is part of the stamp, and routing has
+# a thread count of its own.
+ROUTE_THREADS ?= 12
+$(PNR_STAMPS)/route $(PNR_BUILD)/5_route.odb: private THREADS = $(ROUTE_THREADS)
+
 $(PNR_STAMPS)/route: pnr-force $(PNR_STAMPS)/cts
 	$(call pnr_stamp,$(PNR_STAMPS)/cts flow/lib/route.tcl $(PNR_BLOCK)/setup.tcl,$(THREADS) $(PNR_TOOLS))
 

@@ -1,4 +1,4 @@
-# Routing stage: global route, repair, antennas, detailed route
+# Routing stage: global route, antennas, detailed route
 source $::env(BLOCK_SETUP)
 read_db $build_dir/4_cts.odb
 set block [ord::get_db_block]
@@ -40,20 +40,6 @@ proc overflow {log} {
 # left overflow that it could not remove.
 foreach layer {met1 met2 met3 met4} { set_global_routing_layer_adjustment $layer 0.0 }
 
-# The SRAM's obstructions leave gaps on met1 to met4, which the global
-# router would use to cut across a bank. Each bank less one gcell at its
-# edges, where the pins are, gets no routing resources.
-set dbu [$block getDbUnitsPerMicron]
-set gcell_margin 7.0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  set region [list [expr {[$box xMin] / double($dbu) + $gcell_margin}] [expr {[$box yMin] / double($dbu) + $gcell_margin}] \
-    [expr {[$box xMax] / double($dbu) - $gcell_margin}] [expr {[$box yMax] / double($dbu) - $gcell_margin}]]
-  foreach layer {met1 met2 met3 met4} {
-    set_global_routing_region_adjustment $region -layer $layer -adjustment 1.0
-  }
-}
 set congestion_report $report_dir/5_1_congestion.rpt
 set route_report $report_dir/5_1_global_route.rpt
 file delete $congestion_report
@@ -66,10 +52,10 @@ set file [open $route_report]
 set overflow [overflow [read $file]]
 close $file
 
-# The overflow left after the router's own iterations sits in the gcells
-# that straddle a bank's edge, one track each at pins, where the global
-# router's capacity model gives the pin column no track. The detailed
-# router reaches those pins, and its violation count is the check.
+# A little overflow is left after the router's own iterations, one track
+# a gcell, in the west vertical channel and in gcells that straddle a
+# bank's edge. The detailed router resolves it, and its violation count is
+# the check.
 if {$overflow > 0} {
   puts "global route overflow $overflow, see $congestion_report"
 }
@@ -88,19 +74,10 @@ tee -file $report -append -quiet {report_checks -scenes slow -path_delay max -gr
 tee -file $report -append -quiet {report_checks -scenes fast -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 3}
 puts [exec head -n 2 $report]
 
-# Repair on global-route parasitics, rerouting only what moved
-set setup_margin 0.05
-set hold_margin 0.05
-set start [clock seconds]
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-unset_case_analysis [get_ports $test_controls]
-repair_timing -hold -hold_margin $hold_margin
-set_case_analysis 0 [get_ports $test_controls]
-detailed_placement
-tee -file $route_report -append -quiet [list global_route -end_incremental -congestion_report_file $congestion_report]
-puts "repair on global routes took [expr {[clock seconds] - $start}] s"
+# No repair here. Repair on global-route parasitics reroutes each net that
+# it changes, and on this block it ran for over 40 minutes in repair_design
+# alone without finishing. The misses that detours leave are repaired on
+# the routed database.
 
 # Antennas. The run-time SRAM LEF gives the macro inputs a gate area, so
 # nets into the banks are held to the rule too.
@@ -111,10 +88,6 @@ puts "repair_antennas took [expr {[clock seconds] - $start}] s"
 if {[catch {check_placement -verbose} message]} { lappend failures "illegal placement: $message" }
 check_antennas -report_file $report_dir/5_1_grt_antennas.rpt
 
-set file [open $route_report]
-set overflow_after_repair [overflow [read $file]]
-close $file
-puts "global route overflow after repair $overflow_after_repair"
 global_connect
 
 # Detailed route on met1 to met4
@@ -153,7 +126,7 @@ foreach net [$block getNets] {
 }
 set antenna_violations [check_antennas]
 set report [open $report_dir/5_route_summary.rpt w]
-puts $report "global route overflow $overflow, $overflow_after_repair after repair"
+puts $report "global route overflow $overflow"
 puts $report "detailed route violations $markers"
 puts $report "antenna violations $antenna_violations"
 puts $report "unrouted nets [llength $unrouted]"
