@@ -45,7 +45,7 @@ set route_report $report_dir/5_1_global_route.rpt
 file delete $congestion_report
 set start [clock seconds]
 pin_access
-tee -file $route_report -quiet [list global_route -congestion_iterations 30 -allow_congestion \
+tee -file $route_report -quiet [list global_route -congestion_iterations 10 -allow_congestion \
   -congestion_report_file $congestion_report -verbose]
 puts "global_route took [expr {[clock seconds] - $start}] s"
 set file [open $route_report]
@@ -80,7 +80,12 @@ puts [exec head -n 2 $report]
 # the routed database.
 
 # Antennas. The run-time SRAM LEF gives the macro inputs a gate area, so
-# nets into the banks are held to the rule too.
+# nets into the banks are held to the rule too. The nets that placement
+# kept from repair, from the address drivers and tie cells to the bank
+# pins, must take diodes, so they are released first.
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} { $net setDoNotTouch 0 }
+}
 set antenna_diode sky130_fd_sc_hd__diode_2
 set start [clock seconds]
 tee -file $route_report -append -quiet [list repair_antennas $antenna_diode -iterations 5 -ratio_margin 30]
