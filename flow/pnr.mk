@@ -89,7 +89,9 @@ $(PNR_BUILD)/3_place.odb: $(PNR_STAMPS)/place $(PNR_BUILD)/2_floorplan.odb
 check-floorplan: $(PNR_BUILD)/3_place.odb
 	$(PNR_ENV) PLACED_DB=$(PNR_BUILD)/3_place.odb $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 
-# Picture of the placed layout for the README
-layout-picture: $(PNR_BUILD)/3_place.odb
-	QT_QPA_PLATFORM=offscreen LAYOUT_DB=$(PNR_BUILD)/3_place.odb LAYOUT_PICTURE=runs/$(PNR_DESIGN)_layout.png \
+# Picture of the layout for the README, from the final database unless
+# another is named
+LAYOUT_PICTURE_DB ?= $(PNR_BUILD)/final.odb
+layout-picture: $(LAYOUT_PICTURE_DB)
+	QT_QPA_PLATFORM=offscreen LAYOUT_DB=$(LAYOUT_PICTURE_DB) LAYOUT_PICTURE=runs/$(PNR_DESIGN)_layout.png \
 	  $(OPENROAD) -no_init -exit runs/layout_picture.tcl

@@ -8,41 +8,50 @@ names with its cyclic prefix replayed from the buffer tail, interpolates each st
 pass-through bus through two pipeline stages. This is the sky130hd port of a part that ships on
 IHP SG13G2, cycle-identical to it at 75 MHz. IHP is synthesized only, as the reference.
 
-![Placed fhb on sky130hd: eight SRAM banks in a 3 x 3 grid, logic in the centre and the channels](runs/fhb_layout.png)
+![Routed fhb on sky130hd: eight SRAM banks in a 3 x 3 grid, logic in the centre and the channels](runs/fhb_layout.png)
 
-The picture is the placed database of commit 09cf403 (run `place_19taps_ks`).
+The picture is the placed database of commit 09cf403 (run `place_19taps_ks`); the routed picture replaces it once a routing run completes.
 
-**Status: not signed off.** The RTL, the bench and the flow through global placement are in
-place, and the clock-tree stage has run once (`runs/cts_19taps.rst`). The routing, fill and GDS
-stages are written but have not completed a run, and the full sign-off run has not been made.
+**Status: not signed off.** The RTL is frozen at commit 09cf403, the last commit that changed a
+file under `rtl/`; later changes are to the flow, the bench and the documents. The RTL, the bench, the flow through the clock tree and
+the own checks are in place, and the routing stage runs through global routing and antenna repair
+(`runs/routing.rst`). No routing run has yet finished detailed routing, so there is no GDS and the
+full sign-off run has not been made.
 
 ## Targets and measured results
 
+Figures that pass through a macro rest on the SRAM's typical-only model, derated by 10% at the
+slow and fast corners, and are estimates.
+
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Core clock | 75 MHz, ss 1.60 V 100 C | placed WNS -0.174 ns, TNS -0.174 ns (ideal clocks, estimate) | 09cf403, `place_19taps_ks` |
+| Core clock | 75 MHz, ss 1.60 V 100 C | after the clock tree +0.106 ns (placement parasitics, estimate); on global routes -1.130 ns | 21eb334, `cts_grown`; f1505eb, `route_grown` |
+| Hold | met at ss and ff | after the clock tree +0.041 ns at ff (estimate); on global routes -0.258 ns | 21eb334, `cts_grown`; f1505eb, `route_grown` |
 | Cells | about 37,000 | 36,405 logic cells and 47 clock gates at synthesis | 09cf403, `make synth` |
 | Half-band length | 19 to 31 taps | 19 | 09cf403 |
-| Utilization at placement | 46% | 47.8% | 09cf403, `place_19taps_ks` |
-| Core and die | 1.6:1 | core 2319.8 x 1449.8 um, die 2344.6 x 1477.0 um | 09cf403, `place_19taps_ks` |
-| `addr0` slew | 40 ps | 37.0 to 38.9 ps at placement (estimate) | 09cf403, `place_19taps_ks` |
-| Ingress throughput | 256 cycles a symbol | `bench_ingress_cycles` 256 | 09cf403, signoff bench |
-| Underruns | 0 | `bench_underruns` 0 | 09cf403, signoff bench |
-| Release to first DUC sample | 16 cycles at most | `bench_max_release_cycles` 15 | 09cf403, signoff bench |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | 09cf403, signoff mutants |
+| Utilization at placement | 46% | 46.3% (453,220 um2 of cells and taps) | 21eb334, `place_grown` |
+| Core and die | 1.6:1 | core 2328.5 x 1455.2 um, die 2353.4 x 1482.4 um | 21eb334, `place_grown` |
+| `addr0` slew | 40 ps | 38.9 ps at placement (estimate); routed figure not yet measured | 21eb334, `place_grown` |
+| Ingress throughput | 256 cycles a symbol | `bench_ingress_cycles` 256 | 1f2c682, signoff bench |
+| Underruns | 0 | `bench_underruns` 0 | 1f2c682, signoff bench |
+| Release to first DUC sample | 16 cycles at most | `bench_max_release_cycles` 15 | 1f2c682, signoff bench |
+| Coverage | 90% of lines and branches | 100% and 100% (520 lines, 143 branches) | 1f2c682, signoff coverage |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | 1f2c682, signoff mutants |
 | Flop counts, IHP against sky130 | equal outside the wrappers | 6,217 and 6,217, no foreign cell | 09cf403, `make check-port` |
-| Setup after the clock tree | met at ss and ff | ss -0.223 ns, ff +5.020 ns (estimate) | 0e90f00, `cts_19taps` |
-| Hold after the clock tree | met at ss and ff | ss +0.131 ns, ff +0.034 ns (estimate) | 0e90f00, `cts_19taps` |
-| SRAM read-data register clocked no later than `clk0` | every bank, both corners | met, least margin 0.067 ns | 0e90f00, `cts_19taps` |
+| Bench on the IHP netlist | passes | all eight runs pass (kit cell models, Verilator) | e9b65b3, `make check-gatesim-ihp` |
+| SRAM read-data register clocked no later than `clk0` | every bank, both corners | met after the clock tree, least margin 0.176 ns at ff (placement parasitics) | 21eb334, `cts_grown` |
+| Clock skew and insertion, `clk` | reported | slow: skew 0.77 ns, mean insertion 3.79 ns; fast: 0.29 ns, 1.51 ns (placement parasitics) | 21eb334, `cts_grown` |
+| Global routing overflow | none | 846 gcells after 10 congestion iterations, 58 after 30 | f1505eb, `route_grown`; aa3c031, `grt_grown_30` |
+| Detailed routing, antennas | clean | not run: detailed routing has not finished | |
 | Static IR drop | 3% per rail | not run | |
-| Setup and hold after routing, both modes | met | not run | |
-| DRC, LVS, antennas | clean | not run | |
-| Scan chains | eight in `clk`, one in `pclk` | 801 x 7, 797 and 77 flops, all shift correctly | 1456d6b, `make check-scan` on `place_19taps_ks` |
-| Control outputs after reset | never unknown | met in a four-state Icarus run | 1456d6b, `make check-x` |
+| DRC, LVS | clean | not run | |
+| Scan chains | eight in `clk`, one in `pclk` | 801 x 7, 797 and 77 flops, all shift correctly | 21eb334, `make check-scan` on `place_grown` |
+| Control outputs after reset | never unknown | met in a four-state Icarus run | 1f2c682, `make check-x` |
 
-Open items: the setup miss after the clock tree (0.223 ns, mostly 0.86 ns of skew in the `clk`
-tree), fifteen tied SRAM pins over the 40 ps slew limit, routing, GDS, IR drop and the full
-sign-off run.
+Open items: detailed routing, fill and GDS, the ECO stage on the routed database for the misses
+that global-route detours leave, and the full sign-off run with its pending list. Global routing
+is slow here (single threaded, 10 to 25 minutes) and so is antenna repair with incremental
+rerouting, which is where the routing run stood at the end of this pass.
 
 ## Layout of the repository
 
@@ -63,11 +72,31 @@ The test command is
 
     make ci
 
-It runs the sign-off command's lock, design, bench and mutant checks, synthesis and placement of
-`fhb`, the early sign-off checks on the placed database and on the IHP netlist, the port check and
-the floorplan check. `.ci/run` calls it on a clean checkout. Other targets: `make synth`,
-`make ihp`, `make place`, `make check-floorplan`, `make layout-picture`, `make cts`, `make check-x` and `make check-scan` (each with a `-test` target that shows it failing on a broken copy), and `make model` (the
-Murphi models, which need Debian's `rumur`).
+It runs the sign-off command's lock, design, bench, coverage and mutant checks, synthesis and
+placement of `fhb`, the early sign-off checks on the placed database and on the IHP netlist, the
+port check and the floorplan check. `.ci/run` calls it on a clean checkout.
+
+`make signoff` rebuilds everything from a clean checkout to the GDS, runs the full sign-off of
+`fhb`, the sign-off of `fhb_ihp` (lock, design, bench and size), every own check and its `-test`
+target, and `make views`, and writes each stage's time to `build/signoff_times.txt`. It takes
+hours and runs outside CI.
+
+| Target | What it does |
+|---|---|
+| `make synth`, `make ihp` | synthesis for sky130hd and IHP SG13G2 |
+| `make place`, `make cts`, `make route`, `make final`, `make gds` | the physical stages, each from the last |
+| `make views` | abstract, netlist, Liberty and SPEF per corner, constraints (`build/views/`) |
+| `make check-port` | flop counts and foreign cells, IHP against sky130 |
+| `make check-floorplan` | utilization, halos, pin sides, orientations, layers and chains on the placed database |
+| `make check-x` | four-state Icarus run in which no control output is unknown after reset |
+| `make check-scan` | shift through all nine chains of a database (`SCAN_DB`) in Icarus |
+| `make check-gatesim-ihp` | the bench on the IHP netlist with the kit's cell and SRAM models |
+| `build/fhb/reports/4_cts_clock.rpt`, `6_final_clock.rpt` | skew and insertion per clock, read-data registers against `clk0` |
+| `make model` | the Murphi models (Debian's `rumur`) |
+
+Each own check has a `-test` target that shows it failing on a broken input (`check-port-test`,
+`check-floorplan-test`, `check-clock-test`, `check-x-test`, `check-scan-test`,
+`check-gatesim-ihp-test`).
 
 The project needs the installed tools Yosys (with `read_slang`), OpenROAD, OpenSTA, Verilator,
 KLayout, Python 3, the sky130A and ihp-sg13g2 kits under `$PDK_ROOT`, and the machine's `signoff`
