@@ -17,7 +17,7 @@ Run                        Commit   Stage       WNS (ns)  TNS (ns)  Hold (ns)  O
 ``place_grown``            21eb334  placement   +0.25     0         +0.14      --        --      453,220
 ``cts_grown``              21eb334  clock tree  +0.106    0         +0.041     58        --      --
 ``grt_grown_30``           aa3c031  global rt.  -3.999    -404.286  -0.241     58        --      --
-``route_grown``            ROUTECOMMIT  routed  ROUTEWNS  ROUTETNS  ROUTEHOLD  846       ROUTEDRC  --
+``route_grown``            f1505eb  global rt.  -1.130    -18.223   -0.258     846       --      --
 =========================  =======  ==========  ========  ========  =========  ========  ======  ===============
 
 Records: ``synthesis_and_taps.rst`` (the first two rows), ``cts_19taps.rst``,
