@@ -54,6 +54,19 @@ The workload prints ``FIGURE ingress_cycles 256``, ``FIGURE underruns 0`` and
 ``FIGURE release_cycles 15`` (signoff bench run of commit 09cf403).
 
 
+Netlists
+--------
+
+Sign-off's own ``gatesim`` check runs the bench on the sky130 netlists. The IHP reference is
+synthesized only, so ``make check-gatesim-ihp`` runs all eight bench runs on the IHP netlist with
+the kit's own cell and SRAM models in Verilator, in about five minutes. Verilator ignores the
+models' specify blocks, whose timing checks alone drive the ``delayed_`` pins that the cell
+functions read, and it updates a flop primitive at once, so the run-time copy of the cell models
+reads the pins themselves and passes each flop's state through a nonblocking assignment. The run
+is two-state from one start and has no delays. ``make check-gatesim-ihp-test`` inverts one cell of
+stream 0's read data and shows the workload run failing on stream 0 alone.
+
+
 Mutants
 -------
 
