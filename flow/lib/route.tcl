@@ -79,37 +79,34 @@ puts [exec head -n 2 $report]
 # alone without finishing. The misses that detours leave are repaired on
 # the routed database.
 
-# Antennas. The run-time SRAM LEF gives the macro inputs a gate area, so
-# nets into the banks are held to the rule too. The nets that placement
-# kept from repair, from the address drivers and tie cells to the bank
-# pins, must take diodes, so they are released first.
+# Antennas are repaired after detailed routing. The run-time SRAM LEF gives
+# the macro inputs a gate area, so nets into the banks are held to the rule
+# too. Repair before detailed routing reroutes each changed net globally,
+# and after 4,773 diodes in its first round it ran for over 40 minutes
+# without finishing. The nets that placement kept from repair, from the
+# address drivers and tie cells to the bank pins, must take diodes, so they
+# are released first.
 foreach net [$block getNets] {
   if {[$net isDoNotTouch]} { $net setDoNotTouch 0 }
 }
 set antenna_diode sky130_fd_sc_hd__diode_2
-set start [clock seconds]
-tee -file $route_report -append -quiet [list repair_antennas $antenna_diode -iterations 5 -ratio_margin 30]
-puts "repair_antennas took [expr {[clock seconds] - $start}] s"
 if {[catch {check_placement -verbose} message]} { lappend failures "illegal placement: $message" }
-check_antennas -report_file $report_dir/5_1_grt_antennas.rpt
-
 global_connect
 
 # Detailed route on met1 to met4
-set bottom_layer [lindex [split $signal_layers -] 0]
-set top_layer [lindex [split $signal_layers -] 1]
 set drc_report $report_dir/5_route_drc.rpt
 puts "detailed_route on [ord::thread_count] threads"
 set start [clock seconds]
-detailed_route -output_drc $drc_report -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+detailed_route -output_drc $drc_report \
   -droute_end_iter 64 -verbose 1
 puts "detailed_route took [expr {[clock seconds] - $start}] s"
+write_db $build_dir/5_2_route_before_antennas.odb
 
 # Antennas after detailed routing, repaired and rerouted a few times
 for {set round 1} {$round <= 3} {incr round} {
   if {[check_antennas] == 0} break
   repair_antennas $antenna_diode -ratio_margin 30
-  detailed_route -output_drc $drc_report -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+  detailed_route -output_drc $drc_report \
     -droute_end_iter 64 -verbose 1
 }
 check_antennas -report_file $report_dir/5_route_antennas.rpt
