@@ -50,13 +50,16 @@ pnr-force:
 floorplan: $(PNR_BUILD)/2_floorplan.odb
 place: $(PNR_BUILD)/3_place.odb
 
-# Run-time copy of the SRAM LEF with antenna gate area on its inputs
+# Run-time copy of the SRAM LEF with antenna gate area on its inputs. The
+# stamp holds the edit itself, so other changes to this file rebuild nothing.
+PNR_LEF_EDIT := { print } /DIRECTION INPUT ;/ { print "      ANTENNAGATEAREA 0.06 ;" }
+
 $(PNR_STAMPS)/kit: pnr-force
-	$(call pnr_stamp,$(PNR_SRAM_LEF) flow/pnr.mk)
+	$(call pnr_stamp,$(PNR_SRAM_LEF),$(PNR_LEF_EDIT))
 
 $(PNR_BUILD)/kit/$(PNR_SRAM).lef: $(PNR_STAMPS)/kit
 	@mkdir -p $(@D)
-	awk '{ print } /DIRECTION INPUT ;/ { print "      ANTENNAGATEAREA 0.06 ;" }' $(PNR_SRAM_LEF) > $@
+	awk '$(PNR_LEF_EDIT)' $(PNR_SRAM_LEF) > $@
 
 # Floorplan: scan flops, core, macros, taps, address drivers and pins
 PNR_FLOORPLAN_INPUTS = $(PNR_NETLIST) $(PNR_STAMPS)/kit flow/lib/floorplan.tcl flow/lib/libraries.tcl \
