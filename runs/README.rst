@@ -18,10 +18,12 @@ Run                        Commit   Stage       WNS (ns)  TNS (ns)  Hold (ns)  O
 ``cts_grown``              21eb334  clock tree  +0.106    0         +0.041     58        --      --
 ``grt_grown_30``           aa3c031  global rt.  -3.999    -404.286  -0.241     58        --      --
 ``route_grown``            f1505eb  global rt.  -1.130    -18.223   -0.258     846       --      --
+``route_grown_drt``        ac0bb9f  det. route  --        --        --         846       97,822  --
 =========================  =======  ==========  ========  ========  =========  ========  ======  ===============
 
 Records: ``synthesis_and_taps.rst`` (the first two rows), ``cts_19taps.rst``,
 ``placement_crossings.rst``, ``global_route_banks.rst``, ``cts_balance.rst`` and ``routing.rst``.
 Hold is the worst of the two corners. Overflow is global routing's, on the placed database for
 placement rows and on the clock-tree database for the others. ``1f2c682+`` is that commit with
-the changes the record names.
+the changes the record names. The DRC column of ``route_grown_drt`` is the detailed router's
+count after its first iteration, with the run still going.

@@ -8,15 +8,17 @@ names with its cyclic prefix replayed from the buffer tail, interpolates each st
 pass-through bus through two pipeline stages. This is the sky130hd port of a part that ships on
 IHP SG13G2, cycle-identical to it at 75 MHz. IHP is synthesized only, as the reference.
 
-![Routed fhb on sky130hd: eight SRAM banks in a 3 x 3 grid, logic in the centre and the channels](runs/fhb_layout.png)
+![Placed fhb on sky130hd: eight SRAM banks in a 3 x 3 grid, logic in the centre and the channels](runs/fhb_layout.png)
 
-The picture is the placed database of commit 09cf403 (run `place_19taps_ks`); the routed picture replaces it once a routing run completes.
+The picture is the placed database of commit 21eb334 (run `place_grown`), with the port pins; the routed picture replaces it once a routing run completes.
 
-**Status: not signed off.** The RTL is frozen at commit 09cf403, the last commit that changed a
-file under `rtl/`; later changes are to the flow, the bench and the documents. The RTL, the bench, the flow through the clock tree and
-the own checks are in place, and the routing stage runs through global routing and antenna repair
-(`runs/routing.rst`). No routing run has yet finished detailed routing, so there is no GDS and the
-full sign-off run has not been made.
+**Status: not signed off.** The RTL, the bench, the flow through the clock tree and the own
+checks are in place, and the routing stage runs global routing and starts detailed routing
+(`runs/routing.rst`). Detailed routing starts from about 98,000 violations and no run has
+finished it, so there is no GDS and the full sign-off run has not been made. The RTL stands at
+commit 09cf403, the last commit that changed a file under `rtl/`. No run so far has called for
+an RTL change, and the freeze is to be declared on that commit once a full sign-off run has been
+made on it. Coverage is in CI already.
 
 ## Targets and measured results
 
@@ -42,16 +44,17 @@ slow and fast corners, and are estimates.
 | SRAM read-data register clocked no later than `clk0` | every bank, both corners | met after the clock tree, least margin 0.176 ns at ff (placement parasitics) | 21eb334, `cts_grown` |
 | Clock skew and insertion, `clk` | reported | slow: skew 0.77 ns, mean insertion 3.79 ns; fast: 0.29 ns, 1.51 ns (placement parasitics) | 21eb334, `cts_grown` |
 | Global routing overflow | none | 846 gcells after 10 congestion iterations, 58 after 30 | f1505eb, `route_grown`; aa3c031, `grt_grown_30` |
-| Detailed routing, antennas | clean | not run: detailed routing has not finished | |
+| Detailed routing, antennas | clean | 97,822 router violations after the first iteration; not finished | ac0bb9f, `route_grown_drt` |
 | Static IR drop | 3% per rail | not run | |
 | DRC, LVS | clean | not run | |
 | Scan chains | eight in `clk`, one in `pclk` | 801 x 7, 797 and 77 flops, all shift correctly | 21eb334, `make check-scan` on `place_grown` |
 | Control outputs after reset | never unknown | met in a four-state Icarus run | 1f2c682, `make check-x` |
 
-Open items: detailed routing, fill and GDS, the ECO stage on the routed database for the misses
-that global-route detours leave, and the full sign-off run with its pending list. Global routing
-is slow here (single threaded, 10 to 25 minutes) and so is antenna repair with incremental
-rerouting, which is where the routing run stood at the end of this pass.
+Open items: routability of the channels (846 overflowed gcells after 10 congestion iterations,
+58 after 30, and about 98,000 violations at the start of detailed routing), detailed routing,
+antennas, fill and GDS, the ECO stage on the routed database for the misses that global-route
+detours leave, the full sign-off run with its pending list, and the routed `addr0` slew report.
+Global routing is single threaded here and takes 10 to 25 minutes.
 
 ## Layout of the repository
 
