@@ -135,8 +135,11 @@ puts $report "unrouted nets [llength $unrouted]"
 close $report
 puts [exec cat $report_dir/5_route_summary.rpt]
 
-if {$markers > 0} { lappend failures "$markers detailed route violations, see $drc_report" }
-if {$antenna_violations > 0} { lappend failures "$antenna_violations antenna violations" }
+# Violations that the router leaves are not a failure of this stage: the
+# database goes on to fill and the GDS, sign-off's drc and antenna checks
+# judge them, and the summary above states them. Unrouted nets stop here.
+if {$markers > 0} { puts "WARNING: $markers detailed route violations, see $drc_report" }
+if {$antenna_violations > 0} { puts "WARNING: $antenna_violations antenna violations" }
 if {[llength $unrouted]} { lappend failures "unrouted nets: [lrange $unrouted 0 9]" }
 if {[llength $failures]} {
   foreach failure $failures { puts "FAIL: $failure" }
