@@ -67,7 +67,8 @@ ci:
 	$(MAKE) check-floorplan
 
 # Full rebuild and sign-off, outside CI. Every check runs even after one
-# fails, and the target fails at the end if any did.
+# fails, and the target fails at the end if any did. SIGNOFF_FLAGS=--record
+# renews runs/signoff.csv after a change that moves the main figures.
 SIGNOFF_CHECKS := check-port check-port-test check-floorplan check-floorplan-test check-clock-test check-x check-x-test \
   check-scan check-scan-test check-gatesim-ihp check-gatesim-ihp-test
 
@@ -75,10 +76,11 @@ SIGNOFF_CHECKS := check-port check-port-test check-floorplan check-floorplan-tes
 signoff:
 	@mkdir -p build
 	@rm -f build/signoff_times.txt
-	@start=$$(date +%s); $(MAKE) final gds ihp; echo "build to GDS $$(( $$(date +%s) - start )) s" >> build/signoff_times.txt
-	@cat build/fhb/logs/*.time >> build/signoff_times.txt
 	@status=0; \
-	start=$$(date +%s); $(SIGNOFF) run signoff/fhb.toml -j $(THREADS) || status=1; \
+	start=$$(date +%s); $(MAKE) -k final gds ihp || { status=1; echo "FAILED: build"; }; \
+	echo "build to GDS $$(( $$(date +%s) - start )) s" >> build/signoff_times.txt; \
+	cat build/fhb/logs/*.time >> build/signoff_times.txt; \
+	start=$$(date +%s); $(SIGNOFF) run signoff/fhb.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	echo "signoff fhb $$(( $$(date +%s) - start )) s" >> build/signoff_times.txt; \
 	start=$$(date +%s); $(SIGNOFF) run signoff/fhb_ihp.toml -j $(THREADS) --only lock,design,bench,size || status=1; \
 	echo "signoff fhb_ihp $$(( $$(date +%s) - start )) s" >> build/signoff_times.txt; \

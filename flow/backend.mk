@@ -10,10 +10,11 @@ BACKEND_CELL_GDS := $(BACKEND_PLATFORM)/gds/sky130_fd_sc_hd.gds
 BACKEND_TIMING_LIB := $(PNR_BUILD)/kit/$(PNR_SRAM)_TT_1p8V_25C.lib
 KLAYOUT ?= klayout
 
-.PHONY: cts route final gds
+.PHONY: cts route eco final gds
 
 cts: $(PNR_BUILD)/4_cts.odb $(PNR_BUILD)/reports/4_cts_clock.rpt
 route: $(PNR_BUILD)/5_route.odb
+eco: $(PNR_BUILD)/5_3_eco.odb
 final: $(PNR_BUILD)/final.odb $(PNR_BUILD)/final.def $(PNR_BUILD)/reports/6_final_clock.rpt
 gds: $(PNR_BUILD)/final.gds
 
@@ -70,10 +71,33 @@ $(PNR_STAMPS)/route: pnr-force $(PNR_STAMPS)/cts
 $(PNR_BUILD)/5_route.odb: $(PNR_STAMPS)/route $(PNR_BUILD)/4_cts.odb
 	$(call pnr_stage,flow/lib/route.tcl,5_route)
 
+# Parasitics of the routed database, in a session of their own, since
+# extraction drops the router's patches from the database it runs on
+$(PNR_STAMPS)/extract: pnr-force $(PNR_STAMPS)/route
+	$(call pnr_stamp,$(PNR_STAMPS)/route flow/lib/extract.tcl flow/lib/corners.tcl $(PNR_BLOCK)/setup.tcl,$(PNR_TOOLS))
+
+$(PNR_BUILD)/5_route_slow.spef: private PNR_ENV += EXTRACT_DB=$(PNR_BUILD)/5_route.odb EXTRACT_PREFIX=$(PNR_BUILD)/5_route
+$(PNR_BUILD)/5_route_slow.spef: $(PNR_STAMPS)/extract $(PNR_BUILD)/5_route.odb
+	$(call pnr_stage,flow/lib/extract.tcl,5_2_extract)
+
+# ECO on the routed database: repair on those parasitics and incremental
+# routing of the changed nets. Like routing, it depends on the thread count.
+# The final stage does not read its result yet: that waits for a run of it.
+$(PNR_STAMPS)/eco $(PNR_BUILD)/5_3_eco.odb: private THREADS = $(ROUTE_THREADS)
+
+$(PNR_STAMPS)/eco: pnr-force $(PNR_STAMPS)/extract
+	$(call pnr_stamp,$(PNR_STAMPS)/extract flow/lib/eco.tcl flow/lib/corners.tcl $(PNR_BLOCK)/setup.tcl \
+	  $(PNR_BLOCK)/clock.tcl $(PNR_BLOCK)/eco.tcl,$(THREADS) $(PNR_TOOLS))
+
+$(PNR_BUILD)/5_3_eco.odb: private PNR_ENV += ECO_IN=$(PNR_BUILD)/5_route.odb ECO_SPEF=$(PNR_BUILD)/5_route
+$(PNR_BUILD)/5_3_eco.odb: $(PNR_STAMPS)/eco $(PNR_BUILD)/5_route_slow.spef
+	$(call pnr_stage,flow/lib/eco.tcl,5_3_eco)
+
 # Fill, final database and DEF, extracted timing
 $(PNR_STAMPS)/final: pnr-force $(PNR_STAMPS)/route
-	$(call pnr_stamp,$(PNR_STAMPS)/route flow/lib/finish.tcl $(PNR_BLOCK)/setup.tcl,$(PNR_TOOLS))
+	$(call pnr_stamp,$(PNR_STAMPS)/route flow/lib/finish.tcl flow/lib/corners.tcl $(PNR_BLOCK)/setup.tcl,$(PNR_TOOLS))
 
+$(PNR_BUILD)/final.odb: private PNR_ENV += FINISH_IN=$(PNR_BUILD)/5_route.odb
 $(PNR_BUILD)/final.odb: $(PNR_STAMPS)/final $(PNR_BUILD)/5_route.odb
 	$(call pnr_stage,flow/lib/finish.tcl,6_final)
 

@@ -1,6 +1,9 @@
 # Secchia-FHB on sky130hd: the implementation's sign-off settings
 include = "signoff/fhb.limits.toml"
 design = "designs/fhb.json"
+# A 2.35 x 1.48 mm die with eight macros and about 45,000 placed cells:
+# every tool gets three times its usual time-out.
+patience = 3
 
 [files]
 synth = "build/fhb/synth.v"

@@ -1,6 +1,7 @@
 # Final stage: fill, final database and DEF, then timing on extracted parasitics
 source $::env(BLOCK_SETUP)
-read_db $build_dir/5_route.odb
+source [file join [file dirname [info script]] corners.tcl]
+read_db [expr {[info exists ::env(FINISH_IN)] ? $::env(FINISH_IN) : "$build_dir/5_route.odb"}]
 set block [ord::get_db_block]
 set failures {}
 
@@ -15,51 +16,20 @@ if {[catch {check_placement -verbose} message]} { lappend failures "illegal plac
 write_db $build_dir/final.odb
 write_def $build_dir/final.def
 
-# Timing views at the slow and fast corners, as in the clock tree stage
-set fast_lib [file join [file dirname $slow_lib] sky130_fd_sc_hd__ff_n40C_1v95.lib]
-set sram_timing_lib $build_dir/kit/[file tail $sram_lib]
-define_corners slow fast
-read_liberty -corner slow $slow_lib
-read_liberty -corner fast $fast_lib
-read_liberty -corner slow $sram_timing_lib
-read_liberty -corner fast $sram_timing_lib
-
-set ::clock_tree_built 1
-tee -variable sdc_messages -quiet [list read_sdc $func_sdc]
-if {[string trim $sdc_messages] ne ""} {
-  puts $sdc_messages
+# Timing views at the slow and fast corners, as in the clock tree stage,
+# and the parasitics of each corner
+set messages [read_corners]
+if {$messages ne ""} {
+  puts $messages
   lappend failures "warnings while reading $func_sdc"
 }
-
-# Parasitics of each corner, from the kit's maximum and minimum extraction
-# rules. The technology LEF gives the cuts no resistance, so each takes the
-# kit's own value in ohms, from its Magic extraction rules.
 set start [clock seconds]
-set tech [ord::get_db_tech]
-foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
-  [$tech findLayer $layer] setResistance $ohms
-}
-set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
-define_process_corner -ext_model_index 0 X
-foreach {corner bound} {slow max fast min} {
-  extract_parasitics -ext_model_file $rules.$bound.calibre
-  write_spef $build_dir/final_$corner.spef
-}
-foreach corner {slow fast} { read_spef -corner $corner $build_dir/final_$corner.spef }
+extract_corners $build_dir/final
 puts "extraction took [expr {[clock seconds] - $start}] s"
 
 # Timing at both corners, functional mode
 set report $report_dir/6_final_timing.rpt
-set file [open $report w]
-foreach corner {slow fast} {
-  puts $file [format "%-4s setup wns %8.3f tns %9.3f   hold wns %8.3f tns %9.3f" $corner \
-    [sta::worst_slack -max -scene $corner] [sta::total_negative_slack -max -scene $corner] \
-    [sta::worst_slack -min -scene $corner] [sta::total_negative_slack -min -scene $corner]]
-}
-close $file
-tee -file $report -append -quiet {report_checks -scenes slow -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3}
-tee -file $report -append -quiet {report_checks -scenes fast -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 3}
-tee -file $report -append -quiet {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+timing_report $report
 puts [exec head -n 2 $report]
 
 # addr0 slew at the slow corner against the macro's own limit, which the

@@ -93,21 +93,31 @@ set antenna_diode sky130_fd_sc_hd__diode_2
 if {[catch {check_placement -verbose} message]} { lappend failures "illegal placement: $message" }
 global_connect
 
-# Detailed route on met1 to met4
+# Detailed route on met1 to met4. On this placement the router does not
+# converge: from 98,880 violations it reached 14,920 after nine iterations,
+# losing 8% an iteration at 10 to 22 minutes each (route_grown_drt2 in
+# runs/routing.rst). The first pass stops after six iterations, where the
+# steep part of the descent ends, and the violations go on to sign-off.
+# The marker report is written after every iteration, for diagnosis.
+set route_iterations 6
 set drc_report $report_dir/5_route_drc.rpt
 puts "detailed_route on [ord::thread_count] threads"
 set start [clock seconds]
-detailed_route -output_drc $drc_report \
-  -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $drc_report -drc_report_iter_step 1 \
+  -droute_end_iter $route_iterations -verbose 1
 puts "detailed_route took [expr {[clock seconds] - $start}] s"
 write_db $build_dir/5_2_route_before_antennas.odb
 
-# Antennas after detailed routing, repaired and rerouted a few times
-for {set round 1} {$round <= 3} {incr round} {
+# Antennas after detailed routing: one round of repair, and three
+# iterations of the router to connect the diodes, while the router does
+# not converge
+set antenna_rounds 1
+set antenna_route_iterations 3
+for {set round 1} {$round <= $antenna_rounds} {incr round} {
   if {[check_antennas] == 0} break
   repair_antennas $antenna_diode -ratio_margin 30
   detailed_route -output_drc $drc_report \
-    -droute_end_iter 64 -verbose 1
+    -droute_end_iter $antenna_route_iterations -verbose 1
 }
 check_antennas -report_file $report_dir/5_route_antennas.rpt
 

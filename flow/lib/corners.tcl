@@ -1,0 +1,60 @@
+# Timing corners and extraction, shared by the stages after routing.
+# Sourced after the block's setup.tcl, whose slow_lib, sram_lib, build_dir
+# and func_sdc it reads.
+
+# Slow and fast cell Liberty; the SRAM's run-time timing view (typical only,
+# without its 0.04 ns max_transition) at both, derated by the SDC. Returns
+# the SDC reader's messages, which a stage treats as a failure.
+proc read_corners {} {
+  global slow_lib sram_lib build_dir func_sdc
+  set fast_lib [file join [file dirname $slow_lib] sky130_fd_sc_hd__ff_n40C_1v95.lib]
+  set sram_timing_lib $build_dir/kit/[file tail $sram_lib]
+  define_corners slow fast
+  read_liberty -corner slow $slow_lib
+  read_liberty -corner fast $fast_lib
+  read_liberty -corner slow $sram_timing_lib
+  read_liberty -corner fast $sram_timing_lib
+  set ::clock_tree_built 1
+  tee -variable messages -quiet [list read_sdc $func_sdc]
+  return [string trim $messages]
+}
+
+# Parasitics of each corner from the kit's maximum and minimum extraction
+# rules, written as PREFIX_CORNER.spef and read back. The technology LEF
+# gives the cuts no resistance, so each takes the kit's own value in ohms,
+# from its Magic extraction rules.
+proc extract_corners {prefix} {
+  set tech [ord::get_db_tech]
+  foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
+    [$tech findLayer $layer] setResistance $ohms
+  }
+  set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+  define_process_corner -ext_model_index 0 X
+  foreach {corner bound} {slow max fast min} {
+    extract_parasitics -ext_model_file $rules.$bound.calibre
+    write_spef ${prefix}_$corner.spef
+  }
+  foreach corner {slow fast} { read_spef -corner $corner ${prefix}_$corner.spef }
+}
+
+# Worst and total slack per corner, one line each, in functional mode
+proc slack_lines {} {
+  set lines {}
+  foreach corner {slow fast} {
+    lappend lines [format "%-4s setup wns %8.3f tns %9.3f   hold wns %8.3f tns %9.3f" $corner \
+      [sta::worst_slack -max -scene $corner] [sta::total_negative_slack -max -scene $corner] \
+      [sta::worst_slack -min -scene $corner] [sta::total_negative_slack -min -scene $corner]]
+  }
+  return [join $lines \n]
+}
+
+# Slack summary, five paths per group at each corner and the electrical
+# violators, into one report
+proc timing_report {report} {
+  set file [open $report w]
+  puts $file [slack_lines]
+  close $file
+  tee -file $report -append -quiet {report_checks -scenes slow -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3}
+  tee -file $report -append -quiet {report_checks -scenes fast -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 3}
+  tee -file $report -append -quiet {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+}

@@ -1,0 +1,149 @@
+# ECO stage on the routed database: timing repair on extracted parasitics,
+# then incremental global and detailed routing of the changed nets only
+#
+# A round: read both corners' parasitics, remove the fill, repair setup in functional mode and hold
+# with the test controls free, legalize the new and resized cells with
+# every other cell locked, destroy the wires of each net whose pins changed
+# or moved, route those nets again, and repair antennas. The block's own
+# edits, if any, come from $block_dir/eco.tcl, between repair and
+# legalization.
+source $::env(BLOCK_SETUP)
+source $block_dir/clock.tcl
+source [file join [file dirname [info script]] corners.tcl]
+# The input is the routed database with the parasitics that the extraction
+# stage took from it in another session: extraction drops the detailed
+# router's patches from the database that it runs on.
+set eco_in [expr {[info exists ::env(ECO_IN)] ? $::env(ECO_IN) : "$build_dir/5_route.odb"}]
+set eco_spef [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : "$build_dir/5_route"}]
+set eco_out [expr {[info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "$build_dir/5_3_eco.odb"}]
+set eco_dir [file dirname $eco_out]
+read_db $eco_in
+set block [ord::get_db_block]
+set failures {}
+
+set messages [read_corners]
+if {$messages ne ""} {
+  puts $messages
+  lappend failures "warnings while reading $func_sdc"
+}
+set_dont_use $dont_use_cells
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+foreach corner {slow fast} { read_spef -corner $corner ${eco_spef}_$corner.spef }
+timing_report $report_dir/5_3_eco_before.rpt
+puts "before the ECO\n[slack_lines]"
+
+# Each instance's master and place, and each net's pins, before the repair
+proc instance_state {block} {
+  set state {}
+  foreach inst [$block getInsts] {
+    dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $state
+}
+proc net_pins {net} {
+  lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
+}
+set before [instance_state $block]
+set pins_before {}
+foreach net [$block getNets] { dict set pins_before [$net getName] [net_pins $net] }
+
+set worst_setup [expr {min([sta::worst_slack -max -scene slow], [sta::worst_slack -max -scene fast])}]
+set worst_hold [expr {min([sta::worst_slack -min -scene slow], [sta::worst_slack -min -scene fast])}]
+if {$worst_setup >= 0 && $worst_hold >= 0} {
+  puts "no setup or hold miss: the database is written unchanged"
+  write_db $eco_out
+  exit 0
+}
+
+remove_fillers
+global_route -start_incremental
+set start [clock seconds]
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+unset_case_analysis [get_ports $test_controls]
+repair_timing -hold -hold_margin $hold_margin
+set_case_analysis 0 [get_ports $test_controls]
+source $block_dir/eco.tcl
+puts "repair took [expr {[clock seconds] - $start}] s"
+
+# Legalize the new and resized cells only
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    dict set changed $name 1
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+if {[catch {check_placement -verbose} message]} { lappend failures "illegal placement: $message" }
+
+# Wires of each net that touches a new, resized or moved cell, or whose
+# pins changed, are destroyed so that the routers route it again
+set after [instance_state $block]
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+  set name [$net getName]
+  set touched [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
+  if {!$touched} {
+    foreach iterm [$net getITerms] {
+      set inst [[$iterm getInst] getName]
+      if {[dict exists $changed $inst] || [dict get $before $inst] ne [dict get $after $inst]} {
+        set touched 1
+        break
+      }
+    }
+  }
+  if {$touched && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+puts "[dict size $changed] new or resized cells, wires of $rerouted nets destroyed"
+global_route -end_incremental
+global_connect
+
+set drc_report $report_dir/5_3_eco_drc.rpt
+set start [clock seconds]
+detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+for {set round 1} {$round <= 3} {incr round} {
+  if {[check_antennas] == 0} break
+  repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+  detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+}
+puts "routing took [expr {[clock seconds] - $start}] s"
+write_db $eco_out
+
+# Timing after the ECO on fresh parasitics. Extraction drops the router's
+# patches, so it comes after the database is written, and the final stage
+# extracts again from the written database.
+extract_corners $eco_dir/eco_after
+timing_report $report_dir/5_3_eco_after.rpt
+puts "after the ECO\n[slack_lines]"
+
+set markers 0
+set file [open $drc_report]
+foreach line [split [read $file] \n] {
+  if {[string match {*violation type:*} $line]} { incr markers }
+}
+close $file
+set report [open $report_dir/5_3_eco_summary.rpt w]
+puts $report "new or resized cells [dict size $changed]"
+puts $report "rerouted nets $rerouted"
+puts $report "detailed route violations $markers"
+puts $report "antenna violations [check_antennas]"
+close $report
+puts [exec cat $report_dir/5_3_eco_summary.rpt]
+if {$markers > 0} { puts "WARNING: $markers detailed route violations, see $drc_report" }
+if {[llength $failures]} {
+  foreach failure $failures { puts "FAIL: $failure" }
+  exit 1
+}
