@@ -59,17 +59,24 @@ endef
 $(PNR_BUILD)/reports/4_cts_clock.rpt: $(PNR_STAMPS)/clock_report $(PNR_BUILD)/4_cts.odb
 	$(call clock_report,$(PNR_BUILD)/4_cts.odb,)
 
-# Global route, antennas and detailed route. The routed result depends on
+# Global and detailed route. The routed result depends on
 # the router's thread count, so that is part of the stamp, and routing has
 # a thread count of its own.
 ROUTE_THREADS ?= 12
-$(PNR_STAMPS)/route $(PNR_BUILD)/5_route.odb: private THREADS = $(ROUTE_THREADS)
+$(PNR_STAMPS)/route $(PNR_BUILD)/5_2_route_before_antennas.odb: private THREADS = $(ROUTE_THREADS)
 
 $(PNR_STAMPS)/route: pnr-force $(PNR_STAMPS)/cts
 	$(call pnr_stamp,$(PNR_STAMPS)/cts flow/lib/route.tcl $(PNR_BLOCK)/setup.tcl,$(THREADS) $(PNR_TOOLS))
 
-$(PNR_BUILD)/5_route.odb: $(PNR_STAMPS)/route $(PNR_BUILD)/4_cts.odb
+$(PNR_BUILD)/5_2_route_before_antennas.odb: $(PNR_STAMPS)/route $(PNR_BUILD)/4_cts.odb
 	$(call pnr_stage,flow/lib/route.tcl,5_route)
+
+# Antennas and the routing summary
+$(PNR_STAMPS)/antennas: pnr-force $(PNR_STAMPS)/route
+	$(call pnr_stamp,$(PNR_STAMPS)/route flow/lib/antennas.tcl $(PNR_BLOCK)/setup.tcl,$(PNR_TOOLS))
+
+$(PNR_BUILD)/5_route.odb: $(PNR_STAMPS)/antennas $(PNR_BUILD)/5_2_route_before_antennas.odb
+	$(call pnr_stage,flow/lib/antennas.tcl,5_2_antennas)
 
 # Parasitics of the routed database, in a session of their own, since
 # extraction drops the router's patches from the database it runs on

@@ -40,6 +40,79 @@ started detailed routing at 07:41. It was still running when this record was wri
     [INFO DRT-0195] Start 1st optimization iteration.
         Completing 70% with 87735 violations.
 
+The first ``route_grown_drt`` run ended with the session. It was repeated on commit 391fe79
+(``route_grown_drt2``: the same flow, with the clock-tree stage rebuilt after the SRAM LEF copy's
+new stamp). Global routing took 519 s and left 952 overflowed gcells; the detailed router, on 12
+threads, then lost about 8% of its violations an iteration from the fourth on, with iterations
+growing longer::
+
+    [INFO DRT-0199]   Number of violations = 98880.    iteration 0,  6:58
+    [INFO DRT-0199]   Number of violations = 74586.    iteration 1,  8:00
+    [INFO DRT-0199]   Number of violations = 70917.    iteration 2,  7:41
+    [INFO DRT-0199]   Number of violations = 33386.    iteration 3, 14:56
+    [INFO DRT-0199]   Number of violations = 22459.    iteration 4, 11:38
+    [INFO DRT-0199]   Number of violations = 19180.    iteration 5, 10:46
+    [INFO DRT-0199]   Number of violations = 17674.    iteration 6,  9:38
+    [INFO DRT-0199]   Number of violations = 16203.    iteration 7,  9:05
+    [INFO DRT-0199]   Number of violations = 14920.    iteration 8, 21:58
+
+At that rate the router would not have finished within a session, so the run was stopped in its
+ninth iteration. Diagnosis, from the run's own reports:
+
+- Global routing's 817 listed congestion entries are almost all in the bottom row of banks:
+  vertical congestion in the west vertical channel below the lower horizontal channel (294), over
+  banks 1 and 3 through the gaps in their obstructions (161 and 155), and horizontal congestion
+  there (107). Both bottom channel mouths carry the south edge's pins: the pass-through outputs
+  (136) in the west, and the APB, air-time, status and scan ports (about 160) in the east, and the
+  west vertical channel also carries the pass-through bus from the north edge.
+- The detailed router's markers after its second iteration (the repeated run writes them after
+  each iteration, ``-drc_report_iter_step 1``; the report keeps the first 10,000 of each type) are
+  shorts and spacing on met1 (15,287 of 20,394 listed), 5,904 of them in the centre slot and most
+  of the rest in the channels beside the banks' edges. Global routing gives met1 its full track
+  supply (no layer adjustment) and puts 51% of the routing demand on it, and in the dense centre
+  the detailed router cannot realise those met1 segments among the cells' own met1 pins.
+
+So the routing stage now stops the detailed router after six iterations (0 to 5), with one
+antenna round of three iterations, and carries the violations to sign-off; the fix belongs to the
+floorplan and placement (less met1 demand in the centre slot, and the south pins spread over
+both bottom channel mouths), not to more router iterations.
+
+The next run (``route_grown_drt3``, commit 599214f: six iterations, then one antenna round)
+repeated global routing exactly (519 s, 952 overflowed gcells) and detailed routing's first six
+iterations to the same counts, and ran a seventh (``-droute_end_iter 6`` counts from zero to six).
+Detailed routing took 4,282 s and ended with 17,674 violations::
+
+    Viol/Layer        mcon   met1    via   met2   via2   met3   met4
+    Cut Spacing         31      0      2      0      1      0      0
+    Metal Spacing        0   2363      0   1460      0    388     92
+    Recheck              0      1      0      4      0      0      0
+    Short                0   8290      7   4107      0    759    169
+    Total wire length on LAYER met1 = 1206714 um.
+    Total wire length on LAYER met2 = 1072341 um.
+
+met1 carries 38% of the 3,154,880 um of signal wire, and holds 60% of the violations. The stage
+then wrote ``5_2_route_before_antennas.odb``, found 946 net and 1,106 pin antenna violations,
+and its repair round failed::
+
+    [INFO GRT-0012] Found 1292 antenna violations.
+    [WARNING GRT-0243] Unable to repair antennas on net with diodes.
+    [ERROR DRT-0352] Input route guides are congested.
+
+Repair reroutes the changed nets globally, and with the overflow left the detailed router
+refuses the new guides. The stage is now two: ``flow/lib/route.tcl`` ends where the database
+before antennas is written, and ``flow/lib/antennas.tcl`` checks antennas, writes
+``5_route.odb`` and the routing summary, and does not repair while global routing overflows.
+The new ``route.tcl`` is the first part of the one that ran, command for command, so the
+database that ``route_grown_drt3`` wrote is taken as its result: its stamp was written for the
+new script, not rebuilt. The summary of the routed database::
+
+    global route overflow 952
+    detailed route violations 14349
+    antenna violations 946
+    unrouted nets 0
+
+(The marker report lists 14,349 markers against the router's own count of 17,674.)
+
 ==========================  ===========  ========  ===========  ============  ==========
 Run                         Grt (s)      Overflow  Slow WNS     Fast hold     Detailed
 ==========================  ===========  ========  ===========  ============  ==========

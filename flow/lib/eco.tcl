@@ -111,13 +111,16 @@ puts "[dict size $changed] new or resized cells, wires of $rerouted nets destroy
 global_route -end_incremental
 global_connect
 
+# The router's iterations are bounded as in the routing stage, since it
+# does not converge on this placement yet
+set eco_route_iterations 6
 set drc_report $report_dir/5_3_eco_drc.rpt
 set start [clock seconds]
-detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
-for {set round 1} {$round <= 3} {incr round} {
+detailed_route -output_drc $drc_report -droute_end_iter $eco_route_iterations -verbose 1
+for {set round 1} {$round <= 1} {incr round} {
   if {[check_antennas] == 0} break
   repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
-  detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+  detailed_route -output_drc $drc_report -droute_end_iter 3 -verbose 1
 }
 puts "routing took [expr {[clock seconds] - $start}] s"
 write_db $eco_out

@@ -1,4 +1,5 @@
-# Routing stage: global route, antennas, detailed route
+# Routing stage: global route and detailed route. Antennas and the routing
+# summary are the next stage's (flow/lib/antennas.tcl).
 source $::env(BLOCK_SETUP)
 read_db $build_dir/4_cts.odb
 set block [ord::get_db_block]
@@ -108,49 +109,6 @@ detailed_route -output_drc $drc_report -drc_report_iter_step 1 \
 puts "detailed_route took [expr {[clock seconds] - $start}] s"
 write_db $build_dir/5_2_route_before_antennas.odb
 
-# Antennas after detailed routing: one round of repair, and three
-# iterations of the router to connect the diodes, while the router does
-# not converge
-set antenna_rounds 1
-set antenna_route_iterations 3
-for {set round 1} {$round <= $antenna_rounds} {incr round} {
-  if {[check_antennas] == 0} break
-  repair_antennas $antenna_diode -ratio_margin 30
-  detailed_route -output_drc $drc_report \
-    -droute_end_iter $antenna_route_iterations -verbose 1
-}
-check_antennas -report_file $report_dir/5_route_antennas.rpt
-
-write_db $build_dir/5_route.odb
-
-# Routing summary
-set markers 0
-set file [open $drc_report]
-foreach line [split [read $file] \n] {
-  if {[string match {*violation type:*} $line]} { incr markers }
-}
-close $file
-set unrouted {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-  if {[$net getWire] eq "NULL"} { lappend unrouted [$net getName] }
-}
-set antenna_violations [check_antennas]
-set report [open $report_dir/5_route_summary.rpt w]
-puts $report "global route overflow $overflow"
-puts $report "detailed route violations $markers"
-puts $report "antenna violations $antenna_violations"
-puts $report "unrouted nets [llength $unrouted]"
-close $report
-puts [exec cat $report_dir/5_route_summary.rpt]
-
-# Violations that the router leaves are not a failure of this stage: the
-# database goes on to fill and the GDS, sign-off's drc and antenna checks
-# judge them, and the summary above states them. Unrouted nets stop here.
-if {$markers > 0} { puts "WARNING: $markers detailed route violations, see $drc_report" }
-if {$antenna_violations > 0} { puts "WARNING: $antenna_violations antenna violations" }
-if {[llength $unrouted]} { lappend failures "unrouted nets: [lrange $unrouted 0 9]" }
 if {[llength $failures]} {
   foreach failure $failures { puts "FAIL: $failure" }
   exit 1
