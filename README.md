@@ -10,15 +10,18 @@ IHP SG13G2, cycle-identical to it at 75 MHz. IHP is synthesized only, as the ref
 
 ![Placed fhb on sky130hd: eight SRAM banks in a 3 x 3 grid, logic in the centre and the channels](runs/fhb_layout.png)
 
-The picture is the placed database of commit 21eb334 (run `place_grown`), with the port pins; the routed picture replaces it once a routing run completes.
+The picture is the placed database of commit 21eb334 (run `place_grown`), with the port pins; no routed picture is committed yet.
 
-**Status: not signed off.** The RTL, the bench, the flow through the clock tree and the own
-checks are in place, and the routing stage runs global routing and starts detailed routing
-(`runs/routing.rst`). Detailed routing starts from about 98,000 violations and no run has
-finished it, so there is no GDS and the full sign-off run has not been made. The RTL stands at
-commit 09cf403, the last commit that changed a file under `rtl/`. No run so far has called for
-an RTL change, and the freeze is to be declared on that commit once a full sign-off run has been
-made on it. Coverage is in CI already.
+**Status: not signed off.** The flow now runs to a GDS (commit e8a8468, run `route_grown_drt3`):
+global routing leaves 952 overflowed gcells, detailed routing was stopped after seven iterations
+with 17,674 violations (60% on met1), and antenna repair is not run while global routing
+overflows (946 nets break the rule). The first full sign-off run on that GDS
+(`make signoff SIGNOFF_FLAGS=--record`) did not complete in this pass: its netlist checks (rtl,
+structure, crossings, equiv, power, ir) stop because 72 address-buffer output nets carry the
+same names as their buffers, which Yosys rejects; drc, lvs and gatesim had not reported when it
+was stopped. signoff/pending is not written yet. The RTL stands at commit 09cf403, the last
+commit that changed a file under `rtl/`; the freeze is not declared, since no full sign-off run
+has completed on it. Coverage is in CI. Diagnosis of the routing in `runs/routing.rst`.
 
 ## Targets and measured results
 
@@ -27,13 +30,13 @@ slow and fast corners, and are estimates.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Core clock | 75 MHz, ss 1.60 V 100 C | after the clock tree +0.106 ns (placement parasitics, estimate); on global routes -1.130 ns | 21eb334, `cts_grown`; f1505eb, `route_grown` |
-| Hold | met at ss and ff | after the clock tree +0.041 ns at ff (estimate); on global routes -0.258 ns | 21eb334, `cts_grown`; f1505eb, `route_grown` |
+| Core clock | 75 MHz, ss 1.60 V 100 C | routed, sign-off: -2.443 ns setup at ss in `func` (134 of 13,304 endpoints, TNS -84.9 ns; estimate) | e8a8468, `route_grown_drt3` |
+| Hold | met at ss and ff | routed, sign-off: -0.194 ns at ff, -0.445 ns at ss, -0.314 ns at tt (estimate) | e8a8468, `route_grown_drt3` |
 | Cells | about 37,000 | 36,405 logic cells and 47 clock gates at synthesis | 09cf403, `make synth` |
 | Half-band length | 19 to 31 taps | 19 | 09cf403 |
 | Utilization at placement | 46% | 46.3% (453,220 um2 of cells and taps) | 21eb334, `place_grown` |
 | Core and die | 1.6:1 | core 2328.5 x 1455.2 um, die 2353.4 x 1482.4 um | 21eb334, `place_grown` |
-| `addr0` slew | 40 ps | 38.9 ps at placement (estimate); routed figure not yet measured | 21eb334, `place_grown` |
+| `addr0` slew | 40 ps | routed: worst 40.1 ps at ss, 1 of 72 pins over (estimate; `runs/fhb_routed_addr0_slew.txt`) | e8a8468, `route_grown_drt3` |
 | Ingress throughput | 256 cycles a symbol | `bench_ingress_cycles` 256 | 1f2c682, signoff bench |
 | Underruns | 0 | `bench_underruns` 0 | 1f2c682, signoff bench |
 | Release to first DUC sample | 16 cycles at most | `bench_max_release_cycles` 15 | 1f2c682, signoff bench |
@@ -42,19 +45,19 @@ slow and fast corners, and are estimates.
 | Flop counts, IHP against sky130 | equal outside the wrappers | 6,217 and 6,217, no foreign cell | 09cf403, `make check-port` |
 | Bench on the IHP netlist | passes | all eight runs pass (kit cell models, Verilator) | e9b65b3, `make check-gatesim-ihp` |
 | SRAM read-data register clocked no later than `clk0` | every bank, both corners | met after the clock tree, least margin 0.176 ns at ff (placement parasitics) | 21eb334, `cts_grown` |
-| Clock skew and insertion, `clk` | reported | slow: skew 0.77 ns, mean insertion 3.79 ns; fast: 0.29 ns, 1.51 ns (placement parasitics) | 21eb334, `cts_grown` |
-| Global routing overflow | none | 846 gcells after 10 congestion iterations, 58 after 30 | f1505eb, `route_grown`; aa3c031, `grt_grown_30` |
-| Detailed routing, antennas | clean | 97,822 router violations after the first iteration; not finished | ac0bb9f, `route_grown_drt` |
+| Clock skew and insertion, `clk` | reported | routed, extracted: slow skew 1.33 ns, mean insertion 4.08 ns; fast 0.45 ns, 1.49 ns; `pclk` slow 0.06 ns, 0.89 ns | e8a8468, `route_grown_drt3` |
+| Global routing overflow | none | 952 gcells after 10 congestion iterations | e8a8468, `route_grown_drt3` |
+| Detailed routing, antennas | clean | 17,674 router violations after seven iterations (stopped, not converging); 946 nets over the antenna rule, not repaired | e8a8468, `route_grown_drt3` |
 | Static IR drop | 3% per rail | not run | |
-| DRC, LVS | clean | not run | |
+| DRC, LVS | clean | run started on the routed GDS, not reported in this pass | |
 | Scan chains | eight in `clk`, one in `pclk` | 801 x 7, 797 and 77 flops, all shift correctly | 21eb334, `make check-scan` on `place_grown` |
 | Control outputs after reset | never unknown | met in a four-state Icarus run | 1f2c682, `make check-x` |
 
-Open items: routability of the channels (846 overflowed gcells after 10 congestion iterations,
-58 after 30, and about 98,000 violations at the start of detailed routing), detailed routing,
-antennas, fill and GDS, the ECO stage on the routed database for the misses that global-route
-detours leave, the full sign-off run with its pending list, and the routed `addr0` slew report.
-Global routing is single threaded here and takes 10 to 25 minutes.
+Open items: routability (952 overflowed gcells, met1 shorts and spacing in the centre slot and
+the channels, congestion at the bottom channel mouths), antenna repair, the address-buffer net
+names that stop sign-off's netlist checks, a completed full sign-off run with its pending list,
+the ECO stage (`make eco`, drafted in flow/lib/eco.tcl, never run), setup and hold repair on the
+routed database, and the RTL freeze.
 
 ## Layout of the repository
 
