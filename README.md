@@ -8,9 +8,9 @@ names with its cyclic prefix replayed from the buffer tail, interpolates each st
 pass-through bus through two pipeline stages. This is the sky130hd port of a part that ships on
 IHP SG13G2, cycle-identical to it at 75 MHz. IHP is synthesized only, as the reference.
 
-![Placed fhb on sky130hd: eight SRAM banks in a 3 x 3 grid, logic in the centre and the channels](runs/fhb_layout.png)
+![Routed fhb on sky130hd: eight SRAM banks in a 3 x 3 grid, logic in the centre and the channels](runs/fhb_layout.png)
 
-The picture is the placed database of commit 21eb334 (run `place_grown`), with the port pins; no routed picture is committed yet.
+The picture is the final database of commit e8a8468 (run `route_grown_drt3`, `make layout-picture`): routed with 17,674 detailed-routing violations left, not clean.
 
 **Status: not signed off.** The flow now runs to a GDS (commit e8a8468, run `route_grown_drt3`):
 global routing leaves 952 overflowed gcells, detailed routing was stopped after seven iterations
