@@ -15,11 +15,12 @@ The picture is the final database of commit e8a8468 (run `route_grown_drt3`, `ma
 **Status: not signed off.** The flow now runs to a GDS (commit e8a8468, run `route_grown_drt3`):
 global routing leaves 952 overflowed gcells, detailed routing was stopped after seven iterations
 with 17,674 violations (60% on met1), and antenna repair is not run while global routing
-overflows (946 nets break the rule). The first full sign-off run on that GDS
-(`make signoff SIGNOFF_FLAGS=--record`) did not complete in this pass: its netlist checks (rtl,
-structure, crossings, equiv, power, ir) stop because 72 address-buffer output nets carry the
-same names as their buffers, which Yosys rejects; drc, lvs and gatesim had not reported when it
-was stopped. signoff/pending is not written yet. The RTL stands at commit 09cf403, the last
+overflows (946 nets break the rule). The first full sign-off run on that GDS (`make signoff SIGNOFF_FLAGS=--record`, both modes,
+every corner) completed in 676 s with SIGNOFF FAIL: 15 checks pass; gatesim, equiv, rtl,
+structure, crossings, power and ir stop because 72 address-buffer output nets carry the same
+names as their buffers, which Yosys rejects; routing (12,659 router markers), antenna (946
+nets), drc (2,785 markers, most m1.2), lvs (184 shorts, 76 wires touching the SRAMs' inner
+met1), slack, clocks (tt clock-pin slew 194 ps over 150) and electrical fail. signoff/pending is not written yet. The RTL stands at commit 09cf403, the last
 commit that changed a file under `rtl/`; the freeze is not declared, since no full sign-off run
 has completed on it. Coverage is in CI. Diagnosis of the routing in `runs/routing.rst`.
 
@@ -48,8 +49,8 @@ slow and fast corners, and are estimates.
 | Clock skew and insertion, `clk` | reported | routed, extracted: slow skew 1.33 ns, mean insertion 4.08 ns; fast 0.45 ns, 1.49 ns; `pclk` slow 0.06 ns, 0.89 ns | e8a8468, `route_grown_drt3` |
 | Global routing overflow | none | 952 gcells after 10 congestion iterations | e8a8468, `route_grown_drt3` |
 | Detailed routing, antennas | clean | 17,674 router violations after seven iterations (stopped, not converging); 946 nets over the antenna rule, not repaired | e8a8468, `route_grown_drt3` |
-| Static IR drop | 3% per rail | not run | |
-| DRC, LVS | clean | run started on the routed GDS, not reported in this pass | |
+| Static IR drop | 3% per rail | not measured: sign-off's power and ir stop on the netlist names | a228dea, full sign-off run |
+| DRC, LVS | clean | drc 2,785 markers; lvs 184 shorts and 76 wires into the SRAMs' inner met1 | a228dea, full sign-off run on `route_grown_drt3` |
 | Scan chains | eight in `clk`, one in `pclk` | 801 x 7, 797 and 77 flops, all shift correctly | 21eb334, `make check-scan` on `place_grown` |
 | Control outputs after reset | never unknown | met in a four-state Icarus run | 1f2c682, `make check-x` |
 
