@@ -11,6 +11,22 @@ filler_placement $fill_cells
 global_connect
 if {[catch {check_placement -verbose} message]} { lappend failures "illegal placement: $message" }
 
+# A net and a cell of one name cannot both stand in a flat Verilog netlist,
+# which sign-off writes from this database: a net that shares its name
+# with a cell takes the suffix _net (the floorplan's address buffers drove
+# nets of their own names until the floorplan stage named them so itself)
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    if {[$block findNet ${name}_net] ne "NULL" || ![$net rename ${name}_net]} {
+      lappend failures "net $name shares its name with a cell and cannot be renamed"
+    }
+    incr renamed
+  }
+}
+puts "renamed $renamed nets that shared a name with a cell"
+
 # The database and DEF are written before extraction, which drops the
 # detailed router's patches
 write_db $build_dir/final.odb
