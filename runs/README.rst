@@ -19,11 +19,17 @@ Run                        Commit   Stage       WNS (ns)  TNS (ns)  Hold (ns)  O
 ``grt_grown_30``           aa3c031  global rt.  -3.999    -404.286  -0.241     58        --      --
 ``route_grown``            f1505eb  global rt.  -1.130    -18.223   -0.258     846       --      --
 ``route_grown_drt``        ac0bb9f  det. route  --        --        --         846       97,822  --
+``route_grown_drt2``       391fe79  det. route  --        --        --         952       14,920  --
+``route_grown_drt3``       599214f  det. route  -2.443    -84.92    -0.445     952       17,674  462,614
 =========================  =======  ==========  ========  ========  =========  ========  ======  ===============
 
 Records: ``synthesis_and_taps.rst`` (the first two rows), ``cts_19taps.rst``,
-``placement_crossings.rst``, ``global_route_banks.rst``, ``cts_balance.rst`` and ``routing.rst``.
+``placement_crossings.rst``, ``global_route_banks.rst``, ``cts_balance.rst``, ``routing.rst`` and
+``signoff.rst`` (the full sign-off runs).
 Hold is the worst of the two corners. Overflow is global routing's, on the placed database for
 placement rows and on the clock-tree database for the others. ``1f2c682+`` is that commit with
 the changes the record names. The DRC column of ``route_grown_drt`` is the detailed router's
-count after its first iteration, with the run still going.
+count after its first iteration, with the run still going. ``route_grown_drt2`` was stopped in
+its ninth iteration; its DRC column is the count after the eighth. The slacks of
+``route_grown_drt3`` are sign-off's on the extracted GDS (commit ad6d22f), its DRC column the
+router's count after seven iterations, and its cell area sign-off's.

@@ -10,6 +10,7 @@ fhb,exceptions,15
 fhb,hold_slack_ns,-0.444704
 fhb,max_delays_ns,13.333
 fhb,period_ns,13.333
+fhb,power_mw,112.038
 fhb,setup_slack_ns,-2.44292
 fhb,synth_cells,36444
 fhb,timed_endpoints,35963

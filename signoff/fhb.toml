@@ -37,6 +37,11 @@ what = "unread_input"
 names = ["apb_penable"]
 reason = "the slave starts a transfer on psel and raises pready only after the crossing to clk and back, several pclk cycles after the access phase has begun, so penable carries no information for it"
 
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]", "apb_pstrb[3]"]
+reason = "no register of the register file has a bit above 18, so the slave holds write data 18 to 0 and strobes 2 to 0 only, and writes to the upper bits have no effect (rtl/fhb_apb.sv, held request fields)"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }

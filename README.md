@@ -12,17 +12,16 @@ IHP SG13G2, cycle-identical to it at 75 MHz. IHP is synthesized only, as the ref
 
 The picture is the final database of commit e8a8468 (run `route_grown_drt3`, `make layout-picture`): routed with 17,674 detailed-routing violations left, not clean.
 
-**Status: not signed off.** The flow now runs to a GDS (commit e8a8468, run `route_grown_drt3`):
-global routing leaves 952 overflowed gcells, detailed routing was stopped after seven iterations
-with 17,674 violations (60% on met1), and antenna repair is not run while global routing
-overflows (946 nets break the rule). The first full sign-off run on that GDS (`make signoff SIGNOFF_FLAGS=--record`, both modes,
-every corner) completed in 676 s with SIGNOFF FAIL: 15 checks pass; gatesim, equiv, rtl,
-structure, crossings, power and ir stop because 72 address-buffer output nets carry the same
-names as their buffers, which Yosys rejects; routing (12,659 router markers), antenna (946
-nets), drc (2,785 markers, most m1.2), lvs (184 shorts, 76 wires touching the SRAMs' inner
-met1), slack, clocks (tt clock-pin slew 194 ps over 150) and electrical fail. signoff/pending is not written yet. The RTL stands at commit 09cf403, the last
-commit that changed a file under `rtl/`; the freeze is not declared, since no full sign-off run
-has completed on it. Coverage is in CI. Diagnosis of the routing in `runs/routing.rst`.
+**Status: not signed off. RTL frozen at commit 09cf403**, the last commit that changed a file
+under `rtl/`; from here only the flow, the constraints and the sign-off settings change, and coverage
+runs in CI. The flow runs to a GDS (run `route_grown_drt3`): global routing leaves 952 overflowed
+gcells in the west vertical channel, detailed routing was stopped after seven iterations with 17,674
+violations, and antennas are not repaired while global routing overflows. The full sign-off run on
+that GDS (commit ad6d22f, `make signoff SIGNOFF_FLAGS=--record`, both modes, every corner) ended
+SIGNOFF FAIL with 21 checks passed; structure failed on 14 unread APB write-data bits that no register
+holds, now listed under `[[allow]]` with their reason; routing, antenna, drc, lvs, slack, clocks and
+electrical fail, and each miss stands in `signoff/pending` with its figure. Records in
+`runs/signoff.rst` and `runs/routing.rst`.
 
 ## Targets and measured results
 
@@ -31,8 +30,8 @@ slow and fast corners, and are estimates.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Core clock | 75 MHz, ss 1.60 V 100 C | routed, sign-off: -2.443 ns setup at ss in `func` (134 of 13,304 endpoints, TNS -84.9 ns; estimate) | e8a8468, `route_grown_drt3` |
-| Hold | met at ss and ff | routed, sign-off: -0.194 ns at ff, -0.445 ns at ss, -0.314 ns at tt (estimate) | e8a8468, `route_grown_drt3` |
+| Core clock | 75 MHz, ss 1.60 V 100 C | routed, sign-off: -2.443 ns setup at ss in `func` (134 of 13,304 endpoints, TNS -84.9 ns), +4.241 at tt, +4.795 at ff; `shift` +3.453, +8.445, +10.388 (estimates) | ad6d22f, full sign-off run on `route_grown_drt3` |
+| Hold | met at ss and ff | routed, sign-off: -0.194 ns at ff, -0.445 ns at ss, -0.314 ns at tt, the same in `func` and `shift` (estimate) | ad6d22f, full sign-off run on `route_grown_drt3` |
 | Cells | about 37,000 | 36,405 logic cells and 47 clock gates at synthesis | 09cf403, `make synth` |
 | Half-band length | 19 to 31 taps | 19 | 09cf403 |
 | Utilization at placement | 46% | 46.3% (453,220 um2 of cells and taps) | 21eb334, `place_grown` |
@@ -49,16 +48,19 @@ slow and fast corners, and are estimates.
 | Clock skew and insertion, `clk` | reported | routed, extracted: slow skew 1.33 ns, mean insertion 4.08 ns; fast 0.45 ns, 1.49 ns; `pclk` slow 0.06 ns, 0.89 ns | e8a8468, `route_grown_drt3` |
 | Global routing overflow | none | 952 gcells after 10 congestion iterations | e8a8468, `route_grown_drt3` |
 | Detailed routing, antennas | clean | 17,674 router violations after seven iterations (stopped, not converging); 946 nets over the antenna rule, not repaired | e8a8468, `route_grown_drt3` |
-| Static IR drop | 3% per rail | not measured: sign-off's power and ir stop on the netlist names | a228dea, full sign-off run |
-| DRC, LVS | clean | drc 2,785 markers; lvs 184 shorts and 76 wires into the SRAMs' inner met1 | a228dea, full sign-off run on `route_grown_drt3` |
+| Static IR drop | 3% per rail | VDD 0.035% (0.623 mV), VSS 0.034% (0.618 mV), supplies ideal at the met5 pins (estimate) | ad6d22f, full sign-off run on `route_grown_drt3` |
+| Power | reported | 112 mW at tt on the bench's workload, 56.7 mW of it in the macros (estimate) | ad6d22f, full sign-off run on `route_grown_drt3` |
+| DRC, LVS | clean | drc 2,785 markers; lvs 184 shorts and 76 wires into the SRAMs' inner met1 | ad6d22f, full sign-off run on `route_grown_drt3` |
+| Netlist checks on the routed database | pass | gatesim, equiv, rtl, crossings pass; structure passes with the unread APB bits listed | ad6d22f, full sign-off run on `route_grown_drt3` |
+| Clock-pin slew at tt | 150 ps | 194.4 ps, 953 of 6,481 pins over | ad6d22f, full sign-off run on `route_grown_drt3` |
+| Port buffers | every switching port | 275 ports without one | ad6d22f, full sign-off run on `route_grown_drt3` |
 | Scan chains | eight in `clk`, one in `pclk` | 801 x 7, 797 and 77 flops, all shift correctly | 21eb334, `make check-scan` on `place_grown` |
 | Control outputs after reset | never unknown | met in a four-state Icarus run | 1f2c682, `make check-x` |
 
-Open items: routability (952 overflowed gcells, met1 shorts and spacing in the centre slot and
-the channels, congestion at the bottom channel mouths), antenna repair, the address-buffer net
-names that stop sign-off's netlist checks, a completed full sign-off run with its pending list,
-the ECO stage (`make eco`, drafted in flow/lib/eco.tcl, never run), setup and hold repair on the
-routed database, and the RTL freeze.
+Open items (each in `signoff/pending`): routability (952 overflowed gcells in the west vertical
+channel, and the router's shorts there), antenna repair, port buffers, setup and hold repair on the
+routed database (the ECO stage, `make eco`, is drafted in flow/lib/eco.tcl and has never run), the
+clock leaves' slew at tt, and slew and capacitance on long routed nets.
 
 ## Layout of the repository
 
