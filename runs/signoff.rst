@@ -75,3 +75,16 @@ cached, with the times of the runs that built them)::
 
 Routing itself (global 519 s, detailed 4,282 s on 12 threads) was not rerun; its time is that of
 ``route_grown_drt3``.
+
+Third run (commit d5dafde, the same build)
+------------------------------------------
+
+``signoff run signoff/fhb.toml -j 6`` with the new ``[[allow]]`` entry and ``signoff/pending``,
+on the build of the second run, took 878 s::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF OPEN fhb (not signed off): 23 passed; open: routing, antenna, drc, lvs, slack, clocks,
+    electrical; not applicable: frozen, rebuilt, levels, faults
+
+Every figure equals the second run's.
+

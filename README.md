@@ -20,8 +20,10 @@ violations, and antennas are not repaired while global routing overflows. The fu
 that GDS (commit ad6d22f, `make signoff SIGNOFF_FLAGS=--record`, both modes, every corner) ended
 SIGNOFF FAIL with 21 checks passed; structure failed on 14 unread APB write-data bits that no register
 holds, now listed under `[[allow]]` with their reason; routing, antenna, drc, lvs, slack, clocks and
-electrical fail, and each miss stands in `signoff/pending` with its figure. Records in
-`runs/signoff.rst` and `runs/routing.rst`.
+electrical fail, and each miss stands in `signoff/pending` with its figure. With the allowance and
+the pending list, `signoff run signoff/fhb.toml` on the same build (commit d5dafde) reads SIGNOFF OPEN:
+23 checks pass, record among them; routing, antenna, drc, lvs, slack, clocks and electrical are open.
+Records in `runs/signoff.rst` and `runs/routing.rst`.
 
 ## Targets and measured results
 
