@@ -10,9 +10,10 @@ BACKEND_CELL_GDS := $(BACKEND_PLATFORM)/gds/sky130_fd_sc_hd.gds
 BACKEND_TIMING_LIB := $(PNR_BUILD)/kit/$(PNR_SRAM)_TT_1p8V_25C.lib
 KLAYOUT ?= klayout
 
-.PHONY: cts route eco final gds
+.PHONY: cts grt route eco final gds
 
 cts: $(PNR_BUILD)/4_cts.odb $(PNR_BUILD)/reports/4_cts_clock.rpt
+grt: $(PNR_BUILD)/5_1_grt.odb
 route: $(PNR_BUILD)/5_route.odb
 eco: $(PNR_BUILD)/5_3_eco.odb
 final: $(PNR_BUILD)/final.odb $(PNR_BUILD)/final.def $(PNR_BUILD)/reports/6_final_clock.rpt
@@ -59,16 +60,22 @@ endef
 $(PNR_BUILD)/reports/4_cts_clock.rpt: $(PNR_STAMPS)/clock_report $(PNR_BUILD)/4_cts.odb
 	$(call clock_report,$(PNR_BUILD)/4_cts.odb,)
 
-# Global and detailed route. The routed result depends on
-# the router's thread count, so that is part of the stamp, and routing has
-# a thread count of its own.
+# Global route, judged before the long detailed route starts
+$(PNR_STAMPS)/grt: pnr-force $(PNR_STAMPS)/cts
+	$(call pnr_stamp,$(PNR_STAMPS)/cts flow/lib/global_route.tcl $(PNR_BLOCK)/setup.tcl $(PNR_BLOCK)/clock.tcl,$(PNR_TOOLS))
+
+$(PNR_BUILD)/5_1_grt.odb: $(PNR_STAMPS)/grt $(PNR_BUILD)/4_cts.odb
+	$(call pnr_stage,flow/lib/global_route.tcl,5_1_grt)
+
+# Detailed route. The routed result depends on the router's thread count,
+# so that is part of the stamp, and routing has a thread count of its own.
 ROUTE_THREADS ?= 12
 $(PNR_STAMPS)/route $(PNR_BUILD)/5_2_route_before_antennas.odb: private THREADS = $(ROUTE_THREADS)
 
-$(PNR_STAMPS)/route: pnr-force $(PNR_STAMPS)/cts
-	$(call pnr_stamp,$(PNR_STAMPS)/cts flow/lib/route.tcl $(PNR_BLOCK)/setup.tcl,$(THREADS) $(PNR_TOOLS))
+$(PNR_STAMPS)/route: pnr-force $(PNR_STAMPS)/grt
+	$(call pnr_stamp,$(PNR_STAMPS)/grt flow/lib/route.tcl $(PNR_BLOCK)/setup.tcl,$(THREADS) $(PNR_TOOLS))
 
-$(PNR_BUILD)/5_2_route_before_antennas.odb: $(PNR_STAMPS)/route $(PNR_BUILD)/4_cts.odb
+$(PNR_BUILD)/5_2_route_before_antennas.odb: $(PNR_STAMPS)/route $(PNR_BUILD)/5_1_grt.odb
 	$(call pnr_stage,flow/lib/route.tcl,5_route)
 
 # Antennas and the routing summary

@@ -10,8 +10,10 @@ set clock_sink_cluster_diameter 60
 # corner. The tree builder leaves some registers on long trunk or leaf nets,
 # so after the tree every net whose register pins pass this slow-corner
 # slew gets its registers regrouped under new buffers, one per square of
-# the given size.
-set clock_max_slew 0.25
+# the given size. With 0.25 ns here, the routed tree of route_grown_drt3
+# reached 194 ps at the typical corner on 953 of 6,481 clock pins
+# (runs/signoff.rst); 0.18 ns leaves room for the routed wires.
+set clock_max_slew 0.18
 set clock_split_buffer sky130_fd_sc_hd__clkbuf_8
 set clock_split_square 80.0
 

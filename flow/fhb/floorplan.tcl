@@ -283,7 +283,7 @@ dict for {bank macro} $banks {
 
     set name [string map {u_address_pre u_address_buffer} [$pre getName]]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $address_buffer_master] $name]
-    set buffered [odb::dbNet_create $block $name]
+    set buffered [odb::dbNet_create $block ${name}_net]
     [$buffer findITerm A] connect [[$pre findITerm A] getNet]
     [$pre findITerm A] connect $buffered
     [$buffer findITerm X] connect $buffered

@@ -50,6 +50,18 @@ set address_buffer_master sky130_fd_sc_hd__buf_8
 # Routing
 set signal_layers met1-met4
 set clock_layers met1-met4
+# Global routing's cut of each layer's track supply. The macros block met1
+# to met4 almost entirely, so every signal shares the channels and the
+# centre slot.
+set global_route_adjustments {met1 0.0 met2 0.0 met3 0.0 met4 0.0}
+set global_route_iterations 10
+# Most overflow from which global routing's stage repairs timing and
+# antennas. Trial r2a left 119, 63 of them in gcells of no capacity at bank
+# 6's pin edge, and repair there took minutes (runs/placement_channels.rst);
+# from 846, repair ran for over 40 minutes (runs/routing.rst).
+set global_route_repair_overflow 400
+# Detailed routing's last iteration, counted from zero
+set detailed_route_iterations 24
 
 # Scan
 set scan_swaps {sky130_fd_sc_hd__sdfrbp_1 sky130_fd_sc_hd__sdfrtp_1}
@@ -66,10 +78,18 @@ set pdn_macro_halo 2.0
 
 # Placement
 set place_density 0.60
+# Highest density of other logic in the west vertical channel beside the
+# top and bottom bank rows during global placement, in percent
+set pass_channel_density 20
+# The same for the ends of the horizontal channels beside the middle row's
+# banks, where 75 leaves room for about 35% logic at the target density;
+# 100 sets no limit
+set channel_end_density 75
 set place_padding 1
 set high_fanout 200
 set buffer_fanout 32
 set fanout_buffer_master sky130_fd_sc_hd__buf_8
+set port_buffer_master sky130_fd_sc_hd__buf_2
 set scan_chains_per_clock 8
 set scan_chain_clocks {clk clk clk clk clk clk clk clk pclk}
 set scan_chains [llength $scan_chain_clocks]

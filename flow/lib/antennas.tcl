@@ -1,12 +1,12 @@
 # Antenna stage: antennas on the detailed routes, and the routing summary
 #
-# Repair is not run on this placement yet. Its first round after detailed
-# routing (route_grown_drt3 in runs/routing.rst) found 1,292 antenna
-# violations, inserted diodes and rerouted their nets globally, and the
-# detailed router then refused the new guides: "[ERROR DRT-0352] Input
-# route guides are congested". While global routing overflows, the stage
-# reports the violations and hands the routed database on unchanged, and
-# sign-off's antenna check judges them.
+# Antennas are repaired in the global routing stage, before detailed
+# routing (flow/lib/global_route.tcl). A repair after detailed routing
+# reroutes the changed nets globally, and on route_grown_drt3, whose global
+# routes overflowed, the detailed router then refused the new guides:
+# "[ERROR DRT-0352] Input route guides are congested" (runs/routing.rst).
+# This stage reports what is left and hands the routed database on
+# unchanged, and sign-off's antenna check judges it.
 source $::env(BLOCK_SETUP)
 read_db $build_dir/5_2_route_before_antennas.odb
 set block [ord::get_db_block]

@@ -99,6 +99,13 @@ proc buffer_fanout {net master fanout} {
 # of high fanout other than a clock gets a buffer tree by location first.
 set start [clock seconds]
 set fanout_buffers 0
+
+# Blockages that the block sets for global placement alone. They are
+# removed before repair and legalization, which would treat a partial
+# blockage as a full one.
+set placement_blockages {}
+if {[file exists $block_dir/pre_place.tcl]} { source $block_dir/pre_place.tcl }
+
 global_placement -skip_nesterov_place
 foreach net [$block getNets] {
   if {[$net isSpecial] || [llength [$net getITerms]] <= $high_fanout} continue
@@ -114,6 +121,7 @@ foreach net [$block getNets] {
 global_placement -skip_initial_place -density $place_density -timing_driven -routability_driven \
   -pad_left $place_padding -pad_right $place_padding
 puts "global_placement took [expr {[clock seconds] - $start}] s"
+foreach blockage $placement_blockages { odb::dbBlockage_destroy $blockage }
 
 # Scan chains, one clock each, stitched by location
 set_dft_config -clock_mixing no_mix -max_chains $scan_chains_per_clock \
@@ -122,6 +130,10 @@ set_dft_config -clock_mixing no_mix -max_chains $scan_chains_per_clock \
 execute_dft_plan
 
 source $block_dir/place.tcl
+
+# A buffer at every port that switches, beside its pin. The clock ports
+# get theirs in the clock tree stage.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer_master
 
 # Electrical repair
 estimate_parasitics -placement

@@ -1,0 +1,134 @@
+# Global routing stage: routes, congestion report and timing on global-route
+# parasitics. Detailed routing is the next stage's (flow/lib/route.tcl), so
+# that a placement is judged here before the long run starts.
+source $::env(BLOCK_SETUP)
+source $block_dir/clock.tcl
+read_db $build_dir/4_cts.odb
+set block [ord::get_db_block]
+set failures {}
+
+# Timing views at the slow and fast corners, as in the clock tree stage
+set fast_lib [file join [file dirname $slow_lib] sky130_fd_sc_hd__ff_n40C_1v95.lib]
+set sram_timing_lib $build_dir/kit/[file tail $sram_lib]
+define_corners slow fast
+read_liberty -corner slow $slow_lib
+read_liberty -corner fast $fast_lib
+read_liberty -corner slow $sram_timing_lib
+read_liberty -corner fast $sram_timing_lib
+set_dont_use $dont_use_cells
+
+set ::clock_tree_built 1
+tee -variable sdc_messages -quiet [list read_sdc $func_sdc]
+if {[string trim $sdc_messages] ne ""} {
+  puts $sdc_messages
+  lappend failures "warnings while reading $func_sdc"
+}
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# Total overflow from the last congestion table that global_route printed
+proc overflow {log} {
+  set total {}
+  foreach line [split $log \n] {
+    if {[regexp {^Total\s.*\s(\d+)\s*$} $line -> total]} continue
+  }
+  if {$total eq {}} { error "no congestion table in the global router's output" }
+  return $total
+}
+
+# Global route, with the block's layer adjustments
+dict for {layer adjustment} $global_route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+set congestion_report $report_dir/5_1_congestion.rpt
+set route_report $report_dir/5_1_global_route.rpt
+file delete $congestion_report
+set start [clock seconds]
+pin_access
+tee -file $route_report -quiet [list global_route -congestion_iterations $global_route_iterations -allow_congestion \
+  -congestion_report_file $congestion_report -verbose]
+puts "global_route took [expr {[clock seconds] - $start}] s"
+set file [open $route_report]
+set overflow [overflow [read $file]]
+close $file
+
+# The overflow goes into a report of its own. Detailed routing should start
+# only from none, and the routing summary carries it on.
+set file [open $report_dir/5_1_overflow.rpt w]
+puts $file "global route overflow $overflow"
+close $file
+if {$overflow > 0} {
+  puts "WARNING: global route overflow $overflow, see $congestion_report"
+}
+
+# Repair on global-route parasitics: slew and capacitance, then setup in
+# functional mode and hold with the test controls free, as in the clock
+# tree stage. The resizer routes each net that it changes again, and the
+# nets that legalization moves are routed again incrementally. Only up to
+# the block's limit of overflow: through congested gcells, repair on
+# route_grown's global routes ran for over 40 minutes in repair_design
+# alone (runs/routing.rst).
+set antenna_diode sky130_fd_sc_hd__diode_2
+if {$overflow <= $global_route_repair_overflow} {
+  estimate_parasitics -global_routing
+  puts "before repair on global routes"
+  foreach corner {slow fast} {
+    puts [format "%-4s setup wns %8.3f tns %9.3f   hold wns %8.3f tns %9.3f" $corner \
+      [sta::worst_slack -max -scene $corner] [sta::total_negative_slack -max -scene $corner] \
+      [sta::worst_slack -min -scene $corner] [sta::total_negative_slack -min -scene $corner]]
+  }
+  set start [clock seconds]
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  unset_case_analysis [get_ports $test_controls]
+  repair_timing -hold -hold_margin $hold_margin
+  set_case_analysis 0 [get_ports $test_controls]
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_iterations $global_route_iterations -allow_congestion \
+    -congestion_report_file $report_dir/5_1_congestion_repair.rpt
+  puts "repair on global routes took [expr {[clock seconds] - $start}] s"
+
+  # Antennas, with diodes and jumpers, on the global routes. The nets that
+  # placement kept from repair, from the address drivers and tie cells to
+  # the bank pins, must take diodes, so they are released first. The
+  # run-time SRAM LEF gives the macro inputs a gate area, so nets into the
+  # banks are held to the rule too.
+  foreach net [$block getNets] {
+    if {[$net isDoNotTouch]} { $net setDoNotTouch 0 }
+  }
+  set start [clock seconds]
+  repair_antennas $antenna_diode -iterations 5 -ratio_margin 30 -allow_congestion
+  puts "repair_antennas took [expr {[clock seconds] - $start}] s"
+} else {
+  puts "WARNING: no repair on global routes with an overflow of $overflow"
+  foreach net [$block getNets] {
+    if {[$net isDoNotTouch]} { $net setDoNotTouch 0 }
+  }
+}
+
+# Timing on global routes, functional mode
+estimate_parasitics -global_routing
+set report $report_dir/5_1_grt_timing.rpt
+set file [open $report w]
+foreach corner {slow fast} {
+  puts $file [format "%-4s setup wns %8.3f tns %9.3f   hold wns %8.3f tns %9.3f" $corner \
+    [sta::worst_slack -max -scene $corner] [sta::total_negative_slack -max -scene $corner] \
+    [sta::worst_slack -min -scene $corner] [sta::total_negative_slack -min -scene $corner]]
+}
+close $file
+tee -file $report -append -quiet {report_checks -scenes slow -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3}
+tee -file $report -append -quiet {report_checks -scenes fast -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 3}
+puts [exec head -n 2 $report]
+
+# Legal placement and supplies of the repaired and new cells
+if {[catch {check_placement -verbose} message]} { lappend failures "illegal placement: $message" }
+global_connect
+
+write_db $build_dir/5_1_grt.odb
+if {[llength $failures]} {
+  foreach failure $failures { puts "FAIL: $failure" }
+  exit 1
+}
