@@ -25,7 +25,8 @@ Run                        Commit   Stage       WNS (ns)  TNS (ns)  Hold (ns)  O
 
 Records: ``synthesis_and_taps.rst`` (the first two rows), ``cts_19taps.rst``,
 ``placement_crossings.rst``, ``global_route_banks.rst``, ``cts_balance.rst``, ``routing.rst`` and
-``signoff.rst`` (the full sign-off runs).
+``signoff.rst`` (the full sign-off runs); the placement trials against the overflow are in
+``placement_channels.rst``, with their own table.
 Hold is the worst of the two corners. Overflow is global routing's, on the placed database for
 placement rows and on the clock-tree database for the others. ``1f2c682+`` is that commit with
 the changes the record names. The DRC column of ``route_grown_drt`` is the detailed router's

@@ -1,0 +1,64 @@
+Placement against the routing overflow
+======================================
+
+Global routing of ``route_grown_drt3`` left 952 overflowed gcells. Binned by region from its
+congestion report (``5_1_congestion.rpt``, 817 entries), the overflow was::
+
+    west vertical channel beside the bottom banks, vertical   383
+    bank 3 (BC) and bank 1 (BL), within 130 um of that channel  401
+    west end of the upper channel (bank ML's top edge)           82
+    elsewhere                                                    86
+
+and 3,126 of the 5,264 met1 shorts and 2,266 of the 3,047 met2 shorts that sign-off's routing check
+counted lie in the west vertical channel and its crossings. A map of cell area per 40 um bin of
+the clock-tree database showed the channel's bottom segment filled with alignment logic
+(``u_align``) at 40 to 50%, beside the pass-through bus that the plan gives that channel (plan,
+Floorplan: pass-through on met2 and met4 in its own vertical channel).
+
+Fix under trial: a partial placement blockage over the west vertical channel beside the top and
+bottom bank rows, for global placement only (``flow/fhb/pre_place.tcl``; removed before repair
+and legalization, which would take it as a full blockage). The global placer fills a blocked
+fraction of the sites with fixed dummies and holds each bin to the target density of 0.60, so a
+maximum density of 35% or less keeps other logic out of the channel entirely. The pass-through
+stages are placed at the channel's ends after global placement and are not held.
+
+Each trial ran placement, the clock tree and global routing (10 congestion iterations) on the
+floorplan of the working tree, with ``flow/lib/global_route.tcl`` (global routing as a stage of its
+own). Slacks are at global routing, before any repair there; hold is the worst of the two corners.
+
+=====  ====================================  ========  ==========  =========  ========  =======
+Trial  Placement                             Overflow  Slow WNS    Slow TNS   Hold      Grt (s)
+=====  ====================================  ========  ==========  =========  ========  =======
+p35    channel 35%, no port buffers          413       -1.781      -94.17     -0.316    612
+g20    channel 20%, no port buffers          655       -0.735      -18.08     -0.209    785
+v3     channel 65%, port buffers             826       -1.499      -28.42     -0.483    502
+v4     channel 35%, density 0.50, buffers    469       -1.980      -104.60    -0.249    816
+V1     channel 20%, port buffers             668       -0.743      -16.67     -0.315    975
+r2a    V1, channel ends 75%, clock 0.18 ns   119       -3.453      -57.29     -0.067    438
+r2b    r2a at density 0.50                   128       -3.476      -53.13     -0.136    444
+=====  ====================================  ========  ==========  =========  ========  =======
+
+With the channel held, the overflow in and beside the west vertical channel is gone (at most 3
+gcells). What is left lies at the east ends of both horizontal channels (for V1: 126 horizontal
+in the upper, 82 in the lower), at bank ML's top edge (81 vertical), and at the edges of banks
+4, 5, 6 and 7 beside them. At 65% (v3) the channel takes 10 to 30% logic, and the north mouth,
+where the first pass-through stage and its 136 input buffers stand, overflows instead (337
+vertical). p35 and g20 differ only in that setting, and both keep the channel empty, so their
+difference (413 against 655) comes from the rest of the placement. A target density of 0.50 instead of 0.60 changed little (v4).
+
+The next trials (r2a, r2b) add partial blockages at 75% over the four ends of the horizontal
+channels beside banks ML and MR (``channel_end_density``), which leaves room for about 35% logic
+there at the target density, and build the clock tree with a slow-corner clock-pin slew limit of
+0.18 ns instead of 0.25 (``flow/fhb/clock.tcl``). The overflow falls to 119 and 128. Of r2a's
+119, 63 lie in the row of gcells that holds bank 6's (ML's) top edge, its data-pin edge: each is
+a gcell of no vertical capacity crossed by the one or two wires into a pin (``macro_data`` and
+the address drivers' nets). The rest is spread, at most 15 in any region. Hold at global routing
+improves to -0.067 ns. Setup worsens to -3.453 ns: the worst path, from ``u_regs/coef[86]`` into
+a half-band multiplier, crosses nets of 0.30 to 0.37 pF with slews up to 3.0 ns, which
+repair on the global routes has to buffer.
+
+The worst setup paths at global routing of the first trials run from ``air_sample`` to the FIFO entries' clock-gate
+enables (-1.98 ns in v4), and from the coefficient registers into the half-band multipliers
+(-0.74 ns in V1). A trial with 30 congestion iterations on p35's tree (v2) took 2,002 s and ended
+with more overflow, 1,095, after the router had taken the tree's non-default rule off a clock
+net (``GRT-0273``) and started a second series of iterations.

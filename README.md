@@ -95,7 +95,7 @@ hours and runs outside CI.
 | Target | What it does |
 |---|---|
 | `make synth`, `make ihp` | synthesis for sky130hd and IHP SG13G2 |
-| `make place`, `make cts`, `make route`, `make final`, `make gds` | the physical stages, each from the last |
+| `make place`, `make cts`, `make grt`, `make route`, `make final`, `make gds` | the physical stages, each from the last; `make grt` is global routing with repair, judged before the long detailed route |
 | `make views` | abstract, netlist, Liberty and SPEF per corner, constraints (`build/views/`) |
 | `make check-port` | flop counts and foreign cells, IHP against sky130 |
 | `make check-floorplan` | utilization, halos, pin sides, orientations, layers and chains on the placed database |
