@@ -62,7 +62,7 @@ $(PNR_BUILD)/reports/4_cts_clock.rpt: $(PNR_STAMPS)/clock_report $(PNR_BUILD)/4_
 
 # Global route, judged before the long detailed route starts
 $(PNR_STAMPS)/grt: pnr-force $(PNR_STAMPS)/cts
-	$(call pnr_stamp,$(PNR_STAMPS)/cts flow/lib/global_route.tcl $(PNR_BLOCK)/setup.tcl $(PNR_BLOCK)/clock.tcl,$(PNR_TOOLS))
+	$(call pnr_stamp,$(PNR_STAMPS)/cts flow/lib/global_route.tcl flow/lib/corners.tcl $(PNR_BLOCK)/setup.tcl $(PNR_BLOCK)/clock.tcl,$(PNR_TOOLS))
 
 $(PNR_BUILD)/5_1_grt.odb: $(PNR_STAMPS)/grt $(PNR_BUILD)/4_cts.odb
 	$(call pnr_stage,flow/lib/global_route.tcl,5_1_grt)

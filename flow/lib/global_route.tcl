@@ -8,21 +8,13 @@ set block [ord::get_db_block]
 set failures {}
 
 # Timing views at the slow and fast corners, as in the clock tree stage
-set fast_lib [file join [file dirname $slow_lib] sky130_fd_sc_hd__ff_n40C_1v95.lib]
-set sram_timing_lib $build_dir/kit/[file tail $sram_lib]
-define_corners slow fast
-read_liberty -corner slow $slow_lib
-read_liberty -corner fast $fast_lib
-read_liberty -corner slow $sram_timing_lib
-read_liberty -corner fast $sram_timing_lib
-set_dont_use $dont_use_cells
-
-set ::clock_tree_built 1
-tee -variable sdc_messages -quiet [list read_sdc $func_sdc]
-if {[string trim $sdc_messages] ne ""} {
-  puts $sdc_messages
+source [file join [file dirname [info script]] corners.tcl]
+set messages [read_corners]
+if {$messages ne ""} {
+  puts $messages
   lappend failures "warnings while reading $func_sdc"
 }
+set_dont_use $dont_use_cells
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
@@ -73,12 +65,7 @@ if {$overflow > 0} {
 set antenna_diode sky130_fd_sc_hd__diode_2
 if {$overflow <= $global_route_repair_overflow} {
   estimate_parasitics -global_routing
-  puts "before repair on global routes"
-  foreach corner {slow fast} {
-    puts [format "%-4s setup wns %8.3f tns %9.3f   hold wns %8.3f tns %9.3f" $corner \
-      [sta::worst_slack -max -scene $corner] [sta::total_negative_slack -max -scene $corner] \
-      [sta::worst_slack -min -scene $corner] [sta::total_negative_slack -min -scene $corner]]
-  }
+  puts "before repair on global routes\n[slack_lines]"
   set start [clock seconds]
   repair_design
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
@@ -112,15 +99,7 @@ if {$overflow <= $global_route_repair_overflow} {
 # Timing on global routes, functional mode
 estimate_parasitics -global_routing
 set report $report_dir/5_1_grt_timing.rpt
-set file [open $report w]
-foreach corner {slow fast} {
-  puts $file [format "%-4s setup wns %8.3f tns %9.3f   hold wns %8.3f tns %9.3f" $corner \
-    [sta::worst_slack -max -scene $corner] [sta::total_negative_slack -max -scene $corner] \
-    [sta::worst_slack -min -scene $corner] [sta::total_negative_slack -min -scene $corner]]
-}
-close $file
-tee -file $report -append -quiet {report_checks -scenes slow -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3}
-tee -file $report -append -quiet {report_checks -scenes fast -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 3}
+timing_report $report
 puts [exec head -n 2 $report]
 
 # Legal placement and supplies of the repaired and new cells
