@@ -62,3 +62,31 @@ enables (-1.98 ns in v4), and from the coefficient registers into the half-band 
 (-0.74 ns in V1). A trial with 30 congestion iterations on p35's tree (v2) took 2,002 s and ended
 with more overflow, 1,095, after the router had taken the tree's non-default rule off a clock
 net (``GRT-0273``) and started a second series of iterations.
+
+Repair on the global routes
+---------------------------
+
+Trial r2af ran the committed global-routing stage (``flow/lib/global_route.tcl`` of commit
+2899db4, the overflow limit raised for the trial) on r2a's clock-tree database. Global routing
+repeated r2a's (512 s, 119 overflowed gcells); repair then ran on global-route parasitics::
+
+    before repair on global routes
+    slow setup wns   -3.453 tns   -57.291   hold wns   -0.047 tns    -0.096
+    fast setup wns    4.615 tns     0.000   hold wns   -0.067 tns    -0.318
+    repair_design   99 slew and 22 capacitance violations: 104 buffers, 52 resized
+    repair_timing   setup: 93 endpoints, ends at -0.039 ns with 1 left (margin 0.05)
+    repair_timing   hold: 36 endpoints, 36 buffers, ends at +0.051 ns
+    repair on global routes took 258 s
+
+Antenna repair (``repair_antennas -iterations 5 -ratio_margin 30``) found 1,440 violations,
+inserted 1,101 jumpers and 13,164 diodes in five rounds, and left 147 (256 s). The diodes' load
+moved setup back::
+
+    slow setup wns   -0.604 tns    -6.565   hold wns    0.182 tns     0.000
+    fast setup wns    4.572 tns     0.000   hold wns    0.040 tns     0.000
+
+An earlier form of the stage, which called ``global_route -end_incremental`` without a limit
+on its congestion iterations, was still iterating after nine minutes and was stopped; the
+stage now gives it the same ten iterations and ``-allow_congestion``. The overflow after the
+incremental routing is not printed by the router and was not measured.
+

@@ -89,6 +89,20 @@ if {$overflow <= $global_route_repair_overflow} {
   set start [clock seconds]
   repair_antennas $antenna_diode -iterations 5 -ratio_margin 30 -allow_congestion
   puts "repair_antennas took [expr {[clock seconds] - $start}] s"
+
+  # The diodes load the nets that they sit on. On the routes of trial r2af
+  # and of the first clean run, setup went from +0.05 ns after repair back
+  # to -0.60 and -2.32 ns, on the coefficient nets into the half-band
+  # multipliers (runs/placement_channels.rst). Setup is repaired once more,
+  # and the changed nets are routed again.
+  estimate_parasitics -global_routing
+  puts "after antenna repair\n[slack_lines]"
+  set start [clock seconds]
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_iterations $global_route_iterations -allow_congestion
+  puts "setup repair after antennas took [expr {[clock seconds] - $start}] s"
 } else {
   puts "WARNING: no repair on global routes with an overflow of $overflow"
   foreach net [$block getNets] {
