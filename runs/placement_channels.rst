@@ -90,3 +90,35 @@ on its congestion iterations, was still iterating after nine minutes and was sto
 stage now gives it the same ten iterations and ``-allow_congestion``. The overflow after the
 incremental routing is not printed by the router and was not measured.
 
+The clean run
+-------------
+
+``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit ced9796, with its build
+folder empty, placed at 8 threads (685 s, 453,615 um2 of cells and taps, 46.3%; 312 input and
+325 output port buffers) and built the tree (189 s). Global routing left 125 overflowed
+gcells, 55 of them at bank 6's pin edge. Repair on the global routes brought setup from
+-2.269 to +0.052 ns and hold to +0.050 ns (224 s); antenna repair then found 1,480
+violations, inserted 1,168 jumpers and 12,777 diodes, and left 126 (171 s), and setup fell back
+to -2.316 ns (TNS -22.09) on the coefficient nets into the half-band multipliers. The run was
+stopped there, and commit ffb5c80 added a second setup repair after the antennas. Resumed from
+global routing on the same clone, the stage ended at::
+
+    after antenna repair
+    slow setup wns   -2.316 tns   -22.090   hold wns    0.198 tns     0.000
+    setup repair after antennas took 54 s
+    slow setup wns   -0.215 tns    -0.483   hold wns    0.198 tns     0.000
+    fast setup wns    4.255 tns     0.000   hold wns    0.031 tns     0.000
+
+Detailed routing then started from 124,141 violations after iteration 0 and 99,943 after
+iteration 1, at 7 to 8 minutes an iteration on 12 threads, no better than from the overflowed
+routes of ``route_grown_drt2``. The markers of iteration 1 (the report keeps 10,000 of each
+type) lie in the centre slot (5,364), the west channel beside the bottom banks (3,187, of which
+1,991 in the 100 um square above its south mouth), the west end of the lower channel (2,646) and
+the lower channel's centre (1,674); 13,760 are on met1. Cell area per 40 um bin of the
+global-route database shows why: each mouth of the west vertical channel holds a pass-through
+stage, placed by script in one row at the edge, and its 136 port buffers, and legalization
+packed them at 80 to 99% over about 150 um; the lower left of the centre slot, which took the
+logic kept out of the channel, stands at 80 to 90%. 12,777 of the 53,000 cells are diodes. At 25
+iterations the router would outlast the session, so it was stopped again and commit 4a29ddd
+caps it at iteration 6; the run resumed from detailed routing.
+
