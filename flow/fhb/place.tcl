@@ -91,7 +91,12 @@ foreach macro [$block getInsts] {
 # Pass-through stages. The first sits at the north end of the west vertical
 # channel and the second at its south end, so the full cycle between them
 # takes the long run down the channel and each port sees a short wire.
-set core [$block getCoreArea]
+# Each stage's 136 registers stand in a block of rows at its end of the
+# channel, pass_stage_pitch apart along a row, in the order of their pins:
+# put in one row at the edge, legalization packed them with their port
+# buffers into the channel's mouth at 80 to 99%, and detailed routing
+# started from over 100,000 violations (runs/placement_channels.rst).
+set stage {}
 foreach {pattern edge} {pt_in_* north pt_out_* south} {
   foreach bterm [$block getBTerms] {
     if {![string match $pattern [$bterm getName]]} continue
@@ -122,10 +127,24 @@ foreach {pattern edge} {pt_in_* north pt_out_* south} {
     if {[llength $registers] != 1} {
       error "[$bterm getName] meets [llength $registers] registers, expected one pass-through stage"
     }
-    set register [lindex $registers 0]
     set pin [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
-    set x [expr {([$pin xMin] + [$pin xMax] - [[$register getMaster] getWidth]) / 2}]
-    set y [expr {$edge eq "north" ? [$core yMax] - $row_height : [$core yMin]}]
-    $register setLocation $x $y
+    lappend stage [list [lindex $registers 0] [expr {([$pin xMin] + [$pin xMax]) / 2}]]
   }
+  set stage [lsort -integer -index 1 $stage]
+  set low [lindex $stage 0 1]
+  set high [lindex $stage end 1]
+  set per_row [expr {max(1, int(($high - $low) / ($pass_stage_pitch * $dbu)) + 1)}]
+  set step [expr {($high - $low) / double(max(1, $per_row - 1))}]
+  set index 0
+  foreach entry $stage {
+    lassign $entry register pin_x
+    set column [expr {$index % $per_row}]
+    set row [expr {$index / $per_row}]
+    set x [expr {round($low + $column * $step - [[$register getMaster] getWidth] / 2)}]
+    set y [expr {$edge eq "north" ? [$core yMax] - (1 + $row) * $row_height : [$core yMin] + $row * $row_height}]
+    $register setLocation $x $y
+    incr index
+  }
+  puts "[llength $stage] $edge pass-through registers in [expr {($index + $per_row - 1) / $per_row}] rows of $per_row"
+  set stage {}
 }

@@ -86,6 +86,8 @@ set pass_channel_density 20
 # 100 sets no limit
 set channel_end_density 75
 set place_padding 1
+# Distance between the pass-through registers along a row at the channel's ends, in um
+set pass_stage_pitch 50.0
 set high_fanout 200
 set buffer_fanout 32
 set fanout_buffer_master sky130_fd_sc_hd__buf_8
