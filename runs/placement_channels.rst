@@ -122,3 +122,20 @@ logic kept out of the channel, stands at 80 to 90%. 12,777 of the 53,000 cells a
 iterations the router would outlast the session, so it was stopped again and commit 4a29ddd
 caps it at iteration 6; the run resumed from detailed routing.
 
+Trial ps: the pass-through stages in blocks of rows
+---------------------------------------------------
+
+``flow/fhb/place.tcl`` placed each pass-through stage's 136 registers in one row at the core's
+edge. Trial ps (placement at 3 threads on the clean run's floorplan, then the tree and the
+global-routing stage of commit 4a29ddd) puts them instead in 46 rows of 3 at their end of the
+channel, 50 um apart along a row, in the order of their pins (``pass_stage_pitch``)::
+
+    136 north pass-through registers in 46 rows of 3
+    136 south pass-through registers in 46 rows of 3
+
+Cell area per 40 um bin at the channel's mouths falls from 80 to 99% to 20 to 30%; the lower
+left of the centre slot stays at 80 to 90%. Global routing: 116 overflowed gcells (562 s);
+setup -2.427 ns before repair, -2.358 ns after the antennas, -0.782 ns (TNS -3.296) after the
+second repair; hold +0.025 ns at the fast corner. Detailed routing of this placement has not
+run.
+
