@@ -21,6 +21,7 @@ Run                        Commit   Stage       WNS (ns)  TNS (ns)  Hold (ns)  O
 ``route_grown_drt``        ac0bb9f  det. route  --        --        --         846       97,822  --
 ``route_grown_drt2``       391fe79  det. route  --        --        --         952       14,920  --
 ``route_grown_drt3``       599214f  det. route  -2.443    -84.92    -0.445     952       17,674  462,614
+``clean run``              4a29ddd  det. route  -1.712    -51.97    +0.032     125       29,752  520,074
 =========================  =======  ==========  ========  ========  =========  ========  ======  ===============
 
 Records: ``synthesis_and_taps.rst`` (the first two rows), ``cts_19taps.rst``,
@@ -33,4 +34,6 @@ the changes the record names. The DRC column of ``route_grown_drt`` is the detai
 count after its first iteration, with the run still going. ``route_grown_drt2`` was stopped in
 its ninth iteration; its DRC column is the count after the eighth. The slacks of
 ``route_grown_drt3`` are sign-off's on the extracted GDS (commit ad6d22f), its DRC column the
-router's count after seven iterations, and its cell area sign-off's.
+router's count after seven iterations, and its cell area sign-off's. The ``clean run`` row is sign-off's on its
+GDS (``signoff.rst``), its overflow that of global routing before repair, and its cell area
+includes 12,777 antenna diodes.

@@ -88,3 +88,51 @@ on the build of the second run, took 878 s::
 
 Every figure equals the second run's.
 
+Clean run (clean clone of commit ced9796, resumed on ffb5c80 and 4a29ddd)
+--------------------------------------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` on a clean clone with an empty build folder. It was
+stopped twice and resumed on the same clone after a commit changed a later stage (the stamps
+kept synthesis, placement and the tree): once after global routing, for the second setup
+repair (ffb5c80), and once in detailed routing, for the iteration cap (4a29ddd). The routed
+database, the GDS and every figure below are those of commit 4a29ddd's flow
+(``runs/placement_channels.rst``). Stage times (``build/signoff_times.txt``)::
+
+    build to GDS 5742 s (last invocation; synthesis ran in the first, about 70 s)
+    2_1_floorplan 11 s   2_2_pdn 1 s   3_place 685 s   4_cts 189 s   5_1_grt 903 s
+    5_route 5519 s (seven iterations, 12 threads)   5_2_antennas 14 s   6_final 106 s   6_gds 7 s
+    signoff fhb 874 s    signoff fhb_ihp 12 s   check-port 2 s   check-floorplan 6 s
+    check-clock-test 19 s   check-x 2 s   check-scan 69 s
+
+Routing summary: global route overflow 125, detailed route violations 29,752 after iteration 6
+(15,912 markers in the report), 294 antenna violations, no unrouted net. Verdict SIGNOFF FAIL,
+22 checks passed; routing, drc, lvs, slack and electrical failed, antenna and clocks stood open
+on their pending rows. Eleven pending rows had nothing left under them (hold at every corner in
+both modes, ``port_buffers``, the LVS macro-edge item, met4 spacing) and failed as stale; the
+pending list is rewritten from this run. Figures::
+
+    setup_slack_func_ss_100C_1v60_ns   -1.712  (89 endpoints, TNS -51.97)   hold  +0.195
+    setup_slack_func_tt_025C_1v80_ns    3.205                               hold  +0.074
+    setup_slack_func_ff_n40C_1v95_ns    4.406                               hold  +0.032
+    setup_slack_shift_ss_100C_1v60_ns   2.839                               hold  +0.195
+    setup_slack_shift_tt_025C_1v80_ns   8.272                               hold  +0.074
+    setup_slack_shift_ff_n40C_1v95_ns  10.299                               hold  +0.032
+    drop/VDD 0.035 % (0.623 mV)        drop/VSS 0.034 % (0.618 mV)
+    drc_violations 4,428   router_violations 12,803   lvs 187 shorts
+    cell_area_um2 520,074 (12,777 antenna diodes among 55,551 cells)   power_mw 123.9
+    clock_skew_ns 0.567   port_skew_ns 0.309   clock_slew_ps 203.4
+
+Against the first routed GDS: hold is met everywhere (from -0.445 ns), setup at ss improves from
+-2.443 to -1.712 ns, clock skew from 1.33 to 0.57 ns, antenna nets from 946 to 294, every port
+has its buffer, and no wire touches the SRAMs' inner met1. Worse: the router's violations
+(29,752 against 17,674), DRC markers (4,428 against 2,785), clock-pin slew at tt (203 ps on
+1,095 pins, against 194 ps on 953, despite the tree's tighter limit), and slew at ss (2,967
+pins, the worst on antenna diodes). The worst ``addr0`` slew is 104.2 ps at bank 6's
+``addr0[1]``, one pin over 40 ps (``runs/fhb_routed_addr0_slew.txt``).
+
+With the rewritten pending list, ``signoff run signoff/fhb.toml -j 12`` on the same build
+reads::
+
+    SIGNOFF OPEN fhb (not signed off): 23 passed; open: routing, antenna, drc, lvs, slack,
+    clocks, electrical; not applicable: frozen, rebuilt, levels, faults
+

@@ -10,20 +10,20 @@ IHP SG13G2, cycle-identical to it at 75 MHz. IHP is synthesized only, as the ref
 
 ![Routed fhb on sky130hd: eight SRAM banks in a 3 x 3 grid, logic in the centre and the channels](runs/fhb_layout.png)
 
-The picture is the final database of commit e8a8468 (run `route_grown_drt3`, `make layout-picture`): routed with 17,674 detailed-routing violations left, not clean.
+The picture is the final database of the clean run (commit 4a29ddd, `make layout-picture`): routed with 29,752 detailed-routing violations left, not clean.
 
 **Status: not signed off. RTL frozen at commit 09cf403**, the last commit that changed a file
-under `rtl/`; from here only the flow, the constraints and the sign-off settings change, and coverage
-runs in CI. The flow runs to a GDS (run `route_grown_drt3`): global routing leaves 952 overflowed
-gcells in the west vertical channel, detailed routing was stopped after seven iterations with 17,674
-violations, and antennas are not repaired while global routing overflows. The full sign-off run on
-that GDS (commit ad6d22f, `make signoff SIGNOFF_FLAGS=--record`, both modes, every corner) ended
-SIGNOFF FAIL with 21 checks passed; structure failed on 14 unread APB write-data bits that no register
-holds, now listed under `[[allow]]` with their reason; routing, antenna, drc, lvs, slack, clocks and
-electrical fail, and each miss stands in `signoff/pending` with its figure. With the allowance and
-the pending list, `signoff run signoff/fhb.toml` on the same build (commit d5dafde) reads SIGNOFF OPEN:
-23 checks pass, record among them; routing, antenna, drc, lvs, slack, clocks and electrical are open.
-Records in `runs/signoff.rst` and `runs/routing.rst`.
+under `rtl/`; from there on only the flow, the constraints and the sign-off settings change, and
+coverage runs in CI. The latest routed GDS comes from `make signoff` on a clean clone, with the flow
+of commit 4a29ddd (`runs/signoff.rst`, clean run): global placement keeps logic out of the west
+vertical channel and thins the channel ends, global routing is its own stage with repair and antenna
+diodes (125 overflowed gcells left, not none), and detailed routing stops after iteration 6 with
+29,752 violations. Sign-off on it: 22 checks pass; hold is met at every corner in both modes; setup
+misses by 1.712 ns at ss; routing, drc, lvs, antenna, clock-pin slew and electrical fail, each
+listed in `signoff/pending` with its figure; with that list, `signoff run` on the same build reads
+SIGNOFF OPEN, 23 checks passed (record among them). Commit b767fd4 then spreads the pass-through stages
+over the channel's ends (trial ps: 116 overflowed gcells); it has not been routed. Records in
+`runs/signoff.rst`, `runs/placement_channels.rst` and `runs/routing.rst`.
 
 ## Targets and measured results
 
@@ -32,13 +32,13 @@ slow and fast corners, and are estimates.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Core clock | 75 MHz, ss 1.60 V 100 C | routed, sign-off: -2.443 ns setup at ss in `func` (134 of 13,304 endpoints, TNS -84.9 ns), +4.241 at tt, +4.795 at ff; `shift` +3.453, +8.445, +10.388 (estimates) | ad6d22f, full sign-off run on `route_grown_drt3` |
-| Hold | met at ss and ff | routed, sign-off: -0.194 ns at ff, -0.445 ns at ss, -0.314 ns at tt, the same in `func` and `shift` (estimate) | ad6d22f, full sign-off run on `route_grown_drt3` |
+| Core clock | 75 MHz, ss 1.60 V 100 C | routed, sign-off: -1.712 ns setup at ss in `func` (89 endpoints, TNS -51.97 ns), +3.205 at tt, +4.406 at ff; `shift` +2.839, +8.272, +10.299 (estimates) | 4a29ddd, clean run |
+| Hold | met at ss and ff | routed, sign-off: +0.195 ns at ss, +0.074 at tt, +0.032 at ff, the same in `func` and `shift` (estimate) | 4a29ddd, clean run |
 | Cells | about 37,000 | 36,405 logic cells and 47 clock gates at synthesis | 09cf403, `make synth` |
 | Half-band length | 19 to 31 taps | 19 | 09cf403 |
-| Utilization at placement | 46% | 46.3% (453,220 um2 of cells and taps) | 21eb334, `place_grown` |
+| Utilization at placement | 46% | 46.3% (453,615 um2 of cells and taps, port buffers included) | 4a29ddd, clean run |
 | Core and die | 1.6:1 | core 2328.5 x 1455.2 um, die 2353.4 x 1482.4 um | 21eb334, `place_grown` |
-| `addr0` slew | 40 ps | routed: worst 40.1 ps at ss, 1 of 72 pins over (estimate; `runs/fhb_routed_addr0_slew.txt`) | e8a8468, `route_grown_drt3` |
+| `addr0` slew | 40 ps | routed: worst 104.2 ps at ss on bank 6's `addr0[1]`, 1 of 72 pins over (estimate; `runs/fhb_routed_addr0_slew.txt`) | 4a29ddd, clean run |
 | Ingress throughput | 256 cycles a symbol | `bench_ingress_cycles` 256 | 1f2c682, signoff bench |
 | Underruns | 0 | `bench_underruns` 0 | 1f2c682, signoff bench |
 | Release to first DUC sample | 16 cycles at most | `bench_max_release_cycles` 15 | 1f2c682, signoff bench |
@@ -47,22 +47,22 @@ slow and fast corners, and are estimates.
 | Flop counts, IHP against sky130 | equal outside the wrappers | 6,217 and 6,217, no foreign cell | 09cf403, `make check-port` |
 | Bench on the IHP netlist | passes | all eight runs pass (kit cell models, Verilator) | e9b65b3, `make check-gatesim-ihp` |
 | SRAM read-data register clocked no later than `clk0` | every bank, both corners | met after the clock tree, least margin 0.176 ns at ff (placement parasitics) | 21eb334, `cts_grown` |
-| Clock skew and insertion, `clk` | reported | routed, extracted: slow skew 1.33 ns, mean insertion 4.08 ns; fast 0.45 ns, 1.49 ns; `pclk` slow 0.06 ns, 0.89 ns | e8a8468, `route_grown_drt3` |
-| Global routing overflow | none | 952 gcells after 10 congestion iterations | e8a8468, `route_grown_drt3` |
-| Detailed routing, antennas | clean | 17,674 router violations after seven iterations (stopped, not converging); 946 nets over the antenna rule, not repaired | e8a8468, `route_grown_drt3` |
-| Static IR drop | 3% per rail | VDD 0.035% (0.623 mV), VSS 0.034% (0.618 mV), supplies ideal at the met5 pins (estimate) | ad6d22f, full sign-off run on `route_grown_drt3` |
-| Power | reported | 112 mW at tt on the bench's workload, 56.7 mW of it in the macros (estimate) | ad6d22f, full sign-off run on `route_grown_drt3` |
-| DRC, LVS | clean | drc 2,785 markers; lvs 184 shorts and 76 wires into the SRAMs' inner met1 | ad6d22f, full sign-off run on `route_grown_drt3` |
-| Netlist checks on the routed database | pass | gatesim, equiv, rtl, crossings pass; structure passes with the unread APB bits listed | ad6d22f, full sign-off run on `route_grown_drt3` |
-| Clock-pin slew at tt | 150 ps | 194.4 ps, 953 of 6,481 pins over | ad6d22f, full sign-off run on `route_grown_drt3` |
-| Port buffers | every switching port | 275 ports without one | ad6d22f, full sign-off run on `route_grown_drt3` |
+| Clock skew, `clk` | reported | routed, sign-off: 0.567 ns, port skew 0.309 ns (first GDS: 1.33 ns) | 4a29ddd, clean run |
+| Global routing overflow | none | 125 gcells, 55 of them at bank 6's pin edge (trial ps: 116) | 4a29ddd, clean run |
+| Detailed routing, antennas | clean | 29,752 router violations after seven iterations (stopped); 294 nets over the antenna rule after repair on the global routes (12,777 diodes) | 4a29ddd, clean run |
+| Static IR drop | 3% per rail | VDD 0.035% (0.623 mV), VSS 0.034% (0.618 mV), supplies ideal at the met5 pins (estimate) | 4a29ddd, clean run |
+| Power | reported | 123.9 mW at tt on the bench's workload (estimate) | 4a29ddd, clean run |
+| DRC, LVS | clean | drc 4,428 markers; lvs 187 shorts, none into the SRAMs' inner met1 | 4a29ddd, clean run |
+| Netlist checks on the routed database | pass | gatesim, equiv, rtl, crossings, structure pass | 4a29ddd, clean run |
+| Clock-pin slew at tt | 150 ps | 203.4 ps, 1,095 of 6,481 pins over | 4a29ddd, clean run |
+| Port buffers | every switching port | met (312 input and 325 output buffers) | 4a29ddd, clean run |
 | Scan chains | eight in `clk`, one in `pclk` | 801 x 7, 797 and 77 flops, all shift correctly | 21eb334, `make check-scan` on `place_grown` |
 | Control outputs after reset | never unknown | met in a four-state Icarus run | 1f2c682, `make check-x` |
 
-Open items (each in `signoff/pending`): routability (952 overflowed gcells in the west vertical
-channel, and the router's shorts there), antenna repair, port buffers, setup and hold repair on the
-routed database (the ECO stage, `make eco`, is drafted in flow/lib/eco.tcl and has never run), the
-clock leaves' slew at tt, and slew and capacitance on long routed nets.
+Open items (each in `signoff/pending`): detailed routing that converges (route the placement of
+b767fd4, and thin the lower left of the centre slot), the last overflow at bank 6's pin edge,
+antennas, setup at ss, clock-pin slew at tt, slew on the antenna diodes' long nets, and the ECO
+stage (`make eco`, drafted in flow/lib/eco.tcl, never run).
 
 ## Layout of the repository
 
@@ -90,7 +90,7 @@ port check and the floorplan check. `.ci/run` calls it on a clean checkout.
 `make signoff` rebuilds everything from a clean checkout to the GDS, runs the full sign-off of
 `fhb`, the sign-off of `fhb_ihp` (lock, design, bench and size), every own check and its `-test`
 target, and `make views`, and writes each stage's time to `build/signoff_times.txt`. It takes
-hours and runs outside CI.
+hours and runs outside CI: about two and a half hours, 12 threads for detailed routing and 8 elsewhere (clean run, `runs/signoff.rst`).
 
 | Target | What it does |
 |---|---|
