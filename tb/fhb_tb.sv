@@ -1085,6 +1085,321 @@ module fhb_tb;
     $display("APB reset test done at cycle %0d", cycle);
   endtask
 
+  // Collisions, after the timeline of the apb_resets run. The bench drives the ports itself
+  // from here on, with stream 0's early headers as the events of the register sweeps.
+  task automatic early_header(input logic [9:0] frame, input int slot, input int symbol);
+    @(negedge clk);
+    fh_valid = 1'b1;
+    fh_sop = 1'b1;
+    fh_stream = 2'd0;
+    fh_frame = frame;
+    fh_slot = 5'(slot);
+    fh_symbol = 4'(symbol);
+    fh_length = 10'd512;
+    @(negedge clk);
+    fh_valid = 1'b0;
+    fh_sop = 1'b0;
+  endtask
+
+  // One trial: a header accepted some cycles into it and an access two pclk cycles into it.
+  // st_irq must be high in the cycle after every early pulse, since IRQ_ENABLE[4] is set.
+  task automatic sweep_trial(input int offset, input logic [9:0] frame, input int slot, input int symbol,
+                             input bit write, input logic [11:0] address, input logic [31:0] data,
+                             output int pulse, output int fall, output logic [31:0] rdata);
+    bit error;
+    int n;
+    pulse = -1;
+    fall = -1;
+    @(negedge pclk);
+    fork
+      begin
+        repeat (2) @(negedge pclk);
+        simple_access(write, address, data, rdata, error, n);
+        if (error)
+          fail($sformatf("access to %03h in trial %0d failed", address, offset));
+      end
+      begin
+        repeat (offset) @(negedge clk);
+        early_header(frame, slot, symbol);
+      end
+      for (int c = 0; c < 70; c++) begin
+        @(negedge clk);
+        if (st_early[0] === 1'b1)
+          pulse = c;
+        if (pulse >= 0 && c == pulse + 1 && st_irq !== 1'b1)
+          fail($sformatf("trial %0d with %03h: st_irq low after the early pulse", offset, address));
+        if (st_irq !== 1'b1 && fall < 0)
+          fall = c;
+      end
+    join
+  endtask
+
+  // The header moves one cycle per trial against an access that acts in the same cycle of every
+  // trial. A W1C of IRQ_STATUS shows that cycle at st_irq, so the trial in which st_irq never
+  // falls is the one whose event meets the write, and the other sweeps are read against it.
+  task automatic register_sweeps();
+    logic [9:0] far;
+    logic [31:0] rdata;
+    int pulse;
+    int fall;
+    int met;
+    int slot;
+    int symbol;
+    met = -1;
+    far = at_frame + 10'd100;
+    expect_write(12'h008, 32'h1, "sweeps");
+    expect_write(12'h014, 32'h10, "sweeps");
+
+    // IRQ_STATUS[4] written one in the cycle of an early event
+    for (int offset = 0; offset < 12; offset++) begin
+      early_header(far, 0, 1);
+      repeat (8) @(negedge clk);
+      sweep_trial(offset, far, 0, 1, 1'b1, 12'h010, 32'h10, pulse, fall, rdata);
+      if (st_irq !== (fall < 0 || pulse >= fall))
+        fail($sformatf("trial %0d: st_irq %b after the pulse in cycle %0d and a fall in cycle %0d",
+                       offset, st_irq, pulse, fall));
+      if (fall < 0 && met < 0)
+        met = offset;
+    end
+    if (met < 0) begin
+      fail("no early event met the IRQ_STATUS write in its cycle");
+      return;
+    end
+
+    // EARLY_COUNT[0] cleared, and read, in the cycle of its event
+    for (int offset = 0; offset < 12; offset++) begin
+      sweep_trial(offset, far, 0, 1, 1'b1, 12'h050, 32'h0, pulse, fall, rdata);
+      expect_read(12'h050, offset >= met, $sformatf("EARLY_COUNT cleared in trial %0d", offset));
+    end
+    for (int offset = 0; offset < 12; offset++) begin
+      expect_write(12'h050, 32'h0, "sweeps");
+      sweep_trial(offset, far, 0, 1, 1'b0, 12'h050, 32'h0, pulse, fall, rdata);
+      if (rdata !== 32'(offset < met))
+        fail($sformatf("EARLY_COUNT read in trial %0d: %0d", offset, rdata));
+    end
+
+    // STREAM_EN[0] set, taken one cycle after the arrival
+    for (int offset = 0; offset < 12; offset++) begin
+      expect_write(12'h008, 32'h0, "sweeps");
+      sweep_trial(offset, far, 0, 1, 1'b1, 12'h008, 32'h1, pulse, fall, rdata);
+      if ((pulse >= 0) !== (offset >= met + 2))
+        fail($sformatf("STREAM_EN written in trial %0d: early pulse %0d", offset, pulse));
+    end
+
+    // ADVANCE[0] raised, taken at the arrival. A header in reach of the new value takes a half,
+    // so the stream is disabled and enabled again before each trial to free it.
+    void'(next_start(int'(at_sample) + 100, slot, symbol));
+    for (int offset = 0; offset < 12; offset++) begin
+      expect_write(12'h020, 32'h0, "sweeps");
+      expect_write(12'h008, 32'h0, "sweeps");
+      expect_write(12'h008, 32'h1, "sweeps");
+      sweep_trial(offset, at_frame, slot, symbol, 1'b1, 12'h020, ADVANCE_RESET, pulse, fall, rdata);
+      if ((pulse >= 0) !== (offset < met + 3))
+        fail($sformatf("ADVANCE written in trial %0d: early pulse %0d", offset, pulse));
+    end
+    $display("register sweeps: events met the accesses in trial %0d", met);
+    expect_write(12'h008, 32'h0, "sweeps");
+    expect_write(12'h010, 32'h1FFF, "sweeps");
+    expect_write(12'h014, 32'h0, "sweeps");
+    expect_write(12'h050, 32'h0, "sweeps");
+  endtask
+
+  // Playout from ticks and symbols given by cycle. The outputs of every tick are kept, and the
+  // delay phase of take j of a symbol released on tick r is the output of tick r + 2j + 2K + 4.
+  logic [9:0] play_frame;
+  int play_tick_cycle [$];
+  logic [18:0] play_tick_sample [$];
+  int play_send_cycle [$];
+  int play_send_stream [$];
+  int play_send_slot [$];
+  int play_send_symbol [$];
+  logic [32:0] play_output [4][$];
+
+  function automatic logic [31:0] sample_word(input int stream, input int symbol, input int index);
+    return {4'(stream), 4'(symbol), 8'h5A, 16'(index + 1)};
+  endfunction
+
+  function automatic logic [32:0] played(input int stream, input int symbol, input int take);
+    return {1'b1, sample_word(stream, symbol, take < 36 ? 476 + take : take - 36)};
+  endfunction
+
+  // first start of a symbol 1 to 13 at or after an air-time sample
+  function automatic int next_start(input int after, output int slot, output int symbol);
+    slot = after / 15360;
+    symbol = 1;
+    while (15360 * slot + 1112 + 1096 * (symbol - 1) < after) begin
+      symbol++;
+      if (symbol > 13) begin
+        slot++;
+        symbol = 1;
+      end
+    end
+    return 15360 * slot + 1112 + 1096 * (symbol - 1);
+  endfunction
+
+  function automatic int tick_of(input int sample);
+    for (int t = play_tick_sample.size() - 1; t >= 0; t--)
+      if (int'(play_tick_sample[t]) == sample)
+        return t;
+    return 0;
+  endfunction
+
+  task automatic nominal_ticks(input int last_sample);
+    int first;
+    int base;
+    first = int'(play_tick_sample[$]) + 1;
+    base = play_tick_cycle[$];
+    for (int n = 1; first + n - 1 <= last_sample; n++) begin
+      play_tick_cycle.push_back(base + n * 625 / 256);
+      play_tick_sample.push_back(19'(first + n - 1));
+    end
+  endtask
+
+  task automatic send_symbol(input int at, input int stream, input int slot, input int symbol);
+    play_send_cycle.push_back(at);
+    play_send_stream.push_back(stream);
+    play_send_slot.push_back(slot);
+    play_send_symbol.push_back(symbol);
+  endtask
+
+  task automatic playout();
+    int now;
+    int next_tick;
+    int next_output;
+    int send;
+    int beat;
+    now = 0;
+    next_tick = 0;
+    next_output = 0;
+    send = 0;
+    beat = 0;
+    while (next_output < play_tick_cycle.size()) begin
+      @(negedge clk);
+      if (play_tick_cycle[next_output] + 2 == now) begin
+        for (int s = 0; s < 4; s++)
+          play_output[s].push_back({duc_valid[s], duc_data[32 * s +: 32]});
+        next_output++;
+      end
+
+      at_tick = 1'b0;
+      if (next_tick < play_tick_cycle.size() && play_tick_cycle[next_tick] == now) begin
+        at_tick = 1'b1;
+        at_frame = play_frame;
+        at_sample = play_tick_sample[next_tick];
+        next_tick++;
+      end
+
+      fh_valid = 1'b0;
+      fh_sop = 1'b0;
+      {fh_stream, fh_frame, fh_slot, fh_symbol, fh_length} = 31'($urandom);
+      if (send < play_send_cycle.size() && now >= play_send_cycle[send]) begin
+        fh_valid = 1'b1;
+        fh_sop = beat == 0;
+        fh_data = {sample_word(play_send_stream[send], play_send_symbol[send], 2 * beat + 1),
+                   sample_word(play_send_stream[send], play_send_symbol[send], 2 * beat)};
+        if (beat == 0) begin
+          fh_stream = 2'(play_send_stream[send]);
+          fh_frame = play_frame;
+          fh_slot = 5'(play_send_slot[send]);
+          fh_symbol = 4'(play_send_symbol[send]);
+          fh_length = 10'd512;
+        end
+        beat = (beat + 1) % 256;
+        if (beat == 0)
+          send++;
+      end
+      now++;
+    end
+    at_tick = 1'b0;
+    fh_valid = 1'b0;
+  endtask
+
+  task automatic collision_test();
+    logic [32:0] expected;
+    logic [32:0] actual;
+    logic [31:0] rdata;
+    bit error;
+    int n;
+    int start;
+    int slot;
+    int symbol;
+    int release_tick;
+    int deadline_cycle;
+    int trial_symbol [5];
+    int trial_release [5];
+    int zeros [4];
+    running = 1'b0;
+    register_sweeps();
+    play_frame = air_frame;
+    play_tick_cycle.push_back(4);
+    play_tick_sample.push_back(air_sample);
+
+    // Two reads on one bank. The last beat of a stream-3 symbol is written in the cycle of the
+    // deadline tick and the first beat of a stream-2 symbol after it, so stream 0 loses its
+    // first read twice and then meets stream 3 on its bank.
+    start = next_start(int'(air_sample) + 1600, slot, symbol);
+    if (symbol == 13)
+      start = next_start(start + 1, slot, symbol);
+    nominal_ticks(start + 2 * 1096 + 40);
+    deadline_cycle = play_tick_cycle[tick_of(start - 32)];
+    release_tick = tick_of(start);
+    for (int s = 0; s < 4; s++)
+      send_symbol(play_tick_cycle[tick_of(start - 1500)] + 256 * s, s, slot, symbol);
+    send_symbol(deadline_cycle - 255, 3, slot, symbol + 1);
+    for (int s = 2; s >= 0; s--)
+      send_symbol(deadline_cycle + 1 + 256 * (2 - s), s, slot, symbol + 1);
+
+    // Underruns. The air time jumps from each deadline to just before the start, and every
+    // trial moves the release a cycle further from the deadline, so that one release meets
+    // the first returning read.
+    start += 1096;
+    for (int trial = 0; trial < 5; trial++) begin
+      start = next_start(start + 2 * 1096, slot, trial_symbol[trial]);
+      nominal_ticks(start - 32);
+      play_tick_cycle.push_back(play_tick_cycle[$] + 2);
+      play_tick_sample.push_back(19'(start - 1));
+      play_tick_cycle.push_back(play_tick_cycle[$] + 2 + trial);
+      play_tick_sample.push_back(19'(start));
+      trial_release[trial] = play_tick_cycle.size() - 1;
+      for (int s = 0; s < 4; s++)
+        send_symbol(play_tick_cycle[tick_of(start - 1500)] + 256 * s, s, slot, trial_symbol[trial]);
+    end
+    nominal_ticks(start + 1096 + 40);
+    expect_write(12'h008, 32'hF, "playout");
+    playout();
+
+    for (int s = 0; s < 4; s++) begin
+      if (play_output[s][release_tick + 2 * K + 2] !== {1'b1, 32'd0})
+        fail($sformatf("stream %0d: a sample before the release", s));
+      for (int j = 0; j < 2 * 548; j++) begin
+        expected = played(s, j < 548 ? symbol : symbol + 1, j % 548);
+        actual = play_output[s][release_tick + 2 * j + 2 * K + 4];
+        samples_checked++;
+        if (actual !== expected)
+          fail($sformatf("stream %0d take %0d: delay phase %h, expected %h", s, j, actual, expected));
+      end
+      zeros[s] = 0;
+      for (int trial = 0; trial < 5; trial++) begin
+        for (int j = 0; j < 548; j++) begin
+          expected = played(s, trial_symbol[trial], j);
+          actual = play_output[s][trial_release[trial] + 2 * j + 2 * K + 4];
+          samples_checked++;
+          if (actual === {1'b1, 32'd0})
+            zeros[s]++;
+          else if (actual !== expected)
+            fail($sformatf("stream %0d trial %0d take %0d: delay phase %h, expected %h or zero", s, trial,
+                           j, actual, expected));
+        end
+      end
+      simple_access(1'b0, 12'(12'h060 + 4 * s), 0, rdata, error, n);
+      if (error || zeros[s] == 0 || rdata !== zeros[s])
+        fail($sformatf("stream %0d: %0d zero takes, UNDERRUN_COUNT %0d", s, zeros[s], rdata));
+      expect_read(12'(12'h040 + 4 * s), 0, "late symbols in the playout");
+    end
+    $display("playout: zero takes %0d %0d %0d %0d", zeros[0], zeros[1], zeros[2], zeros[3]);
+    expect_write(12'h008, 32'h0, "playout");
+  endtask
+
   // run
   initial begin
     logic [63:0] first_tick;
@@ -1163,6 +1478,8 @@ module fhb_tb;
     fetch_tick();
     run_script();
     check_tolerant();
+    if (test == "apb_resets")
+      collision_test();
     if (!ticks_done)
       fail("run ended before its last tick");
     if (next_expect() != '0 || !expect_done)
