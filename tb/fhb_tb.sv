@@ -1101,11 +1101,13 @@ module fhb_tb;
     fh_sop = 1'b0;
   endtask
 
-  // One trial: a header accepted some cycles into it and an access two pclk cycles into it.
-  // st_irq must be high in the cycle after every early pulse, since IRQ_ENABLE[4] is set.
+  // One trial: a header, or a tick where a sample is given, some cycles into it and an access
+  // two pclk cycles into it. The cycles of the first early or late pulse and of the first cycle
+  // with st_irq low are returned.
   task automatic sweep_trial(input int offset, input logic [9:0] frame, input int slot, input int symbol,
-                             input bit write, input logic [11:0] address, input logic [31:0] data,
-                             output int pulse, output int fall, output logic [31:0] rdata);
+                             input int tick_sample, input bit write, input logic [11:0] address,
+                             input logic [31:0] data, output int pulse, output int fall,
+                             output logic [31:0] rdata);
     bit error;
     int n;
     pulse = -1;
@@ -1120,14 +1122,21 @@ module fhb_tb;
       end
       begin
         repeat (offset) @(negedge clk);
-        early_header(frame, slot, symbol);
+        if (tick_sample < 0) begin
+          early_header(frame, slot, symbol);
+        end else begin
+          @(negedge clk);
+          at_tick = 1'b1;
+          at_frame = frame;
+          at_sample = 19'(tick_sample);
+          @(negedge clk);
+          at_tick = 1'b0;
+        end
       end
       for (int c = 0; c < 70; c++) begin
         @(negedge clk);
-        if (st_early[0] === 1'b1)
+        if ((st_early[0] === 1'b1 || st_late[0] === 1'b1) && pulse < 0)
           pulse = c;
-        if (pulse >= 0 && c == pulse + 1 && st_irq !== 1'b1)
-          fail($sformatf("trial %0d with %03h: st_irq low after the early pulse", offset, address));
         if (st_irq !== 1'b1 && fall < 0)
           fall = c;
       end
@@ -1143,6 +1152,7 @@ module fhb_tb;
     int pulse;
     int fall;
     int met;
+    int start;
     int slot;
     int symbol;
     met = -1;
@@ -1154,7 +1164,9 @@ module fhb_tb;
     for (int offset = 0; offset < 12; offset++) begin
       early_header(far, 0, 1);
       repeat (8) @(negedge clk);
-      sweep_trial(offset, far, 0, 1, 1'b1, 12'h010, 32'h10, pulse, fall, rdata);
+      sweep_trial(offset, far, 0, 1, -1, 1'b1, 12'h010, 32'h10, pulse, fall, rdata);
+      if (fall == pulse + 1)
+        fail($sformatf("trial %0d: st_irq low in the cycle after the early pulse", offset));
       if (st_irq !== (fall < 0 || pulse >= fall))
         fail($sformatf("trial %0d: st_irq %b after the pulse in cycle %0d and a fall in cycle %0d",
                        offset, st_irq, pulse, fall));
@@ -1168,12 +1180,12 @@ module fhb_tb;
 
     // EARLY_COUNT[0] cleared, and read, in the cycle of its event
     for (int offset = 0; offset < 12; offset++) begin
-      sweep_trial(offset, far, 0, 1, 1'b1, 12'h050, 32'h0, pulse, fall, rdata);
+      sweep_trial(offset, far, 0, 1, -1, 1'b1, 12'h050, 32'h0, pulse, fall, rdata);
       expect_read(12'h050, offset >= met, $sformatf("EARLY_COUNT cleared in trial %0d", offset));
     end
     for (int offset = 0; offset < 12; offset++) begin
       expect_write(12'h050, 32'h0, "sweeps");
-      sweep_trial(offset, far, 0, 1, 1'b0, 12'h050, 32'h0, pulse, fall, rdata);
+      sweep_trial(offset, far, 0, 1, -1, 1'b0, 12'h050, 32'h0, pulse, fall, rdata);
       if (rdata !== 32'(offset < met))
         fail($sformatf("EARLY_COUNT read in trial %0d: %0d", offset, rdata));
     end
@@ -1181,7 +1193,7 @@ module fhb_tb;
     // STREAM_EN[0] set, taken one cycle after the arrival
     for (int offset = 0; offset < 12; offset++) begin
       expect_write(12'h008, 32'h0, "sweeps");
-      sweep_trial(offset, far, 0, 1, 1'b1, 12'h008, 32'h1, pulse, fall, rdata);
+      sweep_trial(offset, far, 0, 1, -1, 1'b1, 12'h008, 32'h1, pulse, fall, rdata);
       if ((pulse >= 0) !== (offset >= met + 2))
         fail($sformatf("STREAM_EN written in trial %0d: early pulse %0d", offset, pulse));
     end
@@ -1193,14 +1205,27 @@ module fhb_tb;
       expect_write(12'h020, 32'h0, "sweeps");
       expect_write(12'h008, 32'h0, "sweeps");
       expect_write(12'h008, 32'h1, "sweeps");
-      sweep_trial(offset, at_frame, slot, symbol, 1'b1, 12'h020, ADVANCE_RESET, pulse, fall, rdata);
+      sweep_trial(offset, at_frame, slot, symbol, -1, 1'b1, 12'h020, ADVANCE_RESET, pulse, fall, rdata);
       if ((pulse >= 0) !== (offset < met + 3))
         fail($sformatf("ADVANCE written in trial %0d: early pulse %0d", offset, pulse));
     end
-    $display("register sweeps: events met the accesses in trial %0d", met);
     expect_write(12'h008, 32'h0, "sweeps");
+
+    // STREAM_EN[0] cleared, taken by a tick in the cycle after it. A header leaves a half
+    // filling, and its deadline tick, late while the stream is enabled, is moved across the
+    // write. Each trial jumps the air time on to the next symbol, with nothing playing.
+    for (int offset = 0; offset < 12; offset++) begin
+      start = next_start(int'(at_sample) + 100, slot, symbol);
+      expect_write(12'h008, 32'h1, "sweeps");
+      early_header(at_frame, slot, symbol);
+      sweep_trial(offset, at_frame, slot, symbol, start - 32, 1'b1, 12'h008, 32'h0, pulse, fall, rdata);
+      if ((pulse >= 0) !== (offset <= met + 2))
+        fail($sformatf("STREAM_EN cleared in trial %0d: late pulse %0d", offset, pulse));
+    end
+    $display("register sweeps: events met the accesses in trial %0d", met);
     expect_write(12'h010, 32'h1FFF, "sweeps");
     expect_write(12'h014, 32'h0, "sweeps");
+    expect_write(12'h040, 32'h0, "sweeps");
     expect_write(12'h050, 32'h0, "sweeps");
   endtask
 
@@ -1330,14 +1355,14 @@ module fhb_tb;
     int zeros [4];
     running = 1'b0;
     register_sweeps();
-    play_frame = air_frame;
+    play_frame = at_frame;
     play_tick_cycle.push_back(4);
-    play_tick_sample.push_back(air_sample);
+    play_tick_sample.push_back(at_sample + 19'd1);
 
     // Two reads on one bank. The last beat of a stream-3 symbol is written in the cycle of the
     // deadline tick and the first beat of a stream-2 symbol after it, so stream 0 loses its
     // first read twice and then meets stream 3 on its bank.
-    start = next_start(int'(air_sample) + 1600, slot, symbol);
+    start = next_start(int'(at_sample) + 1600, slot, symbol);
     if (symbol == 13)
       start = next_start(start + 1, slot, symbol);
     nominal_ticks(start + 2 * 1096 + 40);
