@@ -141,9 +141,11 @@ The first rule that matches decides:
 7    otherwise                                               the lower-numbered free half is taken
 ===  ======================================================  =======================================
 
-A discarded symbol's beats are all accepted and dropped. Rules 3, 6 and 7 see the halves as the
-ticks at the ports up to the acceptance cycle left them: a half freed by a tick in the cycle after
-acceptance is not yet free, and neither is a half whose last read is granted in the judging cycle.
+A discarded symbol's beats are all accepted and dropped. The header takes ``ADVANCE[s]`` as it
+stands in the arrival cycle and ``STREAM_EN[s]`` as it stands one cycle later, in the judging
+cycle. Rules 3, 6 and 7 see the halves as the ticks at the ports up to the acceptance cycle left
+them. A half freed by a tick in the cycle after acceptance is therefore not yet free, and neither
+is a half whose last read is granted in the judging cycle.
 
 Buffer halves
 ~~~~~~~~~~~~~
@@ -164,6 +166,9 @@ previous frame when ``start`` < 32).
   ``STATUS.PLAYING`` stays set until the last take.
 - Clearing ``CTRL.STREAM_EN[s]`` frees both halves of stream s at once, counts nothing, ends its
   playout, empties its FIFO and discards the rest of any symbol of s being received.
+
+A tick, and a take on it, use ``STREAM_EN`` as it stands in the cycle after the tick is at the
+port.
 
 A late symbol holds no half and plays nothing, so its stream sends zeros through the interpolator
 for its air time. No half can be held for good: every taken half is freed by its start at the
@@ -200,7 +205,7 @@ guard.
 
 An underrun cannot happen at the ports while the air time follows the rules above. Reads need 0.82
 of the eight bank slots per cycle on average. A read waits at most two cycles for a write and at
-most three more for reads of lower-numbered streams on the same bank, since the four streams read
+most three more for reads of other streams on the same bank, since the four streams read
 different banks when they are aligned. A read returns in five cycles, and the FIFO holds eight
 samples, about 39 cycles of takes. Even a tick in every cycle does not empty it. The only way to
 provoke an underrun at the ports is to break the air-time rule: an air-time jump from a symbol's
@@ -260,6 +265,12 @@ APB4, 32-bit, word aligned, in the core clock domain. The request reaches the co
 acknowledged in three ``clk`` edges, so an access on an idle bus has three or four wait states. An
 access right after another waits first for the previous acknowledge to fall, up to seven wait
 states. Byte strobes apply to every RW and W1C register. ``apb_prdata`` is zero on writes.
+
+Every access acts in the core in one ``clk`` cycle, and which cycle depends only on the access's
+timing against the two clocks, never on its address, direction or data. A read returns the
+register as it stands in that cycle, before the events of the cycle are counted, and a write is
+seen by the rest of the block from the next cycle on. Two accesses act at least two ``pclk``
+periods apart, because each waits for the acknowledge of the one before to cross into ``pclk``.
 
 ========  ======================  ======  ===============  =============================================
 Address   Name                    Access  Reset            Fields
@@ -341,27 +352,94 @@ functional operation.
 Collisions
 ----------
 
-Where two requests can meet on one address or resource, the outcome is:
+The table gives the outcome wherever two requests can meet on one bank, buffer half, register or
+counter in the same cycle, and the bench run that checks it. A register access acts in one core
+cycle (see Registers), but the ports show that cycle only for a write to ``IRQ_STATUS``, through
+``st_irq``. The ``apb_resets`` run therefore ends with sweeps in which an early header, or a tick,
+moves one cycle per trial against an access started at a fixed point after a ``pclk`` edge. The
+trial in which ``st_irq`` never falls is the one in which the event meets the ``IRQ_STATUS`` write,
+and the sweeps of the other registers are judged against that trial. The same run then plays
+symbols from its own ticks and headers and compares every delay-phase sample.
 
-=============================================  ==================================================
-Case                                           Outcome
-=============================================  ==================================================
-ingress write and a read on one bank           the write wins, the read retries next cycle
-two reads on one bank                          one wins, the other retries; the order is free and
-                                               not visible at the ports
-ingress moves from stream s to s - 1 (mod 4)   a read can lose twice in a row (two cycles)
-header judged in the cycle a half is freed     the half is not yet free (rule 6 may apply)
-last beat written in the deadline tick's       the half is late and freed
-cycle
-two headers with the same frame and start      the second is a header error
-release and late decision of one half          cannot meet: the deadline is ``LEAD`` ticks earlier
-counter event and a clearing write             the counter reads the event count, not zero
-``IRQ_STATUS`` event and a W1C of that bit     the bit stays set
-``COEF`` write while a stream is enabled       ignored, ``apb_pslverr``
-``CTRL`` write and a header in the same cycle  the header sees the old value
-APB access and a core reset                    see Resets: error, or normal end if acknowledged
-APB access and an APB reset                    see Resets
-=============================================  ==================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 34 40 26
+
+   * - Case
+     - Outcome
+     - Bench run
+   * - An ingress write and a read on one bank
+     - The write wins, and the read is asked again in the next cycle.
+     - ``workload``: ``fh_ready`` never falls and every sample is compared
+   * - Ingress moves from stream s to s - 1 (mod 4) while a read waits for that bank pair
+     - The read loses in two cycles in a row.
+     - ``workload``, with bursts in descending stream order
+   * - Two reads on one bank
+     - One is granted and the other is asked again in the next cycle. Which one is granted is
+       free, and it changes nothing at the DUC ports.
+     - ``apb_resets`` playout: stream 0 loses its first read twice and then meets stream 3
+   * - The last read of a half and the first write of the next symbol into that half
+     - Cannot meet. The half is free only after its last read is granted, and the header that
+       takes it is judged in a later cycle.
+     - ``workload``, which reuses every half from one symbol to the next
+   * - A header judged in the cycle in which a tick frees a half of its stream
+     - The half is not yet free, so rule 6 can apply.
+     - ``headers``
+   * - A header judged in the cycle in which the last read of a half is granted
+     - The half is not yet free, so rule 6 can apply.
+     - Not shown. The ports do not show the cycle of a last read.
+   * - The last beat of a symbol and its deadline tick
+     - The deadline wins. The half is late and freed, with the margin given under Buffer halves.
+     - ``headers``, with the last beat swept across the deadline
+   * - Two headers with the same frame and start on one stream
+     - The second is a header error.
+     - ``headers``, ``registers``
+   * - The deadline and the start of one half
+     - Cannot meet. The deadline is ``LEAD`` ticks before the start.
+     - every run that plays
+   * - A write to ``STREAM_EN[s]`` and a tick of stream s in the cycle in which both act
+     - The tick acts with the old value, and a half that it leaves held is freed in the next
+       cycle without a count.
+     - ``apb_resets`` sweep: a deadline tick of a filling half against a write that clears the bit
+   * - A write to ``STREAM_EN[s]`` and a header of stream s judged in the same cycle
+     - The header is judged with the old value.
+     - ``apb_resets`` sweep with a write that sets the bit
+   * - A write to ``ADVANCE[s]`` and a header of stream s arriving in the same cycle
+     - The header is judged with the old value.
+     - ``apb_resets`` sweep with a write that raises ``ADVANCE[0]``
+   * - A clearing write to a counter and an event of that counter
+     - The counter holds the events of that cycle, one or two, not zero.
+     - ``apb_resets`` sweep on ``EARLY_COUNT[0]``
+   * - A read of a counter and an event of that counter
+     - The read returns the count before the event.
+     - ``apb_resets`` sweep on ``EARLY_COUNT[0]``
+   * - A W1C of an ``IRQ_STATUS`` bit and an event of that bit
+     - The bit stays set, and ``st_irq`` does not fall.
+     - ``apb_resets`` sweep on ``IRQ_STATUS[4]``
+   * - Two events of one stream on one counter (a late header and a late half)
+     - Both are counted, and ``st_late[s]`` pulses once (see Status and interrupt).
+     - ``headers``
+   * - An event on a counter that holds 65535
+     - The counter stays at 65535.
+     - ``counters``
+   * - A take that finds the FIFO empty and a read that returns to it
+     - The take underruns, and the returning sample is the one dropped.
+     - ``apb_resets`` playout, in which the release moves one cycle per trial away from the
+       deadline
+   * - A ``COEF`` write while a stream is enabled
+     - The write is ignored and ends with ``apb_pslverr``.
+     - ``registers``
+   * - A ``COEF`` write and a filter round of a take with a stream enabled
+     - Cannot meet. A round reads the coefficients up to five cycles after its take, and a
+       ``COEF`` write acts only once every ``STREAM_EN`` bit is clear, two ``pclk`` periods or more
+       after the write that cleared the last one (see Registers).
+     - Not shown. No input at the ports brings the two closer than that.
+   * - An APB access and a core reset
+     - An error, or a normal end if the acknowledge was already seen (see Resets).
+     - ``apb_resets``
+   * - An APB access and an APB reset
+     - See Resets.
+     - ``apb_resets``
 
 
 Bench figures
