@@ -2,9 +2,248 @@ FHB integration notes
 =====================
 
 The FHB is delivered as one hardened sky130hd block, ``fhb``, with eight
-``sky130_sram_2kbyte_1rw1r_32x512_8`` macros inside. The chip joins it on met5 and sees its
-signal pins on the outline. The behaviour at the ports and registers is in ``interface.rst``, and
-the plan with the floorplan in ``plan.rst``.
+``sky130_sram_2kbyte_1rw1r_32x512_8`` macros inside. Its die is 2353.36 x 1482.40 um, with the core
+at (12.42, 13.60) and 2328.52 x 1455.20 um in size. The chip joins it on met5 and sees its signal
+pins on the outline. What the ports and registers do is specified in ``interface.rst``, and the
+plan with the floorplan is in ``plan.rst``.
+
+The block is not signed off. The figures below come from the clean run, ``make signoff`` on a
+clean clone with the flow of commit 4a29ddd (``runs/signoff.rst``), unless another run is named.
+Its detailed routing stopped with violations left, so the hand-off views carry the parasitics and
+timing of an unfinished route. The open items are listed at the end.
+
+
+Clocks
+------
+
+``clk`` clocks every unit except the APB slave, and ``pclk`` clocks the APB slave and its half of
+the request and acknowledge crossing. Every functional port other than APB is timed on ``clk``, so
+the fronthaul neighbour, the timing block, the DUC and both ends of the uplink pass-through must be
+clocked from the same chip clock as ``clk``. ``pclk`` comes from the APB fabric and may have any
+phase against ``clk``. In scan shift the tester drives both clocks.
+
+=========  ====================  ==================  ==========================================
+Port       ``func``              ``shift``           Mean arrival at the registers (ss, tt, ff)
+=========  ====================  ==================  ==========================================
+``clk``    75 MHz (13.333 ns)    25 MHz (40 ns)      4.238, 2.344, 1.542 ns
+``pclk``   25 MHz (40 ns)        25 MHz (40 ns)      0.914, 0.518, 0.352 ns
+=========  ====================  ==================  ==========================================
+
+Every port budget counts from the mean clock arrival at the block's registers, so the chip's clock
+tree must treat the block's ``clk`` pin as a sink with that insertion delay and give the
+neighbours the same arrival. The clean run measured a ``clk`` skew of 0.567 ns within the block and
+0.309 ns among the port registers.
+
+
+Resets
+------
+
+Both resets are active low. They assert at once and are released through a two-flop synchronizer
+in their own domain. Either can be asserted alone, and both may be asserted together from any
+state.
+
+===========  ======  ==============  ===================================================================
+Reset        Domain  Held low for    Alone, at the ports
+===========  ======  ==============  ===================================================================
+``rst_n``    clk     160 ns or more  ``fh_ready`` low, DUC and status outputs zero, APB accesses end
+                                     with ``apb_pslverr``, pass-through keeps flowing
+``presetn``  pclk    80 ns or more   ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` low, playout,
+                                     ingress and registers untouched
+===========  ======  ==============  ===================================================================
+
+The core leaves reset two ``clk`` edges after ``rst_n`` rises, and ``fh_ready`` rises one cycle
+later. The minimum length of ``rst_n`` is four ``pclk`` periods, so that the APB side sees the core
+reset and abandons any request before the core leaves it. The exact behaviour of an access around
+either reset is given under Resets in ``interface.rst``. The constraints bound each reset's delay
+from its port to its synchronizer by one core period.
+
+
+Pins
+----
+
+``flow/fhb/pin_order.cfg`` is the block's own pin order, and ``flow/fhb/pins.tcl`` spreads each
+group of it evenly over the mouth of one channel, snapping every pin to its layer's track. The
+figures below were measured on the placed pins of the clean run's ``final.odb`` in an openroad
+session, and they agree with the order file. Each pin is 1 um deep and as wide as its layer's
+minimum width. Positions are pin centres from the die's lower left corner. The order runs south to
+north on the west and east edges and west to east on the north and south edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 10 38 12 12
+
+   * - Group
+     - Side
+     - Layers
+     - Order
+     - Pitch (um)
+     - Span (um)
+   * - Fronthaul, low sample
+     - west
+     - met3
+     - ``fh_stream[1:0]``, ``fh_sop``, ``fh_valid``, ``fh_ready``, ``fh_data[0:31]``
+     - 2.72
+     - y 947.58 to 1045.50
+   * - Fronthaul, high sample and header
+     - west
+     - met3
+     - ``fh_data[32:63]``, ``fh_length[9:0]``, ``fh_symbol[3:0]``, ``fh_slot[4:0]``, ``fh_frame[9:0]``
+     - 1.36 or 2.04
+     - y 436.22 to 528.70
+   * - DUC streams 0 and 1
+     - east
+     - met3
+     - ``duc_valid[0:1]``, ``duc_data[0:63]``
+     - 1.36 or 2.04
+     - y 946.90 to 1046.18
+   * - DUC streams 2 and 3
+     - east
+     - met3
+     - ``duc_data[64:127]``, ``duc_valid[2:3]``
+     - 1.36 or 2.04
+     - y 436.22 to 528.70
+   * - Pass-through in
+     - north
+     - met2, met4
+     - ``pt_in_data[0:127]``, ``pt_in_ctrl[0:7]``
+     - 0.69 to 1.61
+     - x 696.21 to 834.90
+   * - Pass-through out
+     - south
+     - met2, met4
+     - ``pt_out_data[0:127]``, ``pt_out_ctrl[0:7]``
+     - 0.69 to 1.61
+     - x 696.21 to 834.90
+   * - APB, clocks, resets, test, air time, status
+     - south
+     - met2, met4
+     - ``apb_*``, ``pclk``, ``presetn``, ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in[0:8]``, ``scan_out[0:8]``, ``at_*``, ``st_*``
+     - 0.23 to 1.15
+     - x 1518.69 to 1657.61
+
+A bus written ``[0:31]`` runs from bit 0 upward along the edge, and one written ``[9:0]`` runs
+from bit 9 downward. In the groups on met2 and met4 the pins take the two layers in turn, so
+neighbours on different layers may stand 0.23 um apart. Pins on one layer keep 0.92 um (met4),
+1.36 um (met3) or 1.38 um (met2) at the least. The south group holds, from west to east, the APB
+signals (x 1518.69 to 1597.58), the clocks and resets (1598.27 to 1600.34), the test controls and
+scan ports (1601.49 to 1618.74), the air time (1619.43 to 1645.42) and the status outputs (1646.57
+to 1657.61).
+
+The specification puts the fronthaul ingress on the west edge, the DUC streams on the east edge,
+the uplink pass-through in on the north edge and everything else on the south edge. Within each
+edge the pins follow the data flow through the floorplan of ``plan.rst``:
+
+- West. Fronthaul beats enter at the west ends of the two horizontal channels, where the ingress
+  registers sit. The low sample of each beat is written only into the even banks along the upper
+  channel and the high sample only into the odd banks along the lower one, so each half of
+  ``fh_data`` enters at the mouth of its own channel and its write bus runs once along it. The
+  header fields arrive beside the high sample.
+- East. The DUC output registers sit at the east ends of the same channels, fed from the
+  interpolators in the centre slot. Streams 0 and 1 leave from the upper mouth and streams 2 and 3
+  from the lower one.
+- North and south, west vertical channel. The uplink bus runs from the DDC in the north to the
+  fronthaul framer in the south. It crosses the block in its own vertical channel, away from the
+  bank buses, with stage 1 at the north end and stage 2 at the south end.
+- South, east vertical channel. The APB, air-time, status, clock, reset and test pins enter the
+  east vertical channel, which leads to the register file, the alignment controller and the
+  clock trees in the centre slot.
+
+Pins on the north and south edges take the vertical layers met2 and met4 in turn, and pins on the
+west and east edges the horizontal met3.
+
+
+Port budgets, drive and load
+----------------------------
+
+The specification's limits set each interface's external delay, and ``constraints/fhb_func.sdc``
+and ``constraints/fhb_shift.sdc`` apply exactly those figures. The column on the right is what is
+left to the block at the slow corner in ``func``, the period less the external delay and the setup
+uncertainty (0.4 ns on ``clk``, 1.2 ns on ``pclk``).
+
+=================================  ===================  =================  ===============  ===================
+Interface                          Specification (ns)   ``func`` (ns)      ``shift`` (ns)   Left to the block
+=================================  ===================  =================  ===============  ===================
+``fh_*``                           in 5.3, out 5.3      in 5.3, out 5.3    16               7.633 ns
+``at_*``                           in 4.7               in 4.7             16               8.233 ns
+``duc_*``                          out 6.0              out 6.0            16               6.933 ns
+``pt_in_*``, ``pt_out_*``          in 6.7, out 6.7      in 6.7, out 6.7    16               6.233 ns
+``st_*``                           out 6.7              out 6.7            16               6.233 ns
+``apb_*`` on ``pclk``              in 16, out 16        in 16, out 16      16               22.8 ns
+``scan_in``, ``scan_out``          in 6.7, out 6.7      in 6.7, out 6.7    16               6.233 ns, 32.1 ns
+                                                                                            on chain 8
+=================================  ===================  =================  ===============  ===================
+
+The specification gives one APB figure, and the APB outputs carry it as well as the inputs. In
+``func`` ``scan_en`` and ``test_mode`` are held at 0, so only the scan data ports are timed there.
+In ``shift`` every port has 16 ns of the 40 ns period, and ``scan_en`` is timed against both
+clocks. Minimum delays are 0 ns on every port, so no input may change before the mean clock
+arrival at the block's registers, and the outputs are checked to change no earlier than that.
+
+Every input is assumed to be driven by a ``sky130_fd_sc_hd__buf_4``, and every output to drive
+20 fF, in both modes. Inside the block each input that is read meets a single cell beside its pin: a
+hold delay cell ``sky130_fd_sc_hd__dlygate4sd3_1`` on 247 inputs, a buffer from ``buf_2`` to
+``buf_12`` on 65, and a ``clkbuf_16`` on each clock. 178 inputs also carry an antenna diode. Every
+output is driven by a ``sky130_fd_sc_hd__buf_2`` beside its pin, whose Liberty limit at the slow
+corner is 0.199 pF. The timing models carry each pin's own capacitance.
+
+
+Power
+-----
+
+The supply pins are the block's met5 straps, 53 for ``VDD`` and 54 for ``VSS``, horizontal and
+1.6 um wide. They run across the core from x = 12.42 to 2340.94 um, ``VSS`` at y = 27.2 + 27.2 k um
+(k = 0 to 53) and ``VDD`` at y = 40.8 + 27.2 k um (k = 0 to 52). ``flow/lib/pdn.tcl`` draws them at
+a pitch of 27.2 um over met4 straps at 27.14 um, crossing the macros to join their met4 supply
+pins. The abstract blocks every layer up to met4 over the whole block, so the chip can reach the
+straps only on met5. Its met5 grid must continue every strap at the same height and width from
+both the west and the east edge, or lie on them. Between the straps met5 is free for the chip.
+
+The specification allows 3% static IR drop per rail, and that is the block's own share. The clean
+run's sign-off ``ir`` check found 0.623 mV (0.035%) on ``VDD`` at bank 7 and 0.618 mV (0.034%) on
+``VSS`` at bank 5. It is static, at the typical corner, for the power of the bench's workload
+(123.9 mW), and it takes the supply as ideal along all 107 strap shapes. The macro power is only
+what the SRAM's Liberty and the specification's 5 mW per macro give, so both figures are estimates.
+The drop along the straps themselves belongs to the chip. If each strap were fed only at its two
+ends and took an even share of the 123.9 mW, the drop at its middle would reach about 6.7 mV
+(0.37%), from met5's 0.0285 ohm per square over 1455 squares. The met4 straps that join them lower
+this. Fed from one end only it would be four times as much.
+
+
+Scan
+----
+
+Every flop is on one of nine chains. Chains 0 to 7 shift on ``clk`` and chain 8 on ``pclk``, so no
+chain mixes clocks. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The placement stage
+stitches the chains by location after global placement, and the order of the flops within each
+chain is that of the stitching, so it is read from the hand-off netlist. The clean run's
+``make check-scan`` traced every chain on ``final.odb`` and shifted a pattern through all nine
+(SCAN-CHECK PASS). The contents below come from a trace of the same database.
+
+=====  =======  ======  ==================================================================
+Chain  Clock    Flops   Contents
+=====  =======  ======  ==================================================================
+0      clk      801     register file, read crossbar, part of the pass-through stages
+1      clk      801     ingress, interpolator registers, part of the pass-through stages
+2      clk      801     delay lines of streams 1 to 3
+3      clk      801     delay lines of streams 0 and 1, multipliers of lane 1
+4      clk      801     multipliers of lanes 0 and 1
+5      clk      801     alignment controller, bank arbiter, interpolator registers, core
+                        reset synchronizer
+6      clk      801     FIFOs of streams 1 to 3, alignment controller
+7      clk      797     FIFOs of streams 0 and 1, SRAM read-data registers, air-time input
+                        registers
+8      pclk     77      APB slave with its synchronizers, APB reset synchronizer
+=====  =======  ======  ==================================================================
+
+Units named on two chains are split between them.
+
+``test_mode`` and ``scan_en`` are low in functional operation. For scan, ``test_mode`` is held high
+through shift and capture. It opens every clock gate and bypasses both reset synchronizers, so the
+tester holds ``rst_n`` and ``presetn`` high. ``scan_en`` high shifts, and low captures. Both clocks
+run at 25 MHz or less, and the shift check runs them in phase. ``test_mode`` is a constant in the
+constraints of both modes and is never timed, so it may change only while the clocks are stopped.
+In the RTL and the synthesized netlist ``scan_out`` is tied low, since the chains exist only from
+placement on.
 
 
 Hand-off views
@@ -12,15 +251,15 @@ Hand-off views
 
 ``make views`` writes the views below from the final database (``build/fhb/final.odb``) into
 ``build/views/``. Each timing view is written in an openroad session of its own, with only that
-corner's cell Liberty loaded, because with several corners loaded the fast model would take the slow
-clock-to-output. So far the views have been written only from the placed database, with estimated
-parasitics, to test the scripts.
+corner's cell Liberty loaded, because with several corners loaded the fast model would take the
+slow clock-to-output. The clean run wrote them from its routed database with extracted parasitics.
 
 ==============  ==================================  ==========================================
 View            File                                Notes
 ==============  ==================================  ==========================================
 layout          ``build/fhb/final.gds``             every via streamed, fill included
-abstract        ``build/views/fhb.lef``             pins on met2 to met4, met5 supply straps
+abstract        ``build/views/fhb.lef``             signal pins on met2 to met4, met5 supply
+                                                    straps
 timing          ``build/views/fhb_slow.lib``,       functional mode, one corner each
                 ``build/views/fhb_fast.lib``,
                 ``build/views/fhb_typical.lib``
@@ -30,29 +269,31 @@ parasitics      ``build/views/fhb_slow.spef``,      one file per corner, from Op
                 ``build/views/fhb_typical.spef``
 constraints     ``build/views/fhb_func.sdc``,       one file per mode, copied from
                 ``build/views/fhb_shift.sdc``       ``constraints/``
-pin order       ``flow/fhb/pin_order.cfg``          the team's own pin order, by edge
+pin order       ``flow/fhb/pin_order.cfg``          the block's own pin order, by edge
 ==============  ==================================  ==========================================
 
-Each corner pairs a cell library with a set of the PDK's OpenRCX extraction rules. The SRAM has only
-a typical Liberty (TT, 1.8 V, 25 C), which is read at every corner, so any arc that passes through a
-macro is an estimate. Each corner's log counts the port paths through a macro. On the placed
-database there were none, because the ports are registered on both sides of the banks.
+Each corner pairs a cell library with a set of the PDK's OpenRCX extraction rules.
 
-=========  ====================================  ==============
-Corner     Cell Liberty                          Parasitics
-=========  ====================================  ==============
-slow       ``sky130_fd_sc_hd__ss_100C_1v60``     max RC
-fast       ``sky130_fd_sc_hd__ff_n40C_1v95``     min RC
-typical    ``sky130_fd_sc_hd__tt_025C_1v80``     nominal RC
-=========  ====================================  ==============
+=========  ====================================  ==============  ===============
+Corner     Cell Liberty                          Parasitics      Timing model
+=========  ====================================  ==============  ===============
+slow       ``sky130_fd_sc_hd__ss_100C_1v60``     max RC          ``fhb_slow.lib``
+fast       ``sky130_fd_sc_hd__ff_n40C_1v95``     min RC          ``fhb_fast.lib``
+typical    ``sky130_fd_sc_hd__tt_025C_1v80``     nominal RC      ``fhb_typical.lib``
+=========  ====================================  ==============  ===============
 
-The abstract covers every layer from nwell to met4 with one obstruction over the whole block. The met5 supply straps
-are the ``VDD`` and ``VSS`` pins, and met5 carries no other shape, so the chip may route met5 between
-the straps. The netlist leaves out the supply pins and the cells that have none but supply pins
-(taps and fill), because it serves gate-level simulation and timing at the chip, and the supplies
-are joined on met5 from the abstract.
+The timing models cover the functional mode only. Each of the clean run's three models has 659
+pins (657 signals and the two supplies) and 947 arc sets: 325 clock-to-output, 310 setup, 308 hold
+and the clock tree paths of both clocks. For scan shift the chip times the netlist with its SPEF
+under ``fhb_shift.sdc``. Sign-off itself times both modes at all three corners.
 
-Note the following when the timing views are used at the chip:
+The abstract covers every layer from nwell to met4 with one obstruction over the whole block, and
+its 657 signal pins lie on met2 (214), met3 (230) and met4 (213). The met5 supply straps are the
+``VDD`` and ``VSS`` pins, and met5 carries no other shape. The netlist leaves out the supply pins and
+the cells that have nothing but supply pins (taps and fill), because it serves gate-level
+simulation and timing at the chip, and the supplies are joined on met5 from the abstract.
+
+Note the following when the timing models are used at the chip:
 
 - The models are written from a copy of ``fhb_func.sdc`` without ``set_driving_cell``, so that the
   chip's own driver is not counted twice on every arc from an input.
@@ -67,50 +308,46 @@ Note the following when the timing views are used at the chip:
 - The clock insertion delay of ``clk`` and ``pclk`` is in each model as its clock tree path.
 
 The IHP reference netlist comes from ``make ihp`` (``build/fhb_ihp/synth.v``). It is synthesized
-only.
+only, and ``runs/ihp_reference.rst`` compares it with the sky130hd netlist.
 
 
-Clocks and resets
------------------
+SRAM model and estimates
+------------------------
 
-``clk`` must run at 75 MHz in functional operation and at 25 MHz or less while scan shifts.
-``pclk`` is asynchronous to it and runs at 25 MHz. Both resets are asynchronous and active low.
-``rst_n`` must be held low for at least 160 ns and ``presetn`` for at least 80 ns. Either can be
-asserted alone, and the uplink pass-through keeps flowing through a core reset.
+The SRAM has only a typical Liberty (TT, 1.8 V, 25 C), which is read at every corner, and the
+constraints derate its arcs and checks by 10% at every corner. Every figure that depends on that
+model is an estimate:
 
-Every port budget counts from the mean clock arrival at the block's registers. The block's clock
-insertion delay, measured on the routed database, is in ``runs/``. The integrator must give the
-DUC, the fronthaul neighbour and the timing block the same reference.
+- the slack of every path into or out of a macro, at every corner and in both modes;
+- the slew on the ``addr0`` pins against the macro's 40 ps limit, since the limit and the pin
+  load come from the same model;
+- the margin by which each wrapper's read-data register is clocked before its macro's ``clk0``,
+  since the time for which the macro holds ``dout0`` comes from that model;
+- the block's power and static IR drop, since the macro power is what the Liberty states.
 
-=====================  ============  =================================
-Interface              Edge          Budget in ``func`` (ns)
-=====================  ============  =================================
-``fh_*``               west          in 5.3, out 5.3
-``duc_*``              east          out 6.0
-``pt_in_*``            north         in 6.7
-``pt_out_*``           south         out 6.7
-``at_*``               south         in 4.7
-``st_*``               south         out 6.7
-``apb_*``              south         in 16, out 16, on ``pclk``
-``scan_*``, test       south         6.7 (16 in ``shift``)
-=====================  ============  =================================
+No port arc of the timing models passes through a macro. Each model's log counts these paths, and
+the clean run found none at any corner, because the ports are registered on both sides of the
+banks.
 
 
-Scan
-----
+Open items
+----------
 
-There are nine chains: chains 0 to 7 in ``clk`` and chain 8 in ``pclk``. ``test_mode`` opens every
-clock gate and bypasses both reset synchronizers, and must be held low in functional operation.
-``scan_en`` selects shift. The chains are stitched by location after placement, so their lengths
-and order come from the layout and are reported by the flow.
+``signoff/pending`` lists every miss of the clean run with its figure, and the handed-over
+database carries all of them:
 
+- Detailed routing stopped after iteration 6 with 29,752 violations left. Sign-off counts 12,803
+  router markers on met1 to met4, among them 9,683 shorts between nets.
+- 294 nets break the antenna rule after repair on the global routes.
+- DRC finds 4,428 markers and LVS 187 shorts, all from the unfinished route.
+- Setup misses by 1.712 ns at the slow corner in ``func`` on 89 endpoints. Hold is met at every
+  corner in both modes.
+- Clock-pin slew reaches 203.4 ps at the typical corner against 150 ps, and slew and capacitance
+  exceed their limits on long routed nets, the worst at antenna diodes.
+- The ECO stage has never run.
 
-Power
------
-
-The block is fed from met5 straps, which the chip joins. The static IR-drop limit of the
-specification is 3% of the supply on each rail within the block, with 5 mW taken for each macro.
-The chip's own drop down to met5 comes on top, so the chip's budget must leave room for both.
+The placement of commit b767fd4 spreads the pass-through stages over the ends of their channel.
+It has not been routed, so none of its figures is in these notes.
 
 
 Interpolator coefficients
