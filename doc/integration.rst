@@ -318,12 +318,12 @@ The SRAM has only a typical Liberty (TT, 1.8 V, 25 C), which is read at every co
 constraints derate its arcs and checks by 10% at every corner. Every figure that depends on that
 model is an estimate:
 
-- the slack of every path into or out of a macro, at every corner and in both modes;
-- the slew on the ``addr0`` pins against the macro's 40 ps limit, since the limit and the pin
-  load come from the same model;
-- the margin by which each wrapper's read-data register is clocked before its macro's ``clk0``,
-  since the time for which the macro holds ``dout0`` comes from that model;
-- the block's power and static IR drop, since the macro power is what the Liberty states.
+- The slack of every path into or out of a macro, at every corner and in both modes.
+- The slew on the ``addr0`` pins against the macro's 40 ps limit, since the limit and the pin
+  load come from the same model.
+- The margin by which each wrapper's read-data register is clocked before its macro's ``clk0``,
+  since the time for which the macro holds ``dout0`` comes from that model.
+- The block's power and static IR drop, since the macro power is what the Liberty states.
 
 No port arc of the timing models passes through a macro. Each model's log counts these paths, and
 the clean run found none at any corner, because the ports are registered on both sides of the

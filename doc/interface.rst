@@ -370,14 +370,15 @@ symbols from its own ticks and headers and compares every delay-phase sample.
      - Bench run
    * - An ingress write and a read on one bank
      - The write wins, and the read is asked again in the next cycle.
-     - ``workload``: ``fh_ready`` never falls and every sample is compared
+     - ``workload``, in which ``fh_ready`` never falls and every sample is compared
    * - Ingress moves from stream s to s - 1 (mod 4) while a read waits for that bank pair
      - The read loses in two cycles in a row.
      - ``workload``, with bursts in descending stream order
    * - Two reads on one bank
      - One is granted and the other is asked again in the next cycle. Which one is granted is
        free, and it changes nothing at the DUC ports.
-     - ``apb_resets`` playout: stream 0 loses its first read twice and then meets stream 3
+     - ``apb_resets`` playout, in which stream 0 loses its first read twice and then meets
+       stream 3
    * - The last read of a half and the first write of the next symbol into that half
      - Cannot meet. The half is free only after its last read is granted, and the header that
        takes it is judged in a later cycle.
@@ -400,7 +401,8 @@ symbols from its own ticks and headers and compares every delay-phase sample.
    * - A write to ``STREAM_EN[s]`` and a tick of stream s in the cycle in which both act
      - The tick acts with the old value, and a half that it leaves held is freed in the next
        cycle without a count.
-     - ``apb_resets`` sweep: a deadline tick of a filling half against a write that clears the bit
+     - ``apb_resets`` sweep of the deadline tick of a filling half against a write that clears
+       the bit
    * - A write to ``STREAM_EN[s]`` and a header of stream s judged in the same cycle
      - The header is judged with the old value.
      - ``apb_resets`` sweep with a write that sets the bit

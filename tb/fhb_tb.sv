@@ -1101,9 +1101,9 @@ module fhb_tb;
     fh_sop = 1'b0;
   endtask
 
-  // One trial: a header, or a tick where a sample is given, some cycles into it and an access
-  // two pclk cycles into it. The cycles of the first early or late pulse and of the first cycle
-  // with st_irq low are returned.
+  // One trial has a header, or a tick where a sample is given, some cycles into it and an
+  // access two pclk cycles into it. It returns the cycle of the first early or late pulse and
+  // the first cycle with st_irq low.
   task automatic sweep_trial(input int offset, input logic [9:0] frame, input int slot, input int symbol,
                              input int tick_sample, input bit write, input logic [11:0] address,
                              input logic [31:0] data, output int pulse, output int fall,
