@@ -1,13 +1,17 @@
 # Hand-off views from the final database, one openroad session each
 
 # Another database, such as the placed one, can stand in for the final one,
-# with VIEWS_PARASITICS = placement where it is not routed. Since the routing
-# stamp holds THREADS, give make views the flow's own thread count, or the
-# final database is routed again.
+# with VIEWS_PARASITICS = placement where it is not routed. The routing stamp
+# holds ROUTE_THREADS, so leave that at the flow's own count, or the final
+# database is routed again.
 VIEWS_DB ?= $(PNR_BUILD)/final.odb
 VIEWS_DIR ?= build/views
 VIEWS_PARASITICS ?= extracted
 STA ?= sta
+
+# Largest difference between a timing model and flat timing at the ports
+VIEWS_TIME_TOLERANCE := 0.010
+VIEWS_CAPACITANCE_TOLERANCE := 0.0005
 
 VIEWS_STAMPS := $(VIEWS_DIR)/stamps
 VIEWS_CORNERS := slow fast typical
@@ -16,6 +20,8 @@ VIEWS_NETLIST := $(VIEWS_DIR)/$(PNR_DESIGN).v
 VIEWS_LIBS := $(VIEWS_CORNERS:%=$(VIEWS_DIR)/$(PNR_DESIGN)_%.lib)
 VIEWS_SPEFS := $(VIEWS_CORNERS:%=$(VIEWS_DIR)/$(PNR_DESIGN)_%.spef)
 VIEWS_CHECKS := $(VIEWS_CORNERS:%=$(VIEWS_DIR)/logs/check_%.log)
+VIEWS_FLAT := $(VIEWS_CORNERS:%=$(VIEWS_DIR)/flat/$(PNR_DESIGN)_%.csv)
+VIEWS_COMPARISONS := $(VIEWS_CORNERS:%=$(VIEWS_DIR)/logs/compare_%.log)
 VIEWS_SDC_COPIES := $(VIEWS_DIR)/$(PNR_DESIGN)_func.sdc $(VIEWS_DIR)/$(PNR_DESIGN)_shift.sdc
 
 # Corners: cell Liberty and extraction rules
@@ -28,9 +34,12 @@ VIEWS_RULES_slow := $(VIEWS_RULES).max.calibre
 VIEWS_RULES_fast := $(VIEWS_RULES).min.calibre
 VIEWS_RULES_typical := $(VIEWS_RULES).nom.calibre
 
-.PHONY: views views-check-test
+.PHONY: views views-test views-check-test views-compare-test
 
-views: $(VIEWS_LEF) $(VIEWS_NETLIST) $(VIEWS_LIBS) $(VIEWS_SPEFS) $(VIEWS_CHECKS) $(VIEWS_SDC_COPIES)
+views: $(VIEWS_LEF) $(VIEWS_NETLIST) $(VIEWS_LIBS) $(VIEWS_SPEFS) $(VIEWS_CHECKS) $(VIEWS_COMPARISONS) $(VIEWS_SDC_COPIES)
+
+# Each check of the views on a broken input
+views-test: views-check-test views-compare-test
 
 # $(call views_update,command): the command's output becomes the target
 # only where it differs, so that an unchanged copy keeps its date
@@ -45,12 +54,24 @@ $(VIEWS_SDC_COPIES): pnr-force
 	$(call views_update,cat constraints/$(@F))
 
 # Run-time copy of the functional SDC without set_driving_cell, whose cell
-# write_timing_model would count into every arc from an input
+# write_timing_model would count into every arc from an input, and without
+# set_load. write_timing_model builds the SDC's load into the clock-to-output
+# of every output and then adds the table's own load axis on top, which put
+# the slow model 94 ps late on average (runs/views.rst).
 VIEWS_SDC := $(VIEWS_DIR)/model/$(notdir $(PNR_SDC))
 
 $(VIEWS_SDC): pnr-force
-	$(call views_update,sed '/^[[:space:]]*set_driving_cell\b/d' $(PNR_SDC))
-	@if grep -v '^[[:space:]]*#' $@ | grep -q set_driving_cell; then echo "set_driving_cell left in $@"; rm $@; exit 1; fi
+	$(call views_update,sed -E '/^[[:space:]]*(set_driving_cell|set_load)\b/d' $(PNR_SDC))
+	@if grep -v '^[[:space:]]*#' $@ | grep -qE 'set_driving_cell|set_load'; then echo "set_driving_cell or set_load left in $@"; rm $@; exit 1; fi
+
+# Run-time copy for flat timing at the ports: no drivers, port delays or
+# derates, as the model is written, and the SDC's own load on the outputs
+VIEWS_FLAT_SDC := $(VIEWS_DIR)/flat/$(notdir $(PNR_SDC))
+VIEWS_FLAT_DROPPED := set_driving_cell|set_input_delay|set_output_delay|set_timing_derate
+
+$(VIEWS_FLAT_SDC): pnr-force
+	$(call views_update,sed -E '/^[[:space:]]*($(VIEWS_FLAT_DROPPED))\b/d' $(PNR_SDC))
+	@if grep -v '^[[:space:]]*#' $@ | grep -qE '$(VIEWS_FLAT_DROPPED)'; then echo "port settings left in $@"; rm $@; exit 1; fi
 
 # The stage runner with the views' own logs and settings
 VIEWS_ENV = VIEWS_DIR=$(VIEWS_DIR) VIEWS_DB=$(VIEWS_DB) VIEWS_SDC=$(VIEWS_SDC) VIEWS_PARASITICS=$(VIEWS_PARASITICS)
@@ -78,6 +99,47 @@ $(VIEWS_LIBS): $(VIEWS_DIR)/$(PNR_DESIGN)_%.lib: $(VIEWS_STAMPS)/%
 
 $(VIEWS_SPEFS): $(VIEWS_DIR)/$(PNR_DESIGN)_%.spef: $(VIEWS_DIR)/$(PNR_DESIGN)_%.lib
 	@test -f $@
+
+# Flat timing at the ports of each corner, from the database and the SPEF
+# of that corner
+$(VIEWS_FLAT): private PNR_LOGS = $(VIEWS_DIR)/logs
+$(VIEWS_FLAT): private PNR_ENV += VIEWS_CELL_LIBERTY=$(VIEWS_CELL_LIBERTY_$*) VIEWS_DB=$(VIEWS_DB) \
+  VIEWS_SPEF=$(VIEWS_DIR)/$(PNR_DESIGN)_$*.spef VIEWS_FLAT_SDC=$(VIEWS_FLAT_SDC) VIEWS_PARASITICS=$(VIEWS_PARASITICS) \
+  PORT_TIMING_TABLE=$@
+
+$(VIEWS_CORNERS:%=$(VIEWS_STAMPS)/flat_%): $(VIEWS_STAMPS)/flat_%: pnr-force $(VIEWS_FLAT_SDC)
+	$(call pnr_stamp,$(VIEWS_FLAT_SDC) scripts/port_timing.tcl $(PNR_BLOCK)/setup.tcl $(VIEWS_CELL_LIBERTY_$*) \
+	  $(BACKEND_SRAM_LIB) $(BACKEND_PLATFORM)/setRC.tcl,$* $(VIEWS_PARASITICS) $(PNR_TOOLS))
+
+$(VIEWS_FLAT): $(VIEWS_DIR)/flat/$(PNR_DESIGN)_%.csv: $(VIEWS_STAMPS)/flat_% $(VIEWS_DIR)/$(PNR_DESIGN)_%.spef
+	$(call pnr_stage,scripts/port_timing.tcl,flat_$*)
+
+# Each model against flat timing: setup and hold at the inputs,
+# clock-to-output and the clock pins' capacitance
+views_compare = $(PYTHON) scripts/compare_views.py $(1) $(2) --cell $(PNR_DESIGN) \
+  --time-tolerance $(VIEWS_TIME_TOLERANCE) --capacitance-tolerance $(VIEWS_CAPACITANCE_TOLERANCE)
+
+$(VIEWS_COMPARISONS): $(VIEWS_DIR)/logs/compare_%.log: $(VIEWS_DIR)/$(PNR_DESIGN)_%.lib $(VIEWS_DIR)/flat/$(PNR_DESIGN)_%.csv \
+  scripts/compare_views.py
+	@echo "$* model against flat timing -> $@"
+	@if $(call views_compare,$<,$(word 2,$^)) --details $(VIEWS_DIR)/flat/$(PNR_DESIGN)_$*_differences.csv > $@.new 2>&1; then \
+	  mv $@.new $@; sed -n '/^figure/,/^$$/p' $@; \
+	else \
+	  cat $@.new; mv $@.new $@.failed; exit 1; \
+	fi
+
+# The comparison on a copy of the slow model whose hold at fh_sop is 30 ps
+# longer
+views-compare-test: $(VIEWS_DIR)/$(PNR_DESIGN)_slow.lib $(VIEWS_DIR)/flat/$(PNR_DESIGN)_slow.csv
+	@mkdir -p $(VIEWS_DIR)/test
+	awk '/pin\("fh_sop"\)/ { pin = 1 } pin && /timing_type : hold_rising;/ { hold = 1 } \
+	  hold && /values\("/ { match($$0, /"[-0-9.]+"/); value = substr($$0, RSTART + 1, RLENGTH - 2); \
+	    sub(/"[-0-9.]+"/, "\"" sprintf("%.5f", value + 0.030) "\""); pin = 0; hold = 0 } { print }' \
+	  $< > $(VIEWS_DIR)/test/late_hold.lib
+	! cmp -s $< $(VIEWS_DIR)/test/late_hold.lib
+	@if $(call views_compare,$(VIEWS_DIR)/test/late_hold.lib,$(word 2,$^)) > $(VIEWS_DIR)/test/compare.log 2>&1; then \
+	  echo "the comparison passed a model with a hold 30 ps off"; exit 1; fi
+	grep "FAIL: hold of fh_sop (rise) at clk rise" $(VIEWS_DIR)/test/compare.log
 
 # Each model read back in sta, with the pins of the abstract
 views_check = VIEW=check VIEWS_DIR=$(VIEWS_DIR) VIEWS_MODEL=$(1) VIEWS_LEF=$(VIEWS_LEF) VIEWS_CELL=$(PNR_DESIGN) \

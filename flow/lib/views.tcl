@@ -182,8 +182,8 @@ if {$::env(VIEWS_PARASITICS) eq "placement"} {
 }
 puts "parasitics ($::env(VIEWS_PARASITICS)) took [expr {[clock seconds] - $start}] s"
 
-# Functional constraints after the tree, from a copy without set_driving_cell,
-# whose cell write_timing_model would add to every arc from a port
+# Functional constraints after the tree, from a copy without the drivers
+# and loads of the ports, which write_timing_model would build into its arcs
 set ::clock_tree_built 1
 tee -variable sdc_messages -quiet [list read_sdc $::env(VIEWS_SDC)]
 if {[string trim $sdc_messages] ne ""} {
