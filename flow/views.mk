@@ -1,9 +1,9 @@
 # Hand-off views from the final database, one openroad session each
 
 # Another database, such as the placed one, can stand in for the final one,
-# with VIEWS_PARASITICS = placement where it is not routed. The routing stamp
-# holds ROUTE_THREADS, so leave that at the flow's own count, or the final
-# database is routed again.
+# with VIEWS_PARASITICS = placement where it is not routed; the GDS view is
+# then left out. The routing stamp holds ROUTE_THREADS, so leave that at the
+# flow's own count, or the final database is routed again.
 VIEWS_DB ?= $(PNR_BUILD)/final.odb
 VIEWS_DIR ?= build/views
 VIEWS_PARASITICS ?= extracted
@@ -17,6 +17,9 @@ VIEWS_STAMPS := $(VIEWS_DIR)/stamps
 VIEWS_CORNERS := slow fast typical
 VIEWS_LEF := $(VIEWS_DIR)/$(PNR_DESIGN).lef
 VIEWS_NETLIST := $(VIEWS_DIR)/$(PNR_DESIGN).v
+VIEWS_POWER_NETLIST := $(VIEWS_DIR)/$(PNR_DESIGN)_power.v
+VIEWS_LAYOUT_FACTS := $(VIEWS_DIR)/check/$(PNR_DESIGN)_layout.txt
+VIEWS_GDS := $(VIEWS_DIR)/$(PNR_DESIGN).gds
 VIEWS_LIBS := $(VIEWS_CORNERS:%=$(VIEWS_DIR)/$(PNR_DESIGN)_%.lib)
 VIEWS_SPEFS := $(VIEWS_CORNERS:%=$(VIEWS_DIR)/$(PNR_DESIGN)_%.spef)
 VIEWS_CHECKS := $(VIEWS_CORNERS:%=$(VIEWS_DIR)/logs/check_%.log)
@@ -34,12 +37,16 @@ VIEWS_RULES_slow := $(VIEWS_RULES).max.calibre
 VIEWS_RULES_fast := $(VIEWS_RULES).min.calibre
 VIEWS_RULES_typical := $(VIEWS_RULES).nom.calibre
 
-.PHONY: views views-test views-check-test views-compare-test
+.PHONY: views views-test views-check-test views-compare-test views-gds-test
 
-views: $(VIEWS_LEF) $(VIEWS_NETLIST) $(VIEWS_LIBS) $(VIEWS_SPEFS) $(VIEWS_CHECKS) $(VIEWS_COMPARISONS) $(VIEWS_SDC_COPIES)
+views: $(VIEWS_LEF) $(VIEWS_NETLIST) $(VIEWS_POWER_NETLIST) $(VIEWS_LIBS) $(VIEWS_SPEFS) $(VIEWS_CHECKS) \
+  $(VIEWS_COMPARISONS) $(VIEWS_SDC_COPIES)
+ifeq ($(VIEWS_DB),$(PNR_BUILD)/final.odb)
+views: $(VIEWS_GDS) $(VIEWS_DIR)/logs/check_gds.log
+endif
 
 # Each check of the views on a broken input
-views-test: views-check-test views-compare-test
+views-test: views-check-test views-compare-test views-gds-test
 
 # $(call views_update,command): the command's output becomes the target
 # only where it differs, so that an unchanged copy keeps its date
@@ -86,7 +93,7 @@ $(VIEWS_STAMPS)/abstract: pnr-force $(VIEWS_DB)
 $(VIEWS_LEF): $(VIEWS_STAMPS)/abstract
 	$(call pnr_stage,flow/lib/views.tcl,views_abstract)
 
-$(VIEWS_NETLIST): $(VIEWS_LEF)
+$(VIEWS_NETLIST) $(VIEWS_POWER_NETLIST) $(VIEWS_LAYOUT_FACTS): $(VIEWS_LEF)
 	@test -f $@
 
 # Timing model and parasitics of each corner
@@ -140,6 +147,29 @@ views-compare-test: $(VIEWS_DIR)/$(PNR_DESIGN)_slow.lib $(VIEWS_DIR)/flat/$(PNR_
 	@if $(call views_compare,$(VIEWS_DIR)/test/late_hold.lib,$(word 2,$^)) > $(VIEWS_DIR)/test/compare.log 2>&1; then \
 	  echo "the comparison passed a model with a hold 30 ps off"; exit 1; fi
 	grep "FAIL: hold of fh_sop (rise) at clk rise" $(VIEWS_DIR)/test/compare.log
+
+# GDS: the final stage's own, checked for the database's vias and macros
+views_gds_check = $(KLAYOUT) -b -r scripts/check_gds.py -rd gds=$(1) -rd top=$(PNR_DESIGN) -rd expected=$(VIEWS_LAYOUT_FACTS)
+
+$(VIEWS_GDS): $(PNR_BUILD)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/logs/check_gds.log: $(VIEWS_GDS) $(VIEWS_LAYOUT_FACTS) scripts/check_gds.py
+	@echo "klayout check of $< -> $@"
+	@if $(call views_gds_check,$<) > $@.new 2>&1; then mv $@.new $@; else cat $@.new; mv $@.new $@.failed; exit 1; fi
+
+# The same check on the final DEF streamed with the kit's technology file
+# as it stands, whose LEF paths don't resolve from the build folder
+views-gds-test: $(VIEWS_LAYOUT_FACTS) $(PNR_BUILD)/final.def
+	@mkdir -p $(VIEWS_DIR)/test
+	$(KLAYOUT) -zz -rd design_name=$(PNR_DESIGN) -rd in_def=$(PNR_BUILD)/final.def \
+	  -rd in_files="$(BACKEND_CELL_GDS) $(BACKEND_SRAM_GDS)" -rd seal_file="" -rd layer_map="" \
+	  -rd out_file=$(VIEWS_DIR)/test/lost_vias.gds -rd tech_file=$(BACKEND_PLATFORM)/sky130hd.lyt \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(VIEWS_DIR)/test/stream.log 2>&1
+	@if $(call views_gds_check,$(VIEWS_DIR)/test/lost_vias.gds) > $(VIEWS_DIR)/test/check_gds.log 2>&1; then \
+	  echo "the GDS check passed a GDS streamed without the technology LEF"; exit 1; fi
+	grep "FAIL: via" $(VIEWS_DIR)/test/check_gds.log
 
 # Each model read back in sta, with the pins of the abstract
 views_check = VIEW=check VIEWS_DIR=$(VIEWS_DIR) VIEWS_MODEL=$(1) VIEWS_LEF=$(VIEWS_LEF) VIEWS_CELL=$(PNR_DESIGN) \

@@ -82,13 +82,33 @@ if {$view eq "abstract"} {
       }
     }
   }
+  # Cuts are counted by layer on the way, for the check of the GDS
+  set cuts [dict create mcon 0 via 0 via2 0 via3 0 via4 0]
+  set via_cuts [dict create]
+  proc count_cuts {via} {
+    upvar cuts cuts via_cuts via_cuts
+    if {![dict exists $via_cuts $via]} {
+      set found {}
+      foreach box [$via getBoxes] {
+        set layer [$box getTechLayer]
+        if {$layer ne "NULL" && [$layer getType] eq "CUT"} { dict incr found [$layer getName] }
+      }
+      dict set via_cuts $via $found
+    }
+    dict for {layer count} [dict get $via_cuts $via] { dict incr cuts $layer $count }
+  }
   set loose 0
   set decoder [odb::dbWireDecoder]
   foreach net [$block getNets] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       $decoder begin $wire
-      while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+      while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$opcode == $odb::dbWireDecoder_VIA} {
+          count_cuts [$decoder getVia]
+        } elseif {$opcode == $odb::dbWireDecoder_TECH_VIA} {
+          count_cuts [$decoder getTechVia]
+        }
         if {[$decoder getLayer] eq $met5} { incr loose }
       }
     }
@@ -98,6 +118,7 @@ if {$view eq "abstract"} {
         if {[$sbox isVia]} {
           set via [$sbox getBlockVia]
           if {$via eq "NULL"} { set via [$sbox getTechVia] }
+          count_cuts $via
           if {[$via getTopLayer] ne $met5} continue
         } elseif {[$sbox getTechLayer] ne $met5} continue
         set covered 0
@@ -149,7 +170,24 @@ if {$view eq "abstract"} {
     }
   }
   write_verilog -remove_cells $physical $views_dir/$design.v
-  puts "abstract $lef, netlist $views_dir/$design.v without [llength $physical] physical-only masters"
+  write_verilog -include_pwr_gnd $views_dir/${design}_power.v
+  puts "abstract $lef, netlist $views_dir/$design.v without [llength $physical] physical-only masters, $views_dir/${design}_power.v with every cell and its supplies"
+
+  # What the GDS must hold: the cuts of the wiring by layer, the macros,
+  # and the other masters, whose own cuts the check leaves out
+  set macros [dict create]
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    dict incr [expr {[$master isBlock] ? "macros" : "masters"}] [$master getName]
+  }
+  file mkdir $views_dir/check
+  set file [open $views_dir/check/${design}_layout.txt w]
+  dict for {layer count} $cuts { puts $file "cut $layer $count" }
+  dict for {master count} $macros { puts $file "macro $master $count" }
+  dict for {master count} $masters { puts $file "master $master $count" }
+  close $file
+  puts "cuts of the wiring by layer: $cuts; macros: $macros; [dict size $masters] other masters"
   exit
 }
 
