@@ -19,6 +19,7 @@ VIEWS_LEF := $(VIEWS_DIR)/$(PNR_DESIGN).lef
 VIEWS_NETLIST := $(VIEWS_DIR)/$(PNR_DESIGN).v
 VIEWS_POWER_NETLIST := $(VIEWS_DIR)/$(PNR_DESIGN)_power.v
 VIEWS_LAYOUT_FACTS := $(VIEWS_DIR)/check/$(PNR_DESIGN)_layout.txt
+VIEWS_PINS := $(VIEWS_DIR)/check/$(PNR_DESIGN)_pins.txt
 VIEWS_GDS := $(VIEWS_DIR)/$(PNR_DESIGN).gds
 VIEWS_LIBS := $(VIEWS_CORNERS:%=$(VIEWS_DIR)/$(PNR_DESIGN)_%.lib)
 VIEWS_SPEFS := $(VIEWS_CORNERS:%=$(VIEWS_DIR)/$(PNR_DESIGN)_%.spef)
@@ -37,16 +38,16 @@ VIEWS_RULES_slow := $(VIEWS_RULES).max.calibre
 VIEWS_RULES_fast := $(VIEWS_RULES).min.calibre
 VIEWS_RULES_typical := $(VIEWS_RULES).nom.calibre
 
-.PHONY: views views-test views-check-test views-compare-test views-gds-test
+.PHONY: views views-test views-lef-test views-check-test views-compare-test views-gds-test
 
-views: $(VIEWS_LEF) $(VIEWS_NETLIST) $(VIEWS_POWER_NETLIST) $(VIEWS_LIBS) $(VIEWS_SPEFS) $(VIEWS_CHECKS) \
-  $(VIEWS_COMPARISONS) $(VIEWS_SDC_COPIES)
+views: $(VIEWS_LEF) $(VIEWS_DIR)/logs/check_lef.log $(VIEWS_NETLIST) $(VIEWS_POWER_NETLIST) $(VIEWS_LIBS) $(VIEWS_SPEFS) \
+  $(VIEWS_CHECKS) $(VIEWS_COMPARISONS) $(VIEWS_SDC_COPIES)
 ifeq ($(VIEWS_DB),$(PNR_BUILD)/final.odb)
 views: $(VIEWS_GDS) $(VIEWS_DIR)/logs/check_gds.log
 endif
 
 # Each check of the views on a broken input
-views-test: views-check-test views-compare-test views-gds-test
+views-test: views-lef-test views-check-test views-compare-test views-gds-test
 
 # $(call views_update,command): the command's output becomes the target
 # only where it differs, so that an unchanged copy keeps its date
@@ -93,8 +94,26 @@ $(VIEWS_STAMPS)/abstract: pnr-force $(VIEWS_DB)
 $(VIEWS_LEF): $(VIEWS_STAMPS)/abstract
 	$(call pnr_stage,flow/lib/views.tcl,views_abstract)
 
-$(VIEWS_NETLIST) $(VIEWS_POWER_NETLIST) $(VIEWS_LAYOUT_FACTS): $(VIEWS_LEF)
+$(VIEWS_NETLIST) $(VIEWS_POWER_NETLIST) $(VIEWS_LAYOUT_FACTS) $(VIEWS_PINS): $(VIEWS_LEF)
 	@test -f $@
+
+# The abstract against the placed pins: names, directions, shapes, sides,
+# and the obstructions
+views_lef_check = $(PYTHON) scripts/check_lef.py $(1) $(VIEWS_PINS) --cell $(PNR_DESIGN)
+
+$(VIEWS_DIR)/logs/check_lef.log: $(VIEWS_LEF) $(VIEWS_PINS) scripts/check_lef.py
+	@echo "pins of $< -> $@"
+	@if $(call views_lef_check,$<) > $@.new 2>&1; then mv $@.new $@; else cat $@.new; mv $@.new $@.failed; exit 1; fi
+
+# The same check on a copy of the abstract with fh_sop moved to met1
+views-lef-test: $(VIEWS_LEF) $(VIEWS_PINS)
+	@mkdir -p $(VIEWS_DIR)/test
+	awk '/^  PIN fh_sop$$/ { pin = 1 } pin && /LAYER met/ { sub(/met[0-9]/, "met1") } /^  END fh_sop$$/ { pin = 0 } { print }' \
+	  $< > $(VIEWS_DIR)/test/moved_pin.lef
+	! cmp -s $< $(VIEWS_DIR)/test/moved_pin.lef
+	@if $(call views_lef_check,$(VIEWS_DIR)/test/moved_pin.lef) > $(VIEWS_DIR)/test/check_lef.log 2>&1; then \
+	  echo "the abstract check passed a pin on the wrong layer"; exit 1; fi
+	grep "FAIL: pin fh_sop: shapes" $(VIEWS_DIR)/test/check_lef.log
 
 # Timing model and parasitics of each corner
 $(VIEWS_CORNERS:%=$(VIEWS_STAMPS)/%): $(VIEWS_STAMPS)/%: pnr-force $(VIEWS_DB) $(VIEWS_SDC)

@@ -147,19 +147,32 @@ if {$view eq "abstract"} {
     if {$line eq "  END"} { set section "" }
     if {$section ne "drop"} { lappend kept $line }
   }
-  set layers {}
-  foreach bterm [$block getBTerms] {
-    if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
-    foreach bpin [$bterm getBPins] {
-      foreach box [$bpin getBoxes] { dict incr layers [[$box getTechLayer] getName] }
-    }
-  }
-  puts "signal pin shapes by layer: $layers"
   if {$dropped != 1} { error "expected one met5 cover in the obstructions of $lef.full, found $dropped" }
   set file [open $lef w]
   puts -nonewline $file [join $kept \n]
   close $file
   file delete $lef.full
+
+  # The placed pins and the die, in microns, for the check of the abstract
+  file mkdir $views_dir/check
+  set microns [expr {1.0 / [$block getDbUnitsPerMicron]}]
+  set file [open $views_dir/check/${design}_pins.txt w]
+  set die [$block getDieArea]
+  puts $file [format "die %.3f %.3f %.3f %.3f" {*}[lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { expr {$value * $microns} }]]
+  set layers {}
+  foreach bterm [$block getBTerms] {
+    set use [[$bterm getNet] getSigType]
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set layer [[$box getTechLayer] getName]
+        set corners [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {$value * $microns} }]
+        puts $file [format "pin %s %s %s %s %.3f %.3f %.3f %.3f" [$bterm getName] [$bterm getIoType] $use $layer {*}$corners]
+        if {$use ni {POWER GROUND}} { dict incr layers $layer }
+      }
+    }
+  }
+  close $file
+  puts "signal pin shapes by layer: $layers"
 
   # Cells without signal pins (taps, fill, decaps) stay out of the netlist
   set physical {}
@@ -181,7 +194,6 @@ if {$view eq "abstract"} {
     set master [$inst getMaster]
     dict incr [expr {[$master isBlock] ? "macros" : "masters"}] [$master getName]
   }
-  file mkdir $views_dir/check
   set file [open $views_dir/check/${design}_layout.txt w]
   dict for {layer count} $cuts { puts $file "cut $layer $count" }
   dict for {master count} $macros { puts $file "macro $master $count" }
