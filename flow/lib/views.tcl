@@ -82,13 +82,33 @@ if {$view eq "abstract"} {
       }
     }
   }
+  # Cuts are counted by layer on the way, for the check of the GDS
+  set cuts [dict create mcon 0 via 0 via2 0 via3 0 via4 0]
+  set via_cuts [dict create]
+  proc count_cuts {via} {
+    upvar cuts cuts via_cuts via_cuts
+    if {![dict exists $via_cuts $via]} {
+      set found {}
+      foreach box [$via getBoxes] {
+        set layer [$box getTechLayer]
+        if {$layer ne "NULL" && [$layer getType] eq "CUT"} { dict incr found [$layer getName] }
+      }
+      dict set via_cuts $via $found
+    }
+    dict for {layer count} [dict get $via_cuts $via] { dict incr cuts $layer $count }
+  }
   set loose 0
   set decoder [odb::dbWireDecoder]
   foreach net [$block getNets] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       $decoder begin $wire
-      while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+      while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$opcode == $odb::dbWireDecoder_VIA} {
+          count_cuts [$decoder getVia]
+        } elseif {$opcode == $odb::dbWireDecoder_TECH_VIA} {
+          count_cuts [$decoder getTechVia]
+        }
         if {[$decoder getLayer] eq $met5} { incr loose }
       }
     }
@@ -98,6 +118,7 @@ if {$view eq "abstract"} {
         if {[$sbox isVia]} {
           set via [$sbox getBlockVia]
           if {$via eq "NULL"} { set via [$sbox getTechVia] }
+          count_cuts $via
           if {[$via getTopLayer] ne $met5} continue
         } elseif {[$sbox getTechLayer] ne $met5} continue
         set covered 0
@@ -126,19 +147,32 @@ if {$view eq "abstract"} {
     if {$line eq "  END"} { set section "" }
     if {$section ne "drop"} { lappend kept $line }
   }
-  set layers {}
-  foreach bterm [$block getBTerms] {
-    if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
-    foreach bpin [$bterm getBPins] {
-      foreach box [$bpin getBoxes] { dict incr layers [[$box getTechLayer] getName] }
-    }
-  }
-  puts "signal pin shapes by layer: $layers"
   if {$dropped != 1} { error "expected one met5 cover in the obstructions of $lef.full, found $dropped" }
   set file [open $lef w]
   puts -nonewline $file [join $kept \n]
   close $file
   file delete $lef.full
+
+  # The placed pins and the die, in microns, for the check of the abstract
+  file mkdir $views_dir/check
+  set microns [expr {1.0 / [$block getDbUnitsPerMicron]}]
+  set file [open $views_dir/check/${design}_pins.txt w]
+  set die [$block getDieArea]
+  puts $file [format "die %.3f %.3f %.3f %.3f" {*}[lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { expr {$value * $microns} }]]
+  set layers {}
+  foreach bterm [$block getBTerms] {
+    set use [[$bterm getNet] getSigType]
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set layer [[$box getTechLayer] getName]
+        set corners [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {$value * $microns} }]
+        puts $file [format "pin %s %s %s %s %.3f %.3f %.3f %.3f" [$bterm getName] [$bterm getIoType] $use $layer {*}$corners]
+        if {$use ni {POWER GROUND}} { dict incr layers $layer }
+      }
+    }
+  }
+  close $file
+  puts "signal pin shapes by layer: $layers"
 
   # Cells without signal pins (taps, fill, decaps) stay out of the netlist
   set physical {}
@@ -149,7 +183,23 @@ if {$view eq "abstract"} {
     }
   }
   write_verilog -remove_cells $physical $views_dir/$design.v
-  puts "abstract $lef, netlist $views_dir/$design.v without [llength $physical] physical-only masters"
+  write_verilog -include_pwr_gnd $views_dir/${design}_power.v
+  puts "abstract $lef, netlist $views_dir/$design.v without [llength $physical] physical-only masters, $views_dir/${design}_power.v with every cell and its supplies"
+
+  # What the GDS must hold: the cuts of the wiring by layer, the macros,
+  # and the other masters, whose own cuts the check leaves out
+  set macros [dict create]
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    dict incr [expr {[$master isBlock] ? "macros" : "masters"}] [$master getName]
+  }
+  set file [open $views_dir/check/${design}_layout.txt w]
+  dict for {layer count} $cuts { puts $file "cut $layer $count" }
+  dict for {master count} $macros { puts $file "macro $master $count" }
+  dict for {master count} $masters { puts $file "master $master $count" }
+  close $file
+  puts "cuts of the wiring by layer: $cuts; macros: $macros; [dict size $masters] other masters"
   exit
 }
 
@@ -182,8 +232,8 @@ if {$::env(VIEWS_PARASITICS) eq "placement"} {
 }
 puts "parasitics ($::env(VIEWS_PARASITICS)) took [expr {[clock seconds] - $start}] s"
 
-# Functional constraints after the tree, from a copy without set_driving_cell,
-# whose cell write_timing_model would add to every arc from a port
+# Functional constraints after the tree, from a copy without the drivers
+# and loads of the ports, which write_timing_model would build into its arcs
 set ::clock_tree_built 1
 tee -variable sdc_messages -quiet [list read_sdc $::env(VIEWS_SDC)]
 if {[string trim $sdc_messages] ne ""} {
