@@ -213,6 +213,38 @@ synthesized area (1.094), so that utilization at placement comes out at 46%. Tha
 2328.5 x 1455.2 um, vertical channels of 139 um and horizontal channels of 94 and 101 um. The
 figures of each run are in ``runs/``.
 
+Power grid
+~~~~~~~~~~
+
+The block draws 124 mW at the typical corner in the bench's workload, 57 mW in the macros and
+67 mW in the standard cells, so the cells take 37 mA from each rail. Our share of the chip's static
+drop is 3% of 1.8 V, or 54 mV. The cells stand on about 343,000 um of rows (the 0.93 mm2 outside the
+macros' halos at 2.72 um a row), so a rail carries 0.11 uA per um. A met1 rail of 0.48 um at
+0.125 ohm per square has 0.26 ohm per um, and between two met4 straps at pitch p it drops
+j r p^2 / 8 at its middle. That is 0.003 mV at the kit's pitch of 27.14 um and 0.04 mV at
+108.56 um, so even a cluster of clock buffers at ten times the average current stays under
+0.5 mV.
+
+The met4 straps therefore stand at 108.56 um, four times the kit's pitch, over the logic and in
+the channels alike. Each strap takes 1.6 um of met4 plus its spacing, and its via stacks down to
+the rails block about four met2 tracks along its length and a met3 track at every rail. At the
+kit's pitch that cost 7% of met2 and 8% of met4 in the channels, where met4 carries the bank buses
+and the pass-through; now it is under 2%. Every channel still holds at least one strap (the
+vertical channels are 139 um wide). The met5 straps stay at 1.6 um and 27.2 um: met5 carries no
+signal, and it is what crosses the macros to their met4 supply pins, each macro drawing 5 mW.
+
+Global routing supply
+~~~~~~~~~~~~~~~~~~~~~
+
+Global routing and routability-driven placement share one model of the track supply. The cuts of
+each layer's supply (0.5 on met1, 0.3 on met2, 0.15 on met3 and 0.2 on met4) come from what the
+detailed router found and are derived in ``runs/global_route_calibration.rst``. Most of met1 in a
+row goes to the rails and to the pins' access, which the global router does not see. The gcell
+grid starts at (3.0, 3.0) um rather than at the die's origin. The banks' port-0 pins reach 1.06 um
+into the macro, and from the die's origin the gcell edges at y = 434.7 and 945.3 um cut the pins of
+the upward-facing banks, which left each such pin in a gcell with no vertical supply. From 3.0 um,
+every pin edge of the floorplan lies inside one gcell.
+
 The global router may not cross a bank. The SRAM's obstructions leave gaps on met1 to met4,
 which the router would otherwise take as free tracks, so the flow gives each bank's interior no
 routing resources. Clock nets may use met1 to met4 like signals, since limiting them to met3 and

@@ -70,7 +70,7 @@ $(PNR_BUILD)/5_1_grt.odb: $(PNR_STAMPS)/grt $(PNR_BUILD)/4_cts.odb
 # Detailed route. The routed result depends on the router's thread count,
 # so that is part of the stamp, and routing has a thread count of its own.
 ROUTE_THREADS ?= 12
-$(PNR_STAMPS)/route $(PNR_BUILD)/5_2_route_before_antennas.odb: private THREADS = $(ROUTE_THREADS)
+$(PNR_STAMPS)/route $(PNR_BUILD)/5_2_route_before_antennas.odb $(PNR_STAMPS)/antennas $(PNR_BUILD)/5_route.odb: private THREADS = $(ROUTE_THREADS)
 
 $(PNR_STAMPS)/route: pnr-force $(PNR_STAMPS)/grt
 	$(call pnr_stamp,$(PNR_STAMPS)/grt flow/lib/route.tcl $(PNR_BLOCK)/setup.tcl,$(THREADS) $(PNR_TOOLS))
@@ -80,15 +80,15 @@ $(PNR_BUILD)/5_2_route_before_antennas.odb: $(PNR_STAMPS)/route $(PNR_BUILD)/5_1
 
 # Antennas and the routing summary
 $(PNR_STAMPS)/antennas: pnr-force $(PNR_STAMPS)/route
-	$(call pnr_stamp,$(PNR_STAMPS)/route flow/lib/antennas.tcl $(PNR_BLOCK)/setup.tcl,$(PNR_TOOLS))
+	$(call pnr_stamp,$(PNR_STAMPS)/route flow/lib/antennas.tcl $(PNR_BLOCK)/setup.tcl,$(THREADS) $(PNR_TOOLS))
 
 $(PNR_BUILD)/5_route.odb: $(PNR_STAMPS)/antennas $(PNR_BUILD)/5_2_route_before_antennas.odb
 	$(call pnr_stage,flow/lib/antennas.tcl,5_2_antennas)
 
 # Parasitics of the routed database, in a session of their own, since
 # extraction drops the router's patches from the database it runs on
-$(PNR_STAMPS)/extract: pnr-force $(PNR_STAMPS)/route
-	$(call pnr_stamp,$(PNR_STAMPS)/route flow/lib/extract.tcl flow/lib/corners.tcl $(PNR_BLOCK)/setup.tcl,$(PNR_TOOLS))
+$(PNR_STAMPS)/extract: pnr-force $(PNR_STAMPS)/antennas
+	$(call pnr_stamp,$(PNR_STAMPS)/antennas flow/lib/extract.tcl flow/lib/corners.tcl $(PNR_BLOCK)/setup.tcl,$(PNR_TOOLS))
 
 $(PNR_BUILD)/5_route_slow.spef: private PNR_ENV += EXTRACT_DB=$(PNR_BUILD)/5_route.odb EXTRACT_PREFIX=$(PNR_BUILD)/5_route
 $(PNR_BUILD)/5_route_slow.spef: $(PNR_STAMPS)/extract $(PNR_BUILD)/5_route.odb
@@ -96,7 +96,6 @@ $(PNR_BUILD)/5_route_slow.spef: $(PNR_STAMPS)/extract $(PNR_BUILD)/5_route.odb
 
 # ECO on the routed database: repair on those parasitics and incremental
 # routing of the changed nets. Like routing, it depends on the thread count.
-# The final stage does not read its result yet: that waits for a run of it.
 $(PNR_STAMPS)/eco $(PNR_BUILD)/5_3_eco.odb: private THREADS = $(ROUTE_THREADS)
 
 $(PNR_STAMPS)/eco: pnr-force $(PNR_STAMPS)/extract
@@ -108,11 +107,11 @@ $(PNR_BUILD)/5_3_eco.odb: $(PNR_STAMPS)/eco $(PNR_BUILD)/5_route_slow.spef
 	$(call pnr_stage,flow/lib/eco.tcl,5_3_eco)
 
 # Fill, final database and DEF, extracted timing
-$(PNR_STAMPS)/final: pnr-force $(PNR_STAMPS)/route
-	$(call pnr_stamp,$(PNR_STAMPS)/route flow/lib/finish.tcl flow/lib/corners.tcl $(PNR_BLOCK)/setup.tcl,$(PNR_TOOLS))
+$(PNR_STAMPS)/final: pnr-force $(PNR_STAMPS)/eco
+	$(call pnr_stamp,$(PNR_STAMPS)/eco flow/lib/finish.tcl flow/lib/corners.tcl $(PNR_BLOCK)/setup.tcl,$(PNR_TOOLS))
 
-$(PNR_BUILD)/final.odb: private PNR_ENV += FINISH_IN=$(PNR_BUILD)/5_route.odb
-$(PNR_BUILD)/final.odb: $(PNR_STAMPS)/final $(PNR_BUILD)/5_route.odb
+$(PNR_BUILD)/final.odb: private PNR_ENV += FINISH_IN=$(PNR_BUILD)/5_3_eco.odb
+$(PNR_BUILD)/final.odb: $(PNR_STAMPS)/final $(PNR_BUILD)/5_3_eco.odb
 	$(call pnr_stage,flow/lib/finish.tcl,6_final)
 
 $(PNR_BUILD)/final.def $(PNR_BUILD)/final_slow.spef $(PNR_BUILD)/final_fast.spef: $(PNR_BUILD)/final.odb

@@ -50,10 +50,18 @@ set address_buffer_master sky130_fd_sc_hd__buf_8
 # Routing
 set signal_layers met1-met4
 set clock_layers met1-met4
-# Global routing's cut of each layer's track supply. The macros block met1
-# to met4 almost entirely, so every signal shares the channels and the
-# centre slot.
-set global_route_adjustments {met1 0.0 met2 0.0 met3 0.0 met4 0.0}
+# Global routing's cut of each layer's track supply, for routability-driven
+# placement and for global routing alike. With no cut, global routing of
+# the clean run's database overflowed in 135 gcells that held 4% of the
+# detailed router's first markers, 67% of them on met1
+# (runs/global_route_calibration.rst). The cuts are derived there.
+set global_route_adjustments {met1 0.5 met2 0.3 met3 0.15 met4 0.2}
+# Origin of the gcell grid in um. The banks' port-0 pins reach 1.06 um into
+# the macro, and from the die's origin the gcell edges at y = 434.7 and
+# 945.3 cut the pins of the upward-facing banks, so each pin sat in a gcell
+# with no vertical supply. From 3.0 every pin edge of the floorplan lies
+# inside one gcell.
+set global_route_origin {3.0 3.0}
 set global_route_iterations 10
 # Most overflow from which global routing's stage repairs timing and
 # antennas. Trial r2a left 119, 63 of them in gcells of no capacity at bank
@@ -63,6 +71,10 @@ set global_route_repair_overflow 400
 # Detailed routing's last iteration, counted from zero
 set detailed_route_iterations 24
 
+# Antennas
+set antenna_diode sky130_fd_sc_hd__diode_2
+set antenna_rounds 3
+
 # Scan
 set scan_swaps {sky130_fd_sc_hd__sdfrbp_1 sky130_fd_sc_hd__sdfrtp_1}
 set scan_flop_pattern sky130_fd_sc_hd__sdf*
@@ -71,13 +83,18 @@ set scan_enable_pin SCE
 set scan_input_pin SCD
 set test_controls {scan_en test_mode}
 
-# Power grid
-set met4_strap_pitch 27.14
+# Power grid. The met4 straps stand at four times the kit's pitch, so
+# that their via stacks take a quarter of the met2 and met3 tracks that
+# they took, with the static drop still far inside its share (plan, Power
+# grid).
+set met4_strap_pitch 108.56
 set met5_strap_pitch 27.2
 set pdn_macro_halo 2.0
 
 # Placement
 set place_density 0.60
+# Congestion model of routability-driven placement
+set place_routability {-routability_use_grt}
 # Highest density of other logic in the west vertical channel beside the
 # top and bottom bank rows during global placement, in percent
 set pass_channel_density 20
@@ -86,6 +103,17 @@ set pass_channel_density 20
 # 100 sets no limit
 set channel_end_density 75
 set place_padding 1
+# Legalization padding in sites, on the half-band multipliers' cells, whose
+# pin density is the highest of the block
+set multiplier_cells {u_hbi/g_lane*u_multiplier/*}
+set multiplier_padding 1
+proc placement_padding {} {
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  set cells [get_cells -quiet $::multiplier_cells]
+  if {[llength $cells] == 0} { error "no cell matches $::multiplier_cells" }
+  set_placement_padding -instances $cells -left $::multiplier_padding -right $::multiplier_padding
+}
+
 # Distance between the pass-through registers along a row at the channel's ends, in um
 set pass_stage_pitch 50.0
 set high_fanout 200

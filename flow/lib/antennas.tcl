@@ -1,18 +1,32 @@
 # Antenna stage: antennas on the detailed routes, and the routing summary
-#
-# Antennas are repaired in the global routing stage, before detailed
-# routing (flow/lib/global_route.tcl). A repair after detailed routing
-# reroutes the changed nets globally, and on route_grown_drt3, whose global
-# routes overflowed, the detailed router then refused the new guides:
-# "[ERROR DRT-0352] Input route guides are congested" (runs/routing.rst).
-# This stage reports what is left and hands the routed database on
-# unchanged, and sign-off's antenna check judges it.
 source $::env(BLOCK_SETUP)
 read_db $build_dir/5_2_route_before_antennas.odb
 set block [ord::get_db_block]
 set failures {}
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+placement_padding
 
-set antenna_violations [check_antennas -report_file $report_dir/5_route_antennas.rpt]
+# Repair on the detailed routes, jumpers first and diodes where a jumper
+# does not serve, then incremental detailed routing of the changed nets.
+# Global routing's own repair, with a ratio margin of 30 on estimated
+# layers, put 12,777 diodes on the clean run (runs/routing.rst), and the
+# worst slews at the slow corner sat on them.
+set drc_report $report_dir/5_route_drc.rpt
+set antenna_report $report_dir/5_route_antennas.rpt
+set antenna_violations [check_antennas -report_file $antenna_report]
+for {set round 1} {$round <= $antenna_rounds && $antenna_violations > 0} {incr round} {
+  puts "antenna round $round: $antenna_violations nets"
+  set start [clock seconds]
+  repair_antennas $antenna_diode -iterations 3
+  detailed_route -output_drc $drc_report -droute_end_iter $detailed_route_iterations -verbose 1
+  puts "antenna round $round took [expr {[clock seconds] - $start}] s"
+  set antenna_violations [check_antennas -report_file $antenna_report]
+}
+set diodes 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $antenna_diode} { incr diodes }
+}
 write_db $build_dir/5_route.odb
 
 # Total overflow from the last congestion table in the global router's report
@@ -45,6 +59,7 @@ set report [open $report_dir/5_route_summary.rpt w]
 puts $report "global route overflow [overflow $report_dir/5_1_global_route.rpt]"
 puts $report "detailed route violations $markers"
 puts $report "antenna violations $antenna_violations"
+puts $report "antenna diodes $diodes"
 puts $report "unrouted nets [llength $unrouted]"
 close $report
 puts [exec cat $report_dir/5_route_summary.rpt]

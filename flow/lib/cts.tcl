@@ -66,7 +66,7 @@ if {[lsort -integer [dict keys $macros]] ne {0 1 2 3 4 5 6 7}} {
 # Trees. Dummy loads are left out, because with both corners loaded the
 # tree builder finds no master for its dummy cell and stops (CTS-0118).
 set start [clock seconds]
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+placement_padding
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_sink_cluster_size \
   -sink_clustering_max_diameter $clock_sink_cluster_diameter -repair_clock_nets -dont_use_dummy_load
@@ -90,15 +90,35 @@ foreach clock [all_clocks] {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Register clock pins above the slew limit at the slow corner, by net
+# Register clock nets above the slew limit at the slow corner, or whose
+# registers spread wider than the split square. The routed leaf nets are
+# longer than the placement estimate: on the clean run a leaf net of 20
+# registers over 181 um passed here and reached 203 ps at the typical
+# corner once routed (runs/clock_leaves.rst).
 proc slow_clock_nets {} {
-  global clock_max_slew
+  global clock_max_slew clock_split_square dbu
   set scene [sta::find_scene slow]
   set nets {}
+  set boxes {}
   foreach pin [all_registers -clock_pins -edge_triggered] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    set net [get_full_name $net]
     set vertex [lindex [$pin vertices] 0]
     set slew [expr {max([$vertex slew_scenes_string rise $scene max 0 4], [$vertex slew_scenes_string fall $scene max 0 4])}]
-    if {$slew > $clock_max_slew} { dict set nets [get_full_name [get_nets -of_objects $pin]] 1 }
+    if {$slew > $clock_max_slew} { dict set nets $net 1 }
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+    if {[dict exists $boxes $net]} {
+      lassign [dict get $boxes $net] left bottom right top
+      dict set boxes $net [list [expr {min($left, $x)}] [expr {min($bottom, $y)}] [expr {max($right, $x)}] [expr {max($top, $y)}]]
+    } else {
+      dict set boxes $net [list $x $y $x $y]
+    }
+  }
+  set limit [expr {$clock_split_square * $dbu}]
+  dict for {net box} $boxes {
+    lassign $box left bottom right top
+    if {$right - $left > $limit || $top - $bottom > $limit} { dict set nets $net 1 }
   }
   return [dict keys $nets]
 }
@@ -242,7 +262,7 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 unset_case_analysis [get_ports $test_controls]
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports $test_controls]
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+placement_padding
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100

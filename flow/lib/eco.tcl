@@ -29,7 +29,7 @@ if {$messages ne ""} {
 set_dont_use $dont_use_cells
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+placement_padding
 
 foreach corner {slow fast} { read_spef -corner $corner ${eco_spef}_$corner.spef }
 timing_report $report_dir/5_3_eco_before.rpt
@@ -52,8 +52,9 @@ foreach net [$block getNets] { dict set pins_before [$net getName] [net_pins $ne
 
 set worst_setup [expr {min([sta::worst_slack -max -scene slow], [sta::worst_slack -max -scene fast])}]
 set worst_hold [expr {min([sta::worst_slack -min -scene slow], [sta::worst_slack -min -scene fast])}]
-if {$worst_setup >= 0 && $worst_hold >= 0} {
-  puts "no setup or hold miss: the database is written unchanged"
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+if {$worst_setup >= 0 && $worst_hold >= 0 && $electrical == 0} {
+  puts "no setup, hold, slew or capacitance miss: the database is written unchanged"
   write_db $eco_out
   exit 0
 }
@@ -111,16 +112,12 @@ puts "[dict size $changed] new or resized cells, wires of $rerouted nets destroy
 global_route -end_incremental
 global_connect
 
-# The router's iterations are bounded as in the routing stage, since it
-# does not converge on this placement yet
-set eco_route_iterations 6
 set drc_report $report_dir/5_3_eco_drc.rpt
 set start [clock seconds]
-detailed_route -output_drc $drc_report -droute_end_iter $eco_route_iterations -verbose 1
-for {set round 1} {$round <= 1} {incr round} {
-  if {[check_antennas] == 0} break
-  repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
-  detailed_route -output_drc $drc_report -droute_end_iter 3 -verbose 1
+detailed_route -output_drc $drc_report -droute_end_iter $detailed_route_iterations -verbose 1
+for {set round 1} {$round <= $antenna_rounds && [check_antennas] > 0} {incr round} {
+  repair_antennas $antenna_diode -iterations 3
+  detailed_route -output_drc $drc_report -droute_end_iter $detailed_route_iterations -verbose 1
 }
 puts "routing took [expr {[clock seconds] - $start}] s"
 write_db $eco_out

@@ -17,7 +17,7 @@ if {$messages ne ""} {
 set_dont_use $dont_use_cells
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+placement_padding
 
 # Total overflow from the last congestion table that global_route printed
 proc overflow {log} {
@@ -39,7 +39,8 @@ set route_report $report_dir/5_1_global_route.rpt
 file delete $congestion_report
 set start [clock seconds]
 pin_access
-tee -file $route_report -quiet [list global_route -congestion_iterations $global_route_iterations -allow_congestion \
+set origin [lmap coordinate $global_route_origin {expr {round($coordinate * [$block getDbUnitsPerMicron])}}]
+tee -file $route_report -quiet [list global_route -grid_origin $origin -congestion_iterations $global_route_iterations -allow_congestion \
   -congestion_report_file $congestion_report -verbose]
 puts "global_route took [expr {[clock seconds] - $start}] s"
 set file [open $route_report]
@@ -62,7 +63,6 @@ if {$overflow > 0} {
 # the block's limit of overflow: through congested gcells, repair on
 # route_grown's global routes ran for over 40 minutes in repair_design
 # alone (runs/routing.rst).
-set antenna_diode sky130_fd_sc_hd__diode_2
 if {$overflow <= $global_route_repair_overflow} {
   estimate_parasitics -global_routing
   puts "before repair on global routes\n[slack_lines]"
@@ -78,31 +78,18 @@ if {$overflow <= $global_route_repair_overflow} {
     -congestion_report_file $report_dir/5_1_congestion_repair.rpt
   puts "repair on global routes took [expr {[clock seconds] - $start}] s"
 
-  # Antennas, with diodes and jumpers, on the global routes. The nets that
-  # placement kept from repair, from the address drivers and tie cells to
-  # the bank pins, must take diodes, so they are released first. The
-  # run-time SRAM LEF gives the macro inputs a gate area, so nets into the
-  # banks are held to the rule too.
+  # Antennas on the global routes, by jumpers alone: diodes wait for the
+  # detailed routes (flow/lib/antennas.tcl), where the layers are known.
+  # The nets that placement kept from repair, from the address drivers and
+  # tie cells to the bank pins, may need them, so they are released here.
+  # The run-time SRAM LEF gives the macro inputs a gate area, so nets into
+  # the banks are held to the rule too.
   foreach net [$block getNets] {
     if {[$net isDoNotTouch]} { $net setDoNotTouch 0 }
   }
   set start [clock seconds]
-  repair_antennas $antenna_diode -iterations 5 -ratio_margin 30 -allow_congestion
+  repair_antennas $antenna_diode -jumper_only -iterations 3 -allow_congestion
   puts "repair_antennas took [expr {[clock seconds] - $start}] s"
-
-  # The diodes load the nets that they sit on. On the routes of trial r2af
-  # and of the first clean run, setup went from +0.05 ns after repair back
-  # to -0.60 and -2.32 ns, on the coefficient nets into the half-band
-  # multipliers (runs/placement_channels.rst). Setup is repaired once more,
-  # and the changed nets are routed again.
-  estimate_parasitics -global_routing
-  puts "after antenna repair\n[slack_lines]"
-  set start [clock seconds]
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-  global_route -start_incremental
-  detailed_placement
-  global_route -end_incremental -congestion_iterations $global_route_iterations -allow_congestion
-  puts "setup repair after antennas took [expr {[clock seconds] - $start}] s"
 } else {
   puts "WARNING: no repair on global routes with an overflow of $overflow"
   foreach net [$block getNets] {

@@ -118,7 +118,16 @@ foreach net [$block getNets] {
     buffer_fanout $net [[ord::get_db] findMaster $fanout_buffer_master] $buffer_fanout
   }
 }
+# Routability from the global router, with the layer cuts of global
+# routing. Both timing-driven rounds come before the routability phase,
+# since a resize in a round after the placer had reverted to its least
+# congested snapshot stopped the placer with a floating-point exception
+# in legalization (trial t1, runs/global_route_calibration.rst).
+dict for {layer adjustment} $global_route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 global_placement -skip_initial_place -density $place_density -timing_driven -routability_driven \
+  {*}$place_routability -timing_driven_net_reweight_overflow {64 35} \
   -pad_left $place_padding -pad_right $place_padding
 puts "global_placement took [expr {[clock seconds] - $start}] s"
 foreach blockage $placement_blockages { odb::dbBlockage_destroy $blockage }
@@ -142,7 +151,7 @@ repair_design
 puts "repair_design took [expr {[clock seconds] - $start}] s"
 
 # Legal placement
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+placement_padding
 detailed_placement
 optimize_mirroring
 if {[catch {check_placement -verbose} message]} { lappend failures "illegal placement: $message" }
