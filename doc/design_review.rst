@@ -3,9 +3,10 @@ Design review
 
 The plan was reviewed against the requirements before any RTL was written, by reviewers who had
 no part in it and worked concrete cases through it. A second review of the plan followed, and the
-Murphi models of the buffer-half protocol added their own cases. Each row gives the failing case,
-its severity, the fix now in the specification or the design, and the bench run or flow run that
-covers it. Bench runs are named by their ``+test`` plusarg (``tb/fhb_tb.sv``).
+Murphi models of the buffer-half protocol added their own cases. Timing on the global routes later
+showed a case that changed the RTL after its freeze. Each row gives the failing case, its severity,
+the fix now in the specification or the design, and the bench run or flow run that covers it.
+Bench runs are named by their ``+test`` plusarg (``tb/fhb_tb.sv``).
 
 First review
 ------------
@@ -166,3 +167,33 @@ Model checking
      - moderate
      - The judge and the controller use the same registered air time.
      - ``headers`` (header arrival swept across the deadline tick)
+
+Changes after RTL freeze
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The ``COEF`` registers in ``fhb_regs`` drove all ten half-band multipliers of both lanes
+       across the centre slot. On the global routes their nets were 0.30 to 0.37 pF with slews
+       up to 3.0 ns, and setup from ``u_regs/coef`` into the multipliers' first stage missed at
+       ss (-3.453 ns before repair in trial r2a, -2.316 ns after the antenna diodes of the clean
+       run, ``runs/placement_channels.rst``).
+     - serious
+     - Each lane of ``fhb_hbi`` holds a copy of the K coefficients behind a lane clock gate. The
+       copy drives only that lane's multipliers and can be placed beside them. It takes the
+       register file's write enables, data and strobes in the same cycle and resets to the same
+       designed values, and ``fhb_regs`` still reads back its registers. The copies add 180
+       flops and two clock gates on each kit. On sky130 the floorplan then grows by two rows to a
+       die of 2362.10 x 1487.84 um (3,514,427 um2), over the outline goal of 3,500,000 um2.
+     - ``ticks``, ``registers``, ``underrun`` and ``counters`` (written coefficients played on
+       every stream), on the RTL and on the IHP netlist; ``make check-port``; setup on the next
+       routed database. A strobed ``COEF`` write is read back but never played, so a copy that
+       ignored the strobes would still pass the bench.

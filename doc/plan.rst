@@ -54,7 +54,8 @@ Module                 Job                                                      
 ``fhb_align``          halves and descriptors, deadline and release, read engines,       clk
                        takes
 ``fhb_hbi``            delay lines of the eight rails, time-shared multipliers,          clk
-                       rounding, output schedule
+                       a copy of the coefficients in each lane, rounding, output
+                       schedule
 ``fhb_apb``            APB4 slave and the ``pclk`` side of the crossing                  pclk
 ``fhb_regs``           register file and the core side of the crossing                   clk
 ``fhb_pass``           the two pass-through stages                                       clk
@@ -130,6 +131,14 @@ allocation of the Tutorial on High-Level Synthesis (section 3), we bound the mul
 two streams, in a four-cycle round started once per take, and takes are at least four cycles
 apart, so a lane is never asked for two rounds at once.
 
+The ``COEF`` registers that software writes and reads live in ``fhb_regs``. Each lane also holds a
+copy of the K coefficients, which feeds only that lane's multipliers, so placement can put it
+beside them. The copy is written by the same enables, data and strobes in the same cycle and
+resets to the same designed values, so it always equals the registers that are read back, and
+nothing changes at the ports. With a single set of registers, the coefficient nets crossed the
+centre slot to all 2K multipliers and missed setup at the slow corner on the global routes (design
+review L1).
+
 Outputs are scheduled by tick count. The two phases of the sample taken at tick T leave at ticks
 T + 5 and T + 6, from holding registers that keep all eight rail results of a round until then.
 Scheduling on "the next tick after the result" would drop and repeat samples, because four tick
@@ -168,10 +177,11 @@ Clock gating and scan
 ---------------------
 
 ``fhb_clock_gate`` wraps ``sky130_fd_sc_hd__sdlclkp_4`` or ``sg13g2_slgcp_1``. Gates sit on the
-interpolator delay lines, which shift once per take, on the FIFO storage, on the descriptor storage
-and on the APB register groups. ``test_mode`` opens every gate and bypasses the reset synchronizers.
-The scan ports are in the RTL from the start, outputs tied low, and the flow stitches the chains by
-location after placement. No chain ends on a synchronizer's first stage.
+interpolator delay lines, which shift once per take, on the FIFO storage, on the descriptor storage,
+on the APB register groups and on the coefficient copy of each lane. ``test_mode`` opens every gate
+and bypasses the reset synchronizers. The scan ports are in the RTL from the start, outputs tied
+low, and the flow stitches the chains by location after placement. No chain ends on a
+synchronizer's first stage.
 
 
 Floorplan (sky130hd)
@@ -210,8 +220,8 @@ Signals use met1 to met4. The power grid uses met4 and met5 straps, met5 crossin
 their met4 supply pins, and met5 carries nothing else. The core and die sizes are derived in
 ``flow/fhb/floorplan.tcl`` from the synthesized area, grown by the measured ratio of placed to
 synthesized area (1.094), so that utilization at placement comes out at 46%. That gives a core of
-2328.5 x 1455.2 um, vertical channels of 139 um and horizontal channels of 94 and 101 um. The
-figures of each run are in ``runs/``.
+2337.3 x 1460.6 um, vertical channels of 144 um and horizontal channels of 101 um. The figures of
+each run are in ``runs/``.
 
 The global router may not cross a bank. The SRAM's obstructions leave gaps on met1 to met4,
 which the router would otherwise take as free tracks, so the flow gives each bank's interior no

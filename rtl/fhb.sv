@@ -49,8 +49,6 @@ module fhb (
   output logic [8:0]   scan_out
 );
 
-  localparam int COEF_BITS = ((fhb_pkg::HB_TAPS + 1) / 4) * 18;
-
   logic core_rst_n;
   logic apb_rst_n;
 
@@ -60,7 +58,9 @@ module fhb (
 
   logic [3:0]       stream_enable;
   logic [3:0][18:0] advance;
-  logic [COEF_BITS-1:0] coef;
+  logic [fhb_pkg::HB_COEFS-1:0] coef_write;
+  logic [17:0]                  coef_write_data;
+  logic [17:0]                  coef_write_mask;
 
   logic             claim_valid;
   logic [1:0]       claim_stream;
@@ -305,16 +305,18 @@ module fhb (
   );
 
   fhb_hbi u_hbi (
-    .clk        (clk),
-    .rst_n      (core_rst_n),
-    .test_mode  (test_mode),
-    .tick       (air_tick),
-    .take       (take),
-    .take_valid (take_valid),
-    .take_data  (take_data),
-    .coef       (coef),
-    .duc_valid  (duc_valid),
-    .duc_data   (duc_data)
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .test_mode       (test_mode),
+    .tick            (air_tick),
+    .take            (take),
+    .take_valid      (take_valid),
+    .take_data       (take_data),
+    .coef_write      (coef_write),
+    .coef_write_data (coef_write_data),
+    .coef_write_mask (coef_write_mask),
+    .duc_valid       (duc_valid),
+    .duc_data        (duc_data)
   );
 
   // Registers
@@ -356,7 +358,9 @@ module fhb (
     .response_error     (response_error),
     .stream_enable      (stream_enable),
     .advance            (advance),
-    .coef               (coef),
+    .coef_write         (coef_write),
+    .coef_write_data    (coef_write_data),
+    .coef_write_mask    (coef_write_mask),
     .late_header        (late_header),
     .late_half          (late_half),
     .early              (early),

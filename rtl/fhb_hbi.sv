@@ -13,7 +13,9 @@ module fhb_hbi #(
   input  logic                         take,
   input  logic [3:0]                   take_valid,
   input  logic [127:0]                 take_data,
-  input  logic [((TAPS+1)/4)*18-1:0]   coef,
+  input  logic [(TAPS+1)/4-1:0]        coef_write,
+  input  logic [17:0]                  coef_write_data,
+  input  logic [17:0]                  coef_write_mask,
   output logic [3:0]                   duc_valid,
   output logic [127:0]                 duc_data
 );
@@ -27,7 +29,6 @@ module fhb_hbi #(
   localparam int DELAY_TAP = COEFS + 1;
 
   logic [STREAMS-1:0][LENGTH-1:0][31:0] window;
-  logic [COEFS-1:0][17:0] coefficient;
   logic [9:1] round_step;
   logic signed [15:0] result [2];
   logic write_bank;
@@ -38,8 +39,6 @@ module fhb_hbi #(
   logic fir_phase;
   logic delay_phase;
   logic [31:0] stream_data [STREAMS];
-
-  assign coefficient = coef;
 
   // Delay lines
   for (genvar s = 0; s < STREAMS; s++) begin : g_stream
@@ -69,12 +68,16 @@ module fhb_hbi #(
     fhb_hbi_lane #(
       .COEFS (COEFS)
     ) u_lane (
-      .clk          (clk),
-      .step         (round_step[4:1]),
-      .lower_window (window[2*l]),
-      .upper_window (window[2*l+1]),
-      .coef         (coefficient),
-      .result       (result[l])
+      .clk             (clk),
+      .rst_n           (rst_n),
+      .test_mode       (test_mode),
+      .step            (round_step[4:1]),
+      .lower_window    (window[2*l]),
+      .upper_window    (window[2*l+1]),
+      .coef_write      (coef_write),
+      .coef_write_data (coef_write_data),
+      .coef_write_mask (coef_write_mask),
+      .result          (result[l])
     );
   end
 

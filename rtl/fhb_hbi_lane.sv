@@ -7,18 +7,25 @@ module fhb_hbi_lane #(
   parameter int COEFS = 6
 ) (
   input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic                       test_mode,
   input  logic [3:0]                 step,
   input  logic [2*COEFS-1:0][31:0]   lower_window,
   input  logic [2*COEFS-1:0][31:0]   upper_window,
-  input  logic [COEFS-1:0][17:0]     coef,
+  input  logic [COEFS-1:0]           coef_write,
+  input  logic [17:0]                coef_write_data,
+  input  logic [17:0]                coef_write_mask,
   output logic signed [15:0]         result
 );
 
+  localparam int TAPS = 4 * COEFS - 1;
   localparam int LENGTH = 2 * COEFS;
   localparam int HALF = (COEFS + 1) / 2;
   localparam int SUM_WIDTH = 35 + $clog2(COEFS);
   localparam int ROUND_WIDTH = SUM_WIDTH - 16;
 
+  logic coef_clk;
+  logic [COEFS-1:0][17:0] coefficient;
   logic signed [15:0] sample [LENGTH];
   logic signed [16:0] pair_sum [COEFS];
   logic signed [34:0] product [COEFS];
@@ -30,6 +37,34 @@ module fhb_hbi_lane #(
   logic signed [ROUND_WIDTH-1:0] rounded;
   logic in_range;
   logic signed [15:0] limit;
+
+  // Coefficient copy
+  // The register file writes its COEF registers with the same enables, data
+  // and reset value in the same cycle, and reads back its own. This copy drives
+  // only the lane's multipliers, so it can be placed beside them instead of
+  // fanning out from the register file across the die. The keep attribute
+  // holds the copies apart in any synthesis, flat or not.
+  fhb_clock_gate u_coef_gate (
+    .clk         (clk),
+    .enable      (|coef_write),
+    .test_enable (test_mode),
+    .gated_clk   (coef_clk)
+  );
+
+  (* keep *)
+  always_ff @(posedge coef_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < COEFS; k++) begin
+        coefficient[k] <= fhb_pkg::default_coef(TAPS, k);
+      end
+    end else begin
+      for (int k = 0; k < COEFS; k++) begin
+        if (coef_write[k]) begin
+          coefficient[k] <= (coefficient[k] & ~coef_write_mask) | (coef_write_data & coef_write_mask);
+        end
+      end
+    end
+  end
 
   // Rail select, one-hot step. An idle lane sees zeros, so the datapath
   // stays still between rounds.
@@ -52,7 +87,7 @@ module fhb_hbi_lane #(
     fhb_hbi_multiplier u_multiplier (
       .clk         (clk),
       .operand     (pair_sum[i]),
-      .coefficient (coef[i]),
+      .coefficient (coefficient[i]),
       .product     (product[i])
     );
   end

@@ -19,7 +19,9 @@ module fhb_regs #(
   output logic                        response_error,
   output logic [3:0]                  stream_enable,
   output logic [4*19-1:0]             advance,
-  output logic [((TAPS+1)/4)*18-1:0]  coef,
+  output logic [(TAPS+1)/4-1:0]       coef_write,
+  output logic [17:0]                 coef_write_data,
+  output logic [17:0]                 coef_write_mask,
   input  logic [3:0]                  late_header,
   input  logic [3:0]                  late_half,
   input  logic [3:0]                  early,
@@ -273,7 +275,10 @@ module fhb_regs #(
     end
   end
 
-  assign coef = coef_value;
+  // Write port of the lanes' copies
+  assign coef_write = write_coef;
+  assign coef_write_data = request_write_data[17:0];
+  assign coef_write_mask = write_mask[17:0];
 
   // Interrupt status
   // An event in the cycle of a one-written bit keeps the bit set.
