@@ -192,7 +192,8 @@ Changes after RTL freeze
        register file's write enables, data and strobes in the same cycle and resets to the same
        designed values, and ``fhb_regs`` still reads back its registers. The copies add 180
        flops and two clock gates on each kit. On sky130 the floorplan then grows by two rows to a
-       die of 2362.10 x 1487.84 um (3,514,427 um2), over the outline goal of 3,500,000 um2.
+       die of 2362.10 x 1487.84 um (3,514,427 um2), over the outline goal of 3,500,000 um2
+       (``runs/coefficient_copies.rst``).
      - ``ticks``, ``registers``, ``underrun`` and ``counters`` (written coefficients played on
        every stream), on the RTL and on the IHP netlist; ``make check-port``; setup on the next
        routed database. A strobed ``COEF`` write is read back but never played, so a copy that

@@ -22,12 +22,14 @@ Run                        Commit   Stage       WNS (ns)  TNS (ns)  Hold (ns)  O
 ``route_grown_drt2``       391fe79  det. route  --        --        --         952       14,920  --
 ``route_grown_drt3``       599214f  det. route  -2.443    -84.92    -0.445     952       17,674  462,614
 ``clean run``              4a29ddd  det. route  -1.712    -51.97    +0.032     125       29,752  520,074
+``place_coef_parent``      b14632a  placement   -0.764    -2.19     +0.28      not run   --      453,801
+``place_coef_copies``      ec49e60  placement   -0.622    -1.65     +0.29      not run   --      463,600
 =========================  =======  ==========  ========  ========  =========  ========  ======  ===============
 
 Records: ``synthesis_and_taps.rst`` (the first two rows), ``cts_19taps.rst``,
-``placement_crossings.rst``, ``global_route_banks.rst``, ``cts_balance.rst``, ``routing.rst`` and
-``signoff.rst`` (the full sign-off runs); the placement trials against the overflow are in
-``placement_channels.rst``, with their own table.
+``placement_crossings.rst``, ``global_route_banks.rst``, ``cts_balance.rst``, ``routing.rst``,
+``signoff.rst`` (the full sign-off runs) and ``coefficient_copies.rst`` (the last two rows); the
+placement trials against the overflow are in ``placement_channels.rst``, with their own table.
 Hold is the worst of the two corners. Overflow is global routing's, on the placed database for
 placement rows and on the clock-tree database for the others. ``1f2c682+`` is that commit with
 the changes the record names. The DRC column of ``route_grown_drt`` is the detailed router's
