@@ -17,7 +17,7 @@ IHP_FAULT_NET := selected_data[14]
 # Verilator, because Icarus does not elaborate the bench (arrays of queues, among others).
 # The SRAM model takes its functional view (FUNCTIONAL), which has no timing checks.
 # C++ at -O1 builds in less than half the time of the default -Os and runs as fast.
-GATESIM_VERILATOR := verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+GATESIM_VERILATOR := verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
   --top-module $(IHP_BENCH_TOP) -o $(IHP_BENCH_TOP) -MAKEFLAGS 'OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1'
 
 .PHONY: check-gatesim-ihp check-gatesim-ihp-test
@@ -52,7 +52,7 @@ $(GATESIM_IHP)/netlist/$(IHP_BENCH_TOP): $(GATESIM_IHP)/bench.inputs $(GATESIM_I
 	$(GATESIM_VERILATOR) -Mdir $(@D) $(IHP_MODELS) $(IHP_NETLIST) $(IHP_BENCH_FILES) > $(GATESIM_IHP)/netlist_build.log 2>&1
 
 check-gatesim-ihp: $(GATESIM_IHP)/netlist/$(IHP_BENCH_TOP)
-	timeout 3600 $(PYTHON) scripts/gatesim_runs.py $(IHP_JSON) $< $(GATESIM_IHP)/runs | tee $(GATESIM_IHP)/runs.txt
+	timeout 3600 $(PYTHON) scripts/gatesim_runs.py $(IHP_JSON) $< $(GATESIM_IHP)/runs --jobs $(THREADS) | tee $(GATESIM_IHP)/runs.txt
 	grep -q '^GATESIM PASS' $(GATESIM_IHP)/runs.txt
 
 # The workload run on a copy of the netlist in which bit 14 of stream 0's read data is inverted
