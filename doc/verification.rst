@@ -38,7 +38,13 @@ Runs
                    release (DR7). The next symbol must be exact on all four streams.
 ``apb_resets``     A core reset alone in each ``pclk`` cycle of a read and a write (DR2, R1), an
                    APB reset alone in each cycle of a write's crossing (DR6), and the reset
-                   bypass of ``test_mode``.
+                   bypass of ``test_mode``. The bench then drives the ports itself. In the
+                   register-access sweeps an early header, or a deadline tick, moves one cycle
+                   per trial against one of these accesses: a W1C of ``IRQ_STATUS``, a clear and
+                   a read of ``EARLY_COUNT[0]``, writes that set and clear ``STREAM_EN[0]``, and
+                   a write to ``ADVANCE[0]``. The collision playout that follows puts two reads
+                   on one bank and underrun takes against returning reads, and compares every
+                   delay-phase sample.
 ``counters``       65,540 header errors at one a cycle, with a symbol playing on stream 1 and
                    every DUC sample compared. ``HEADER_ERROR_COUNT`` must saturate at 65535 and
                    hold there, clear on a write with no byte strobes, and count again after a
@@ -47,11 +53,15 @@ Runs
 
 In every run the bench also checks ``fh_ready`` around resets, the pass-through, that the APB
 outputs change only on ``pclk`` edges, the APB wait states, and that the status outputs are zero in
-reset. All eight runs take about 1.3 s in Verilator. The bench passes on the RTL with either kit's
-wrappers.
+reset. The bench passes on the RTL with either kit's wrappers.
+
+In sign-off's bench check of commit 024b855 the eight runs took 2.65 s together, as the sum of the
+wall times that Verilator reports for each run, with three runs at a time. ``apb_resets`` took
+0.49 s of it and ``counters`` 0.78 s. The whole check, with its Verilator build, took 38 s. The
+coverage check of the same commit finds all 520 lines and all 143 branches of the RTL reached.
 
 The workload prints ``FIGURE ingress_cycles 256``, ``FIGURE underruns 0`` and
-``FIGURE release_cycles 15`` (signoff bench run of commit 09cf403).
+``FIGURE release_cycles 15`` (the same check).
 
 
 Netlists
@@ -59,19 +69,27 @@ Netlists
 
 Sign-off's own ``gatesim`` check runs the bench on the sky130 netlists. The IHP reference is
 synthesized only, so ``make check-gatesim-ihp`` runs all eight bench runs on the IHP netlist with
-the kit's own cell and SRAM models in Verilator, in about five minutes. Verilator ignores the
-models' specify blocks, whose timing checks alone drive the ``delayed_`` pins that the cell
-functions read, and it updates a flop primitive at once, so the run-time copy of the cell models
-reads the pins themselves and passes each flop's state through a nonblocking assignment. The run
-is two-state from one start and has no delays. ``make check-gatesim-ihp-test`` inverts one cell of
-stream 0's read data and shows the workload run failing on stream 0 alone.
+the kit's own cell and SRAM models in Verilator. Verilator ignores the models' specify blocks, whose
+timing checks alone drive the ``delayed_`` pins that the cell functions read, and it updates a flop
+primitive at once, so the run-time copy of the cell models reads the pins themselves and passes each
+flop's state through a nonblocking assignment. The run is two-state from one start and has no
+delays. ``make check-gatesim-ihp-test`` inverts one cell of stream 0's read data and shows the
+workload run failing on stream 0 alone.
+
+On commit 98c2ce3 with ``THREADS=3`` every run passed on the IHP netlist. The target took 371 s,
+of which about 190 s were the Verilator build and 181 s the eight runs, three at a time. The
+longest runs were ``counters`` at 104 s and ``apb_resets`` at 80 s. The fault test took 191 s with
+its own build, and its first error was stream 0's sample at tick 1005 of the workload.
 
 
 Mutants
 -------
 
-Sign-off draws 30 mutants over all modules and 20 in control logic. On commit 09cf403 the bench
-catches 28 of 30 and 20 of 20. The two survivors cannot be caught at the ports:
+Sign-off draws 30 mutants over all modules and 20 in control logic. In its mutant check of commit
+024b855 the bench catches 28 of 30 and 20 of 20, as on commit 09cf403 before the collision checks.
+A mutant of bank 5's select logic was set aside and redrawn under sign-off's rule for changes that
+only reach a RAM's pins while idle or reads that no output uses. The two survivors cannot be caught
+at the ports:
 
 - A clock gate's test enable stuck at 0 (``g_stream[3].u_fifo.g_entry[6]``). With ``test_mode``
   low, as functional operation requires, the pin is 0 anyway. With it high, the specification
@@ -88,11 +106,14 @@ Not tested
 
 - Saturation of the other twelve counters, and an event in the cycle that takes a counter from
   65534 to 65535.
-- Three collisions that the APB crossing hides from the ports: a ``CTRL`` write and a header in one
-  cycle, a counter event and its clearing write in one cycle, and an ``IRQ_STATUS`` event and a W1C
-  of that bit in one cycle.
+- A header judged in the cycle in which the last read of a half is granted. The ports do not show
+  the cycle of a last read.
+- A clearing write to a counter in a cycle with two events of that counter. The sweep on
+  ``EARLY_COUNT[0]`` meets one event.
 - A half that is not armed by its start. It is reachable only by an air-time jump over a deadline.
-- The timing of the ``st_underrun`` pulses in the ``underrun`` run, where they are counted only.
+- The timing of the ``st_underrun`` pulses in the ``underrun`` run, where they are counted only, and
+  the pulses themselves in the collision playout, which compares ``UNDERRUN_COUNT`` with the zero
+  takes.
 
 
 Model checking
