@@ -85,9 +85,10 @@ foreach slot [dict keys $slot_column] {
 
 # Core size. We grow the core row by row from the least that the macro grid
 # needs, at the aspect ratio, until the free area holds the cells at the
-# target. The macro top edges sit 0.8 um above a multiple of 6.9 um, which
-# routed well on sky130, and the rows under 14 um at the core edge are
-# left to the halos.
+# target, but never past the outline. The macro top edges sit 0.8 um above
+# a multiple of 6.9 um, and the global router's gcells start at 3.0 um so
+# that no pin straddles a gcell edge. The rows under 14 um at the core edge
+# are left to the halos.
 proc snap {value grid} { expr {round($value / $grid) * $grid} }
 proc snap_down {value grid} { expr {floor($value / $grid + 1e-9) * $grid} }
 proc snap_up {value grid} { expr {ceil($value / $grid - 1e-9) * $grid} }
@@ -122,7 +123,14 @@ while 1 {
   }
   set free_area [expr {$core_width * $core_height - $blocked}]
   if {$free_area >= $free_area_needed} break
-  set core_height [expr {$core_height + $row_height}]
+  set next_height [expr {$core_height + $row_height}]
+  set next_width [snap_up [expr {$aspect_ratio * $next_height}] $site_width]
+  if {($next_width + 2 * $core_x) * ($next_height + 2 * $core_y) > $die_area_limit} {
+    puts [format "WARNING: the outline of %.0f um2 holds %.0f um2 of free area, %.0f needed" \
+      $die_area_limit $free_area $free_area_needed]
+    break
+  }
+  set core_height $next_height
 }
 
 set vertical_channels [list \

@@ -33,6 +33,10 @@ set tie_separation 5
 # Floorplan
 set target_utilization [expr {[info exists ::env(UTILIZATION)] ? $::env(UTILIZATION) : 0.46}]
 set aspect_ratio 1.6
+# The specification's outline, set from the frozen RTL's cells at 46%. The
+# coefficient copies of each lane came after it and raise utilization a
+# little rather than the die.
+set die_area_limit 3500000.0
 
 # Repair and legalization add to the synthesized area. The factor is the
 # measured ratio of standard cells and taps at placement to the floorplan's

@@ -100,10 +100,12 @@ proc slow_clock_nets {} {
   set scene [sta::find_scene slow]
   set nets {}
   set boxes {}
+  set objects {}
   foreach pin [all_registers -clock_pins -edge_triggered] {
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net eq ""} continue
-    set net [get_full_name $net]
+    if {[[sta::sta_to_db_pin $pin] getNet] eq "NULL"} continue
+    set net_object [get_nets -of_objects $pin]
+    set net [get_full_name $net_object]
+    dict set objects $net $net_object
     set vertex [lindex [$pin vertices] 0]
     set slew [expr {max([$vertex slew_scenes_string rise $scene max 0 4], [$vertex slew_scenes_string fall $scene max 0 4])}]
     if {$slew > $clock_max_slew} { dict set nets $net 1 }
@@ -120,7 +122,7 @@ proc slow_clock_nets {} {
     lassign $box left bottom right top
     if {$right - $left > $limit || $top - $bottom > $limit} { dict set nets $net 1 }
   }
-  return [dict keys $nets]
+  return [lmap net [dict keys $nets] {dict get $objects $net}]
 }
 
 # Slow clock nets, their registers regrouped under new buffers
@@ -134,7 +136,7 @@ for {set round 1} {$round <= 3} {incr round} {
   if {[llength $nets] == 0} break
   foreach net $nets {
     set groups {}
-    foreach pin [get_pins -of_objects [get_nets $net] -filter "direction == input"] {
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
       if {![dict exists $register_clock_pins [get_full_name $pin]]} continue
       lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
       dict lappend groups "[expr {$x / $square}],[expr {$y / $square}]" [list $pin $x $y]
@@ -151,7 +153,10 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 # A net left over the limit here is reported and left to the sign-off
 # clock check, which holds clock pins to 150 ps at the typical corner.
-if {[llength [slow_clock_nets]]} { puts "WARNING: clock nets over $clock_max_slew ns at the slow corner: [slow_clock_nets]" }
+set nets [slow_clock_nets]
+if {[llength $nets]} {
+  puts "WARNING: clock nets over $clock_max_slew ns at the slow corner: [lmap net $nets {get_full_name $net}]"
+}
 
 # Leaf balancing. The tree builder leaves the leaf nets of clk spread over
 # 0.8 ns at the slow corner, mostly between the small gated trees and the
