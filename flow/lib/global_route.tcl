@@ -29,6 +29,15 @@ proc overflow {log} {
   return $total
 }
 
+# The tree's root nets carry the tree builder's non-default rule. Where
+# they cross congested gcells the global router drops the rule one net at
+# a time, with ten more congestion iterations each, which took over 25
+# minutes for 21 of the 107 nets on trial t3. The clock nets route at the
+# default width and spacing instead.
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL }
+}
+
 # Global route, with the block's layer adjustments
 dict for {layer adjustment} $global_route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment

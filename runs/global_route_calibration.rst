@@ -1,0 +1,83 @@
+Global routing supply, calibrated on the detailed router
+=======================================================
+
+The clean run (flow of 4a29ddd) reported 125 overflowed gcells at global routing, and the detailed
+router then started from 124,141 violations, 60% of them on met1. With no cut of any layer's supply,
+global routing takes met1 at its full track count, although the rails and the pins' access take
+much of it in every row, and routability-driven placement read the same model. So neither saw the
+congestion that the detailed router met.
+
+Calibration
+-----------
+
+We routed the clean run's own input to detailed routing (``5_1_grt.odb``) again globally, in
+sessions of their own with 10 or 2 congestion iterations, and compared the overflowed gcells with
+the detailed router's first marker report (``5_route_drc.rpt-1.rpt``, 20,441 markers: 13,760 on
+met1, 4,821 on met2, 1,365 on met3, 63 on met4). Markers and overflow were counted in 40 um bins.
+
+=========================  ========  ==============  ==============  =================================
+Cuts on met1 to met4       Overflow  Markers in bins  Worst 50 marker  Overflow by layer
+                                     with overflow    bins covered     (met1, met2, met3, met4)
+=========================  ========  ==============  ==============  =================================
+0, 0, 0, 0 (clean run)     135       4.4%            3               12%, 55%, 15%, 19%
+0.5, 0.3, 0.15, 0.2        41,712    84.0%           44              42%, 44%, 10%, 4%
+0.5, 0.2, 0.1, 0.1         27,212    71.0%           41              44%, 43%, 10%, 3%
+=========================  ========  ==============  ==============  =================================
+
+Without cuts the global router's hot spots miss the detailed router's almost entirely, and its
+overflow sits at the banks' pin edges (below). With 0.5, 0.3, 0.15 and 0.2 it overflows where 84% of
+the markers lay, and in 44 of the 50 worst bins. Its overflow also covers about three times as many
+bins as the markers do, so the model errs on the safe side. The lighter set leaves 13 points of the
+markers uncovered, mostly on met1 in the channels. Both sets overweight met2 against the markers
+(about 44% against 24%).
+
+The cuts follow from a row. A gcell of 6.9 um holds 20.3 met1 tracks, of which the global router
+counted about 18.6 on average (362,688 track edges over about 19,500 gcells outside the banks). The rails take about 2.2 tracks each, 5.6 a gcell, and the pins, which are on li1,
+need met1 for their access, about a third of the rest. That leaves about ten tracks, a cut of one
+half. On met2 the rails' via stacks under the met4 straps and the pins' vias take about a quarter,
+and met4 loses its straps and their spacing. We use 0.5, 0.3, 0.15 and 0.2 for both routability-driven
+placement and global routing.
+
+Banks' pin edges
+----------------
+
+Of the clean run's 135 overflowed gcells, 30 lay in the row from y = 945.3 um over bank 6 and 12 in
+the row from 434.7 um over the bottom banks, each with a capacity of 0 and a usage of 1 or 2::
+
+    violation type: Vertical congestion
+        comment: capacity:0 usage:1 overflow:1
+        bbox = (434.7000, 945.3000) - (441.6000, 952.2000) on Layer -
+
+The port-0 pins reach 1.06 um into the macro (``addr0[1]`` is ``RECT 85.68 0.0 86.06 1.06`` on met4),
+and these banks face upward with their top edges 0.8 um above a gcell edge, so every such pin is cut
+by the edge and its lower part lies in a gcell inside the macro. Global routing now starts its grid
+at (3.0, 3.0) um, which puts every pin edge of the floorplan inside one gcell: the upward edges at
+0.8 um modulo 6.9 and the downward ones at 5.16, with the pins spanning 6.64 to 0.8 and 5.16 to
+6.22 modulo 6.9 against grid lines at 3.0.
+
+Placement trials
+----------------
+
+Trial t1 placed with the cuts and ``-routability_use_grt``, and the placer stopped in its second
+timing-driven round, after it had reverted to its least congested snapshot::
+
+    Signal 8 received
+     2# dpl::Opendp::pointOffMacro(dpl::Node const&) in /usr/local/bin/openroad.bin
+     3# dpl::Opendp::legalCellPos(odb::dbInst*) in /usr/local/bin/openroad.bin
+     4# rsz::Resizer::replaceCell(sta::Instance*, sta::LibertyCell const*, bool) in /usr/local/bin/openroad.bin
+
+Both timing-driven rounds now come before the routability phase (at 64% and 35% overflow). Trials t3
+(global router as the congestion model) and t4 (the placer's default estimate) then placed the old
+netlist with the cuts, the new grid and met4 straps at 108.56 um. Cell area per 40 um bin at
+placement:
+
+=====================  ====  ====  ====  ===========  ===========  ===========
+Placement              Mean  p90   Max   Bins > 0.7   Bins > 0.8   WNS (ns)
+=====================  ====  ====  ====  ===========  ===========  ===========
+clean run              0.45  0.67  1.04  38           9            --
+t3 (global router)     0.46  0.63  0.95  28           9            -1.94
+t4 (estimate)          0.46  0.67  0.96  59           16           -2.92
+=====================  ====  ====  ====  ===========  ===========  ===========
+
+t3 spreads the centre slot to 40 to 60% with a few bins at 70%, while t4 leaves bands of 70 to 80%
+there, so the flow keeps the global router as the placer's model.
