@@ -270,6 +270,22 @@ net that arrives more than 0.35 ns before the latest gets one more buffer at its
 rounds. Each bank's ``clk0`` is then hung on the leaf net of its latest read-data register through
 two buffers, one beside the register and one beside the pin.
 
+Sign-off holds every clock pin to 150 ps at the typical corner, and a routed leaf net is longer
+than its placement estimate. So before balancing, every register clock net whose slew passes
+0.18 ns at the slow corner, or whose registers spread wider than 80 um, is split into one clkbuf_8
+for each 80 um square. On the clean run, 184 of the 705 leaf nets were wider than that, with 2,221
+register pins, and 1,095 pins broke the limit once routed (``runs/clock_leaves.rst``). The clock nets route at the default width and spacing.
+
+
+Antennas
+--------
+
+Global routing repairs antennas by jumpers alone. Diodes wait for the detailed routes, where each
+net's layers are known: after detailed routing, up to three rounds of repair (jumpers first, then
+diodes) each end in incremental detailed routing of the changed nets. On the clean run, repair with
+a ratio margin of 30 on the global routes put 12,777 diodes into the design, 23% of its cells, and
+the slowest nets at the slow corner were those with diodes on them.
+
 
 Known risks
 -----------
