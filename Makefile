@@ -88,7 +88,7 @@ signoff:
 	  start=$$(date +%s); $(MAKE) $$check SCAN_DB=build/fhb/final.odb || { status=1; echo "FAILED: $$check"; }; \
 	  echo "$$check $$(( $$(date +%s) - start )) s" >> build/signoff_times.txt; \
 	done; \
-	start=$$(date +%s); $(MAKE) views || status=1; echo "views $$(( $$(date +%s) - start )) s" >> build/signoff_times.txt; \
+	start=$$(date +%s); $(MAKE) views views-test || status=1; echo "views $$(( $$(date +%s) - start )) s" >> build/signoff_times.txt; \
 	cat build/signoff_times.txt; exit $$status
 
 FORCE:
