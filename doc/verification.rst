@@ -23,7 +23,11 @@ Runs
                    long CP) and the frame and air-time wrap, while the ingress sends 256-beat
                    bursts in descending stream order (DR9). Prints the three figures.
 ``ticks``          Tick patterns with four-gap spans of 8 to 12 cycles, runs of 2 and 3, and
-                   random spacing (DR1). Every sample compared.
+                   random spacing (DR1). Every sample compared. Before the playout, three
+                   ``COEF`` writes with partial strobes (byte 0, bytes 0 and 2, bytes 1 and 2),
+                   each read back, carry data that differs from the register in every byte.
+                   The filter then plays values that each lane's coefficient copy holds only
+                   if it follows the strobes (L1).
 ``headers``        Header errors (length, slot, symbol, duplicate) followed by good symbols
                    (DR3). ADVANCE and LEAD boundaries, every frame-difference class, both halves
                    held, reversed arrival on an idle stream (second review R3), the last beat
@@ -59,6 +63,9 @@ In sign-off's bench check of commit 024b855 the eight runs took 2.65 s together,
 wall times that Verilator reports for each run, with three runs at a time. ``apb_resets`` took
 0.49 s of it and ``counters`` 0.78 s. The whole check, with its Verilator build, took 38 s. The
 coverage check of the same commit finds all 520 lines and all 143 branches of the RTL reached.
+The strobed ``COEF`` writes in ``ticks`` leave it at 12,321 cycles and add no measurable time.
+Run alone five times on each side of the change, it took 0.15 to 0.23 s before and 0.18 to
+0.23 s after.
 
 The workload prints ``FIGURE ingress_cycles 256``, ``FIGURE underruns 0`` and
 ``FIGURE release_cycles 15`` (the same check).

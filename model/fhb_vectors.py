@@ -532,10 +532,13 @@ def write_run(run):
 
 # runs
 
-def setup(run, cycle, ctrl, advance=None, coefficients=None, irq_enable=None):
+def setup(run, cycle, ctrl, advance=None, coefficients=None, strobed=None, irq_enable=None):
     items = []
     for k, value in enumerate(coefficients or []):
         items.append(("w", m.ADDR_COEF + 4 * k, value & 0x3FFFF))
+    for k, value, strobe in strobed or []:
+        items.append(("w", m.ADDR_COEF + 4 * k, value, strobe))
+        items.append(("r", m.ADDR_COEF + 4 * k))
     for s, value in enumerate(advance or []):
         if value is not None:
             items.append(("w", m.ADDR_ADVANCE + 4 * s, value))
@@ -608,8 +611,16 @@ def run_ticks(defaults):
     run.gap_ticks([2, 3] * 40)
     run.standard_until(40, third + 1096 + 300, phase=151)
 
+    # Partial COEF writes over the full set, so that the filter plays values that exist only
+    # where the strobes were honoured. Each byte is written by one write and kept by another, and
+    # every byte of the data differs from the register it lands on.
     coefficients = fitted([-7000, 2000, 131071, -131072, 4660, -22002, 97000, 1])
-    cycle = setup(run, 8, 0xF, coefficients=coefficients, irq_enable=0x1FFF)
+    strobed = [(1, 0x2A5C3, 0x1), (2, 0x05533, 0x5), (m.K - 1, 0x3F0FE, 0x6)]
+    for k, value, strobe in strobed:
+        old = coefficients[k] & 0x3FFFF
+        if any((old ^ value) >> (8 * b) & 0xFF == 0 for b in range(3)):
+            raise ValueError(f"ticks: the strobed write to COEF[{k}] repeats a byte of {old:#07x}")
+    cycle = setup(run, 8, 0xF, coefficients=coefficients, strobed=strobed, irq_enable=0x1FFF)
     cycle = burst(run, cycle, [0, 1, 2, 3], 40, 5, 1, intent="played")
     cycle = burst(run, cycle, [1, 3, 0, 2], 40, 5, 2, intent="played", scale=2)
     burst(run, run.when(40, second + 60), [3, 2, 1, 0], 40, 5, 3, intent="played", scale=5)

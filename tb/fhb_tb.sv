@@ -689,7 +689,11 @@ module fhb_tb;
       if (strobe[b])
         coef[k][8 * b +: 8] = data[8 * b +: 8];
     coef[k] = {14'd0, coef[k][17:0]};
-    coef_known[k] = 1'b1;
+
+    // The bench does not hold the reset values, so a partial write is known only over a
+    // coefficient that the run has already written in full
+    if (strobe[2:0] == 3'b111)
+      coef_known[k] = 1'b1;
   endtask
 
   task automatic wait_cycle(input int target);
