@@ -196,5 +196,5 @@ Changes after RTL freeze
        (``runs/coefficient_copies.rst``).
      - ``ticks``, ``registers``, ``underrun`` and ``counters`` (written coefficients played on
        every stream), on the RTL and on the IHP netlist; ``make check-port``; setup on the next
-       routed database. A strobed ``COEF`` write is read back but never played, so a copy that
-       ignored the strobes would still pass the bench.
+       routed database. ``ticks`` also plays three ``COEF`` writes with partial strobes, which a
+       copy that ignores the strobes fails.

@@ -107,6 +107,10 @@ at the ports:
   the reset ``air_tick`` and act only on held halves, and the first header is judged three edges
   later.
 
+One fault was also made by hand, outside sign-off's draw. A lane coefficient copy that ignores
+the byte strobes and takes the whole write data fails ``ticks`` alone, on all four streams from
+tick 1407, and the other seven runs pass (``runs/coefficient_copies.rst``).
+
 
 Not tested
 ----------
@@ -118,11 +122,6 @@ Not tested
 - A clearing write to a counter in a cycle with two events of that counter. The sweep on
   ``EARLY_COUNT[0]`` meets one event.
 - A half that is not armed by its start. It is reachable only by an air-time jump over a deadline.
-- The byte strobes of a ``COEF`` write as they reach each lane's coefficient copy. The bench
-  writes coefficients only with all strobes set, and a copy that ignored the strobes passed all
-  eight runs when tried (``runs/coefficient_copies.rst``). The read-back of ``COEF`` checks the
-  strobes of the registers in ``fhb_regs``, not of the copies, which the ports do not show except
-  through the filter's output after a strobed write.
 - The timing of the ``st_underrun`` pulses in the ``underrun`` run, where they are counted only, and
   the pulses themselves in the collision playout, which compares ``UNDERRUN_COUNT`` with the zero
   takes.

@@ -63,6 +63,22 @@ What is left of both paths is the first stage of the multiplier, whose own worst
 pre-add register misses by 0.622 ns. The bench passes on the RTL and on the IHP netlist, and the
 flop counts of the two netlists match. The early sign-off run on the placed database, the floorplan
 check and the scan chains (nine chains, 823 flops in each ``clk`` chain) pass. The clock tree,
-global routing and the routed timing of the coefficient nets were not run. The bench plays written
-coefficients in four runs, but none after a strobed ``COEF`` write. A copy that ignored the
-strobes passed all eight runs when tried, so the bench does not check the copies' strobes.
+global routing and the routed timing of the coefficient nets were not run. The bench played
+written coefficients in four runs, but none after a strobed ``COEF`` write. A copy that ignored
+the strobes passed all eight runs when tried, so the bench did not check the copies' strobes.
+
+The bench now checks them in its ``ticks`` run. After the full coefficient set and before the
+playout, three ``COEF`` writes with partial strobes (byte 0, bytes 0 and 2, bytes 1 and 2) carry
+data that differs from the register in every byte. With 19 taps ``c_1``, ``c_2`` and ``c_4`` play
+as 0x012c3, 0x0aa33 and 0x3f001 instead of the whole words 0x2a5c3, 0x05533 and 0x3f0fe. In the
+model, each byte's strobe taken as always set, and each taken as always clear, changes the output
+of all four streams.
+
+We changed a scratch copy of ``fhb_hbi_lane`` to load ``coef_write_data`` whole and ran the
+sign-off bench on it. ``ticks`` failed on all four streams from tick 1407, the second FIR phase of
+the first symbol and the first whose window reaches ``c_1`` (the first one uses ``c_0`` alone,
+which is written in full). The other seven runs passed::
+
+  ERROR at 46838.8 ns, cycle 3443: tick 1407 stream 0: valid 1 data b8e7bb91, expected 1 966a9777
+
+The unchanged RTL passes all eight runs.
