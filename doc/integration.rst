@@ -250,20 +250,23 @@ Hand-off views
 --------------
 
 ``make views`` writes the views below from the final database (``build/fhb/final.odb``) into
-``build/views/``. Each timing view is written in an openroad session of its own, with only that
-corner's cell Liberty loaded, because with several corners loaded the fast model would take the
-slow clock-to-output. The clean run wrote them from its routed database with extracted parasitics.
+``build/views/``. Each timing model and its SPEF are written in an openroad session of their own,
+with only that corner's cell Liberty loaded, because with several corners loaded the fast model
+would take the slow clock-to-output. The clean run wrote them from its routed database with
+extracted parasitics (``runs/views.rst``).
 
 ==============  ==================================  ==========================================
 View            File                                Notes
 ==============  ==================================  ==========================================
-layout          ``build/fhb/final.gds``             every via streamed, fill included
-abstract        ``build/views/fhb.lef``             signal pins on met2 to met4, met5 supply
-                                                    straps
-timing          ``build/views/fhb_slow.lib``,       functional mode, one corner each
-                ``build/views/fhb_fast.lib``,
-                ``build/views/fhb_typical.lib``
-netlist         ``build/views/fhb.v``               scan chains and clock tree, no supply pins
+layout          ``build/views/fhb.gds``             the final stage's GDS, every via streamed,
+                                                    the SRAM layouts and fill included
+abstract        ``build/views/fhb.lef``             signal pins on met2 to met4, met1 to met4
+                                                    obstructed, met5 supply straps as pins
+timing          ``build/views/fhb_slow.lib``,       functional mode, one corner each, written
+                ``build/views/fhb_fast.lib``,       without ``set_driving_cell`` and
+                ``build/views/fhb_typical.lib``     ``set_load``
+netlist         ``build/views/fhb.v``,              scan chains and clock tree; the first
+                ``build/views/fhb_power.v``         without supply pins, the second with them
 parasitics      ``build/views/fhb_slow.spef``,      one file per corner, from OpenRCX
                 ``build/views/fhb_fast.spef``,
                 ``build/views/fhb_typical.spef``
@@ -271,6 +274,11 @@ constraints     ``build/views/fhb_func.sdc``,       one file per mode, copied fr
                 ``build/views/fhb_shift.sdc``       ``constraints/``
 pin order       ``flow/fhb/pin_order.cfg``          the block's own pin order, by edge
 ==============  ==================================  ==========================================
+
+Each timing model is checked against flat timing of the routed database at the ports (input setup
+and hold, clock-to-output, clock pin capacitance), and the clean run's models agree within 1.8 ps
+(``runs/views.rst``). The abstract's pins are checked against the database and the GDS view's cuts
+and macros against the final DEF.
 
 Each corner pairs a cell library with a set of the PDK's OpenRCX extraction rules.
 
@@ -289,14 +297,15 @@ under ``fhb_shift.sdc``. Sign-off itself times both modes at all three corners.
 
 The abstract covers every layer from nwell to met4 with one obstruction over the whole block, and
 its 657 signal pins lie on met2 (214), met3 (230) and met4 (213). The met5 supply straps are the
-``VDD`` and ``VSS`` pins, and met5 carries no other shape. The netlist leaves out the supply pins and
+``VDD`` and ``VSS`` pins, and met5 carries no other shape. ``fhb.v`` leaves out the supply pins and
 the cells that have nothing but supply pins (taps and fill), because it serves gate-level
 simulation and timing at the chip, and the supplies are joined on met5 from the abstract.
+``fhb_power.v`` keeps both, for the chip's LVS.
 
 Note the following when the timing models are used at the chip:
 
-- The models are written from a copy of ``fhb_func.sdc`` without ``set_driving_cell``, so that the
-  chip's own driver is not counted twice on every arc from an input.
+- The models are written from a copy of ``fhb_func.sdc`` without ``set_driving_cell`` and
+  ``set_load``, so that the chip's own driver and load are not counted twice on an arc.
 - ``write_timing_model`` sets the SDC's derates aside, so the models carry neither the 5% on-chip
   variation nor the 10% on the SRAM. The chip must apply its own derating to the block.
 - Each arc holds one delay, the latest at its corner. A hold check at the chip against

@@ -246,19 +246,28 @@ signal, and it is what crosses the macros to their met4 supply pins, each macro 
 Global routing supply
 ~~~~~~~~~~~~~~~~~~~~~
 
-Global routing and routability-driven placement share one model of the track supply. The cuts of
-each layer's supply (0.5 on met1, 0.3 on met2, 0.15 on met3 and 0.2 on met4) come from what the
-detailed router found and are derived in ``runs/global_route_calibration.rst``. Most of met1 in a
-row goes to the rails and to the pins' access, which the global router does not see. The gcell
-grid starts at (3.0, 3.0) um rather than at the die's origin. The banks' port-0 pins reach 1.06 um
-into the macro, and from the die's origin the gcell edges at y = 434.7 and 945.3 um cut the pins of
-the upward-facing banks, which left each such pin in a gcell with no vertical supply. From 3.0 um,
-every pin edge of the floorplan lies inside one gcell.
+Global routing cuts each layer's supply (0.5 on met1, 0.3 on met2, 0.15 on met3 and 0.2 on met4)
+by what the detailed router found, as derived in ``runs/global_route_calibration.rst``. Most of
+met1 in a row goes to the rails and to the pins' access, which the global router does not see. The
+gcell grid starts at (3.0, 3.0) um rather than at the die's origin. The banks' port-0 pins reach
+1.06 um into the macro, and from the die's origin the gcell edges at y = 434.7 and 945.3 um cut the
+pins of the upward-facing banks, which left each such pin in a gcell with no vertical supply. From
+3.0 um, every pin edge of the floorplan lies inside one gcell.
 
-The global router may not cross a bank. The SRAM's obstructions leave gaps on met1 to met4,
-which the router would otherwise take as free tracks, so the flow gives each bank's interior no
-routing resources. Clock nets may use met1 to met4 like signals, since limiting them to met3 and
-met4 overflowed met3 along the banks' edges.
+Placement does not use that model. With it, the placer inflated the cells in congested bins and
+packed the rest, and global routing overflowed more than without it. Instead the placement
+follows the data flow through blockages that hold other logic out of a channel during global
+placement. The arms of the horizontal channels beside banks 6 and 7 keep the ingress registers,
+the DUC output registers and the outer banks' read registers, and other logic there is held to
+25%. Logic that the placer spilled into the arms ran their met1 and met3 to 114 to 151% of their
+supply, and holding it out brought overflow from 9,863 to 3,725. The west vertical channel beside
+the top and bottom rows is held to 20% for the pass-through bus. The measurements are in
+``runs/placement_attempts.rst``.
+
+The SRAM's obstructions cover met1 to met4, so the global router has no supply over a bank. Where
+the channels beside a bank are full it still draws a net straight through, and each gcell of that
+path counts as overflow. Clock nets may use met1 to met4 like signals, since limiting them to met3
+and met4 overflowed met3 along the banks' edges.
 
 
 Clock tree

@@ -2,6 +2,119 @@
 
 set block [ord::get_db_block]
 
+# Chain order. The stitcher orders flops without regard to the banks, and on
+# the placement of commit 72df9d6, 268 of its 6,661 links ran over 150 um, 600 um on
+# average, most of them across a bank. Global routing drew them through the
+# banks and the channels beside them (runs/global_route_calibration.rst).
+# The flops of each clock are chained again in one nearest-neighbour tour
+# over buckets of bucket_side, which only leaves a bank where a region runs
+# out, and the tour is cut into the clock's chains at their old lengths.
+proc scan_output {inst} {
+  set iterm [$inst findITerm Q]
+  if {[$iterm getNet] eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_q"]
+    $iterm connect $net
+  }
+  return [$iterm getNet]
+}
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+set bucket_side [expr {50 * [$block getDbUnitsPerMicron]}]
+set chains_of_clock {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  dict lappend chains_of_clock [lindex $scan_chain_clocks $chain] $chain
+}
+set links_before 0
+set links_after 0
+dict for {clock chains} $chains_of_clock {
+  set flops {}
+  set lengths {}
+  foreach chain $chains {
+    set net [[$block findBTerm [string map [list \{\} $chain] $scan_in_pattern]] getNet]
+    set length 0
+    while 1 {
+      set next {}
+      foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq $scan_input_pin} { lappend next [$iterm getInst] }
+      }
+      if {[llength $next] == 0} break
+      if {[llength $next] > 1} { error "[$net getName] feeds [llength $next] scan inputs" }
+      set flop [lindex $next 0]
+      set position [centre $flop]
+      if {[llength $flops]} {
+        lassign [centre [lindex $flops end]] x y
+        if {abs($x - [lindex $position 0]) + abs($y - [lindex $position 1]) > 150 * [$block getDbUnitsPerMicron]} { incr links_before }
+      }
+      lappend flops $flop
+      incr length
+      set net [scan_output $flop]
+    }
+    lappend lengths $length
+  }
+
+  # Tour from the flop nearest to the first chain's scan input
+  set buckets {}
+  foreach flop $flops {
+    lassign [centre $flop] x y
+    dict lappend buckets [expr {$x / $bucket_side}],[expr {$y / $bucket_side}] [list $flop $x $y]
+  }
+  set pin [lindex [[lindex [[$block findBTerm [string map [list \{\} [lindex $chains 0]] $scan_in_pattern]] getBPins] 0] getBoxes] 0]
+  set x [$pin xMin]
+  set y [$pin yMin]
+  set order {}
+  set left [llength $flops]
+  while {$left > 0} {
+    set column [expr {$x / $bucket_side}]
+    set row [expr {$y / $bucket_side}]
+    set best {}
+    set best_distance inf
+    for {set ring 0} {$ring < 100} {incr ring} {
+      if {($ring - 1) * $bucket_side > $best_distance} break
+      for {set i [expr {$column - $ring}]} {$i <= $column + $ring} {incr i} {
+        for {set j [expr {$row - $ring}]} {$j <= $row + $ring} {incr j} {
+          if {max(abs($i - $column), abs($j - $row)) != $ring || ![dict exists $buckets $i,$j]} continue
+          foreach entry [dict get $buckets $i,$j] {
+            set distance [expr {abs([lindex $entry 1] - $x) + abs([lindex $entry 2] - $y)}]
+            if {$distance < $best_distance} {
+              set best_distance $distance
+              set best [list $i,$j $entry]
+            }
+          }
+        }
+      }
+    }
+    if {$best eq {}} { error "scan tour lost [expr {$left}] flops" }
+    lassign $best key entry
+    set members [dict get $buckets $key]
+    set members [lreplace $members [lsearch -exact $members $entry] [lsearch -exact $members $entry]]
+    if {[llength $members]} { dict set buckets $key $members } else { dict unset buckets $key }
+    lassign $entry flop x y
+    if {[llength $order] && $best_distance > 150 * [$block getDbUnitsPerMicron]} { incr links_after }
+    lappend order $flop
+    incr left -1
+  }
+
+  # Stitch the tour into the chains
+  foreach chain $chains {
+    set out [$block findBTerm [string map [list \{\} $chain] $scan_out_pattern]]
+    $out disconnect
+  }
+  foreach flop $order { [$flop findITerm $scan_input_pin] disconnect }
+  set index 0
+  foreach chain $chains length $lengths {
+    set net [[$block findBTerm [string map [list \{\} $chain] $scan_in_pattern]] getNet]
+    foreach flop [lrange $order $index [expr {$index + $length - 1}]] {
+      [$flop findITerm $scan_input_pin] connect $net
+      set net [scan_output $flop]
+    }
+    [$block findBTerm [string map [list \{\} $chain] $scan_out_pattern]] connect $net
+    incr index $length
+  }
+}
+puts "scan links over 150 um: $links_before before the new order, $links_after after"
+
 # No chain may end on a synchronizer's first stage, whose output could be
 # metastable at scan_out. Such a flop swaps places with the one before it.
 for {set chain 0} {$chain < $scan_chains} {incr chain} {

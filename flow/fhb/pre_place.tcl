@@ -67,3 +67,22 @@ if {$channel_end_density < 100} {
     }
   }
 }
+
+# The east vertical channel beside the bottom row carries the south edge's
+# APB, timing, status and scan ports up to the lower channel. With the
+# register file beside those pins, its met2 and met4 ran at 117 to 125% of
+# their supply (runs/placement_attempts.rst), so other logic there is held
+# to east_channel_density.
+if {$east_channel_density < 100} {
+  lassign [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} \
+    [dict get $rows [lindex $row_keys 0]]] west centre east
+  set left [expr {[[$centre getBBox] xMax] + [[$centre getHalo] xMax]}]
+  set right [expr {[[$east getBBox] xMin] - [[$east getHalo] xMin]}]
+  set high [expr {[[$east getBBox] yMax] + [[$east getHalo] yMax]}]
+  set blockage [odb::dbBlockage_create $block $left [$core yMin] $right $high]
+  $blockage setMaxDensity $east_channel_density
+  lappend placement_blockages $blockage
+  puts [format "placement blockage at %g%% in the east channel beside the bottom row: (%.2f %.2f) (%.2f %.2f)" \
+    $east_channel_density [expr {$left / double($dbu)}] [expr {[$core yMin] / double($dbu)}] \
+    [expr {$right / double($dbu)}] [expr {$high / double($dbu)}]]
+}

@@ -54,10 +54,9 @@ set address_buffer_master sky130_fd_sc_hd__buf_8
 # Routing
 set signal_layers met1-met4
 set clock_layers met1-met4
-# Global routing's cut of each layer's track supply, for routability-driven
-# placement and for global routing alike. With no cut, global routing of
-# the clean run's database overflowed in 135 gcells that held 4% of the
-# detailed router's first markers, 67% of them on met1
+# Global routing's cut of each layer's track supply. With no cut, global
+# routing of the clean run's database overflowed in 135 gcells that held 4%
+# of the detailed router's first markers, 67% of them on met1
 # (runs/global_route_calibration.rst). The cuts are derived there.
 set global_route_adjustments {met1 0.5 met2 0.3 met3 0.15 met4 0.2}
 # Origin of the gcell grid in um. The banks' port-0 pins reach 1.06 um into
@@ -97,25 +96,32 @@ set pdn_macro_halo 2.0
 
 # Placement
 set place_density 0.60
-# Congestion model of routability-driven placement
-set place_routability {-routability_use_grt}
 # Highest density of other logic in the west vertical channel beside the
 # top and bottom bank rows during global placement, in percent
 set pass_channel_density 20
-# The same for the ends of the horizontal channels beside the middle row's
-# banks, where 75 leaves room for about 35% logic at the target density;
-# 100 sets no limit
-set channel_end_density 75
+# The same for the arms of the horizontal channels beside the middle row's
+# banks. They keep the ingress and DUC output registers and the outer banks'
+# read registers. Logic that spilled there at 75% filled the arms to 114 to
+# 151% of their supply at global routing (runs/placement_attempts.rst).
+# 100 sets no limit.
+set channel_end_density 25
+# The same for the east vertical channel beside the bottom row, where the
+# south edge's ports come in
+set east_channel_density 100
 set place_padding 1
-# Legalization padding in sites, on the half-band multipliers' cells, whose
-# pin density is the highest of the block
-set multiplier_cells {u_hbi/g_lane*u_multiplier/*}
-set multiplier_padding 1
+# Legalization padding in sites, on the cells of highest pin density: the
+# half-band multipliers, and the read crossbar, whose bins held the
+# detailed router's largest marker counts where global routing saw no
+# overflow (runs/global_route_calibration.rst, second calibration point)
+set padded_cells {u_hbi/g_lane*u_multiplier/* u_read_xbar/*}
+set cell_padding 1
 proc placement_padding {} {
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-  set cells [get_cells -quiet $::multiplier_cells]
-  if {[llength $cells] == 0} { error "no cell matches $::multiplier_cells" }
-  set_placement_padding -instances $cells -left $::multiplier_padding -right $::multiplier_padding
+  foreach pattern $::padded_cells {
+    set cells [get_cells -quiet $pattern]
+    if {[llength $cells] == 0} { error "no cell matches $pattern" }
+    set_placement_padding -instances $cells -left $::cell_padding -right $::cell_padding
+  }
 }
 
 # Distance between the pass-through registers along a row at the channel's ends, in um

@@ -118,16 +118,14 @@ foreach net [$block getNets] {
     buffer_fanout $net [[ord::get_db] findMaster $fanout_buffer_master] $buffer_fanout
   }
 }
-# Routability from the global router, with the layer cuts of global
-# routing. Both timing-driven rounds come before the routability phase,
-# since a resize in a round after the placer had reverted to its least
-# congested snapshot stopped the placer with a floating-point exception
-# in legalization (trial t1, runs/global_route_calibration.rst).
-dict for {layer adjustment} $global_route_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_placement -skip_initial_place -density $place_density -timing_driven -routability_driven \
-  {*}$place_routability -timing_driven_net_reweight_overflow {64 35} \
+
+# No routability mode. With the global router's calibrated model the
+# placer inflated the cells of congested bins and packed the rest, and
+# global routing overflowed by 12,786 against 9,863 without it
+# (runs/placement_attempts.rst). The block's blockages place by data flow
+# instead. Two timing-driven rounds, at 64% and 35% overflow.
+global_placement -skip_initial_place -density $place_density -timing_driven \
+  -timing_driven_net_reweight_overflow {64 35} \
   -pad_left $place_padding -pad_right $place_padding
 puts "global_placement took [expr {[clock seconds] - $start}] s"
 foreach blockage $placement_blockages { odb::dbBlockage_destroy $blockage }
