@@ -5,31 +5,46 @@ One row for each run of the flow that decided something. Slacks are at ss 1.60 V
 ``func`` unless noted, with the SRAM's typical-only model derated by 10%, so every figure that
 passes through a macro is an estimate. Placement figures use ideal clocks and placement parasitics.
 
-=========================  ========  ==========  ========  ========  =========  ========  ======  ===============
-Run                        Commit    Stage       WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC     Cell area (um2)
-=========================  ========  ==========  ========  ========  =========  ========  ======  ===============
-``place_23taps_area``      f568acd   placement   +0.29     0         +0.14      not run   --      505,067
-``place_19taps_ks``        09cf403   placement   -0.174    -0.174    +0.14      503       --      454,062
-``cts_19taps``             0e90f00   clock tree  -0.223    -0.343    +0.034     not run   --      --
-``place_crossings``        1f2c682+  placement   -4.68     -76.17    +0.14      51        --      --
-``place_ties``             71c7464   placement   +0.11     0         +0.14      22        --      451,180
-``cts_leaf_clkbuf8``       71c7464   clock tree  -0.019    -0.019    +0.047     36        --      --
-``place_grown``            21eb334   placement   +0.25     0         +0.14      --        --      453,220
-``cts_grown``              21eb334   clock tree  +0.106    0         +0.041     58        --      --
-``grt_grown_30``           aa3c031   global rt.  -3.999    -404.286  -0.241     58        --      --
-``route_grown``            f1505eb   global rt.  -1.130    -18.223   -0.258     846       --      --
-``route_grown_drt``        ac0bb9f   det. route  --        --        --         846       97,822  --
-``route_grown_drt2``       391fe79   det. route  --        --        --         952       14,920  --
-``route_grown_drt3``       599214f   det. route  -2.443    -84.92    -0.445     952       17,674  462,614
-``clean run``              4a29ddd   det. route  -1.712    -51.97    +0.032     125       29,752  520,074
-``place_coef_parent``      b14632a   placement   -0.764    -2.19     +0.28      not run   --      453,801
-``place_coef_copies``      ec49e60   placement   -0.622    -1.65     +0.29      not run   --      463,600
-=========================  ========  ==========  ========  ========  =========  ========  ======  ===============
+=====================  ========  ==========  ========  ========  =========  ========  ======  ===============
+Run                    Commit    Stage       WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC     Cell area (um2)
+=====================  ========  ==========  ========  ========  =========  ========  ======  ===============
+``place_23taps_area``  f568acd   placement   +0.29     0         +0.14      not run   --      505,067
+``place_19taps_ks``    09cf403   placement   -0.174    -0.174    +0.14      503       --      454,062
+``cts_19taps``         0e90f00   clock tree  -0.223    -0.343    +0.034     not run   --      --
+``place_crossings``    1f2c682+  placement   -4.68     -76.17    +0.14      51        --      --
+``place_ties``         71c7464   placement   +0.11     0         +0.14      22        --      451,180
+``cts_leaf_clkbuf8``   71c7464   clock tree  -0.019    -0.019    +0.047     36        --      --
+``place_grown``        21eb334   placement   +0.25     0         +0.14      --        --      453,220
+``cts_grown``          21eb334   clock tree  +0.106    0         +0.041     58        --      --
+``grt_grown_30``       aa3c031   global rt.  -3.999    -404.286  -0.241     58        --      --
+``route_grown``        f1505eb   global rt.  -1.130    -18.223   -0.258     846       --      --
+``route_grown_drt``    ac0bb9f   det. route  --        --        --         846       97,822  --
+``route_grown_drt2``   391fe79   det. route  --        --        --         952       14,920  --
+``route_grown_drt3``   599214f   det. route  -2.443    -84.92    -0.445     952       17,674  462,614
+``clean run``          4a29ddd   det. route  -1.712    -51.97    +0.032     125       29,752  520,074
+``place_coef_parent``  b14632a   placement   -0.764    -2.19     +0.28      not run   --      453,801
+``place_coef_copies``  ec49e60   placement   -0.622    -1.65     +0.29      not run   --      463,600
+``place_main``         72df9d6   global rt.  -3.163    -132.09   -0.531     12,786    --      461,928
+``p2``                 ca81b8a+  global rt.  -4.851    -277.14   -0.030     9,863     --      463,720
+``p2_drt``             ca81b8a+  det. route  --        --        --         9,863     38,154  --
+``p3``                 ca81b8a+  global rt.  -2.834    -175.91   -0.026     12,786    --      465,881
+``p4``                 ca81b8a+  global rt.  -2.722    -87.32    -0.048     20,008    --      464,071
+``p5``                 ca81b8a+  global rt.  -2.770    -84.75    -0.210     3,725     --      460,335
+``p6a``                ca81b8a+  global rt.  -2.022    -93.22    -0.126     12,003    --      464,165
+``p6b``                ca81b8a+  global rt.  -1.939    -61.78    -0.043     8,554     --      461,800
+=====================  ========  ==========  ========  ========  =========  ========  ======  ===============
 
 Records: ``synthesis_and_taps.rst`` (the first two rows), ``cts_19taps.rst``,
 ``placement_crossings.rst``, ``global_route_banks.rst``, ``cts_balance.rst``, ``routing.rst``,
-``signoff.rst`` (the full sign-off runs) and ``coefficient_copies.rst`` (the last two rows); the
-placement trials against the overflow are in ``placement_channels.rst``, with their own table.
+``signoff.rst`` (the full sign-off runs), ``coefficient_copies.rst`` (``place_coef_parent`` and
+``place_coef_copies``) and ``placement_attempts.rst`` (``place_main`` to the end); the placement
+trials against the overflow of the uncalibrated model are in ``placement_channels.rst``, with their
+own table. From ``place_main`` on, global routing uses the calibrated supply
+(``global_route_calibration.rst``), so those overflows are not comparable with the rows above
+them, and the stage repairs nothing at that overflow: the slacks are on global-route parasitics
+before any repair. ``p2_drt`` is two iterations of the detailed router on ``p2``'s global routes,
+a calibration run, and its DRC column is the router's count after them. ``ca81b8a+`` is that
+commit's tree with the changes the record names.
 ``ihp_reference.rst`` records the IHP reference synthesis beside sky130hd and both port checks. It
 has no row, since it is not a run of the flow.
 Hold is the worst of the two corners. Overflow is global routing's, on the placed database for

@@ -81,3 +81,23 @@ t4 (estimate)          0.46  0.67  0.96  59           16           -2.92
 
 t3 spreads the centre slot to 40 to 60% with a few bins at 70%, while t4 leaves bands of 70 to 80%
 there, so the flow keeps the global router as the placer's model.
+
+Second calibration point
+------------------------
+
+Trial p2 of ``runs/placement_attempts.rst`` overflowed by 9,863 under the cuts. We ran the detailed
+router on its global routes for two iterations only, at 7 threads, as a measurement and not as a
+routing stage. It started from 114,975 violations, as the clean run did, and reached 38,154 after
+its second iteration, against 74,586 for ``route_grown_drt`` (``runs/routing.rst``)::
+
+    [INFO DRT-0199]   Number of violations = 38154.
+    Viol/Layer        mcon   met1    via   met2   via2   met3   via3   met4
+    Metal Spacing        0   4700      0    799      0   3007      0   1399
+    Short                0  14236      5   5181    112   6576     28   1966
+
+Its marker report (20,195 markers, at most 10,000 of each type) against the overflow, in 40 um
+bins as before: 53.7% of the markers lie in bins with overflow, and 37 of the 50 worst bins. The
+largest bins without overflow lie in the centre slot at y = 760 to 880 um, x = 960 to 1,280 um,
+where the read crossbar and the FIFOs of streams 0 to 2 fill 64% of the area (24,426 um2 of
+cells in 38,400). There the detailed router meets the pin density of the crossbar's a22oi
+cells, which the global router's supply does not see.

@@ -68,7 +68,7 @@ foreach inst [$block getInsts] {
 }
 
 set out [open $::env(MAP_OUT) w]
-puts $out "database $::env(MAP_DB), bins of $bin um, $columns x $rows, north up"
+puts $out "Written by scripts/congestion_map.tcl from $::env(MAP_DB), bins of $bin um, $columns x $rows, north up"
 set densities {}
 set density_map {}
 for {set row [expr {$rows - 1}]} {$row >= 0} {incr row -1} {
