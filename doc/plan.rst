@@ -248,11 +248,15 @@ Global routing supply
 
 Global routing cuts each layer's supply (0.5 on met1, 0.3 on met2, 0.15 on met3 and 0.2 on met4)
 by what the detailed router found, as derived in ``runs/global_route_calibration.rst``. Most of
-met1 in a row goes to the rails and to the pins' access, which the global router does not see. The
-gcell grid starts at (3.0, 3.0) um rather than at the die's origin. The banks' port-0 pins reach
-1.06 um into the macro, and from the die's origin the gcell edges at y = 434.7 and 945.3 um cut the
-pins of the upward-facing banks, which left each such pin in a gcell with no vertical supply. From
-3.0 um, every pin edge of the floorplan lies inside one gcell.
+met1 in a row goes to the rails and to the pins' access, which the global router does not see.
+
+The gcells are 6.9 um squares from the die's origin, and the banks' top edges sit 0.8 um above a
+multiple of 6.9. The port-0 pins reach 1.06 um into the macro, so the gcell edges at y = 434.7 and
+945.3 um cut the pins of the upward-facing banks. Moving the router's grid
+(``global_route -grid_origin``) changed nothing, since the router kept the die's origin. Moving
+the banks so that every pin lies inside one gcell (top edges 1.3 um above a multiple of 6.9) did
+not lower the overflow in the gcell rows along the pin edges (541 against 489), so the banks stay
+where they were (``runs/global_route_calibration.rst``).
 
 Placement does not use that model. With it, the placer inflated the cells in congested bins and
 packed the rest, and global routing overflowed more than without it. Instead the placement

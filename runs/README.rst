@@ -32,27 +32,29 @@ Run                    Commit    Stage       WNS (ns)  TNS (ns)  Hold (ns)  Over
 ``p5``                 ca81b8a+  global rt.  -2.770    -84.75    -0.210     3,725     --      460,335
 ``p6a``                ca81b8a+  global rt.  -2.022    -93.22    -0.126     12,003    --      464,165
 ``p6b``                ca81b8a+  global rt.  -1.939    -61.78    -0.043     8,554     --      461,800
+``p7``                 c7e10ca   global rt.  -2.723    -89.23    -0.079     3,764     --      460,335
+``p7_drt``             c7e10ca   det. route  --        --        --         3,764     29,847  --
+``p8``                 c7e10ca+  global rt.  -2.065    -83.04    -0.038     6,391     --      462,635
 =====================  ========  ==========  ========  ========  =========  ========  ======  ===============
 
 Records: ``synthesis_and_taps.rst`` (the first two rows), ``cts_19taps.rst``,
 ``placement_crossings.rst``, ``global_route_banks.rst``, ``cts_balance.rst``, ``routing.rst``,
 ``signoff.rst`` (the full sign-off runs), ``coefficient_copies.rst`` (``place_coef_parent`` and
-``place_coef_copies``) and ``placement_attempts.rst`` (``place_main`` to the end); the placement
-trials against the overflow of the uncalibrated model are in ``placement_channels.rst``, with their
-own table. From ``place_main`` on, global routing uses the calibrated supply
-(``global_route_calibration.rst``), so those overflows are not comparable with the rows above
-them, and the stage repairs nothing at that overflow: the slacks are on global-route parasitics
-before any repair. ``p2_drt`` is two iterations of the detailed router on ``p2``'s global routes,
-a calibration run, and its DRC column is the router's count after them. ``ca81b8a+`` is that
-commit's tree with the changes the record names.
-``ihp_reference.rst`` records the IHP reference synthesis beside sky130hd and both port checks. It
-has no row, since it is not a run of the flow.
-Hold is the worst of the two corners. Overflow is global routing's, on the placed database for
-placement rows and on the clock-tree database for the others. ``1f2c682+`` is that commit with
-the changes the record names. The DRC column of ``route_grown_drt`` is the detailed router's
-count after its first iteration, with the run still going. ``route_grown_drt2`` was stopped in
-its ninth iteration; its DRC column is the count after the eighth. The slacks of
-``route_grown_drt3`` are sign-off's on the extracted GDS (commit ad6d22f), its DRC column the
-router's count after seven iterations, and its cell area sign-off's. The ``clean run`` row is sign-off's on its
-GDS (``signoff.rst``), its overflow that of global routing before repair, and its cell area
-includes 12,777 antenna diodes.
+``place_coef_copies``) and ``placement_attempts.rst`` (``place_main`` to ``p7_drt``, with ``p8`` in
+``global_route_calibration.rst``); the placement trials against the overflow of the uncalibrated
+model are in ``placement_channels.rst``, with their own table. From ``place_main`` on, global
+routing uses the calibrated supply (``global_route_calibration.rst``), so those overflows are not
+comparable with the rows above them, and the stage repairs nothing at that overflow: the slacks are
+on global-route parasitics before any repair. ``p2_drt`` and ``p7_drt`` are two iterations of the
+detailed router on those trials' global routes, calibration runs, and their DRC column is the
+router's count after them. ``ca81b8a+`` and ``c7e10ca+`` are those commits' trees with the changes
+the records name. ``ihp_reference.rst`` records the IHP reference synthesis beside sky130hd and both
+port checks. It has no row, since it is not a run of the flow. Hold is the worst of the two corners.
+Overflow is global routing's, on the placed database for placement rows and on the clock-tree
+database for the others. ``1f2c682+`` is that commit with the changes the record names. The DRC
+column of ``route_grown_drt`` is the detailed router's count after its first iteration, with the run
+still going. ``route_grown_drt2`` was stopped in its ninth iteration; its DRC column is the count
+after the eighth. The slacks of ``route_grown_drt3`` are sign-off's on the extracted GDS (commit
+ad6d22f), its DRC column the router's count after seven iterations, and its cell area sign-off's.
+The ``clean run`` row is sign-off's on its GDS (``signoff.rst``), its overflow that of global
+routing before repair, and its cell area includes 12,777 antenna diodes.

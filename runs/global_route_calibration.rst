@@ -50,10 +50,21 @@ the row from 434.7 um over the bottom banks, each with a capacity of 0 and a usa
 
 The port-0 pins reach 1.06 um into the macro (``addr0[1]`` is ``RECT 85.68 0.0 86.06 1.06`` on met4),
 and these banks face upward with their top edges 0.8 um above a gcell edge, so every such pin is cut
-by the edge and its lower part lies in a gcell inside the macro. Global routing now starts its grid
-at (3.0, 3.0) um, which puts every pin edge of the floorplan inside one gcell: the upward edges at
-0.8 um modulo 6.9 and the downward ones at 5.16, with the pins spanning 6.64 to 0.8 and 5.16 to
-6.22 modulo 6.9 against grid lines at 3.0.
+by the edge and its lower part lies in a gcell inside the macro.
+
+The first fix started global routing's grid at (3.0, 3.0) um (``global_route -grid_origin``). It
+had no effect. Trial p7's clock-tree database routed at origins of (3.0, 3.0) and (3.0, 6.43) gave
+the same overflow (3,764), the same wire length (4,072,483 um) and the same slacks, and both
+congestion reports name gcells on multiples of 6.9 um from the die's origin, although the router
+printed the origin that it was given (``GRT-0023 Grid origin: (3000, 6430)``). The option is no
+longer passed.
+
+Trial p8 then moved the banks instead, with each top edge 1.3 um above a multiple of 6.9 um. That
+puts the pins of the upward banks (0.24 to 1.3 um modulo 6.9) and of the downward ones (5.66 to
+6.72 um) inside one gcell each. Placement moved with the banks (-2.02 ns placed, against -1.19),
+and global routing overflowed by 6,391 against p7's 3,764. In the gcell rows that hold a pin edge
+the overflow was 541, 271 of it in gcells of no capacity, against 489 and 283 in p7, so the cut
+pins are not what fills those rows, and the banks stay at 0.8 um.
 
 Placement trials
 ----------------
@@ -101,3 +112,18 @@ largest bins without overflow lie in the centre slot at y = 760 to 880 um, x = 9
 where the read crossbar and the FIFOs of streams 0 to 2 fill 64% of the area (24,426 um2 of
 cells in 38,400). There the detailed router meets the pin density of the crossbar's a22oi
 cells, which the global router's supply does not see.
+
+The same two iterations on trial p7 (the flow of commit c7e10ca, with the crossbar padded) started
+from 89,156 violations and reached 29,847, about what the clean run had left after seven::
+
+    [INFO DRT-0199]   Number of violations = 29847.
+    Viol/Layer        mcon   met1    via   met2   via2   met3   via3   met4
+    Metal Spacing        0   4851      0    728      0   1501      0    565
+    Short                0  14004      6   3751      3   3281      8   1027
+
+Of its 17,784 reported markers, 48.4% lie in bins with overflow, and 33 of the 50 worst bins. The
+worst bin without overflow is still on the crossbar, at x = 960 to 1,000 um, y = 800 to 840 um: 364
+markers, 297 of them on met1, nearly all on the crossbar's own nets, although its cells fill only
+44% of that bin. The crossbar is dense in wires rather than in cells, since each bank's read data
+goes to the multiplexers of all four streams, and the padding did not remove it.
+

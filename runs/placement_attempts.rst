@@ -149,6 +149,12 @@ moved their excess into this cut, and holding it out of the vertical channels mo
 (p4, p6a, p6b), so no blockage pattern in the 3 x 3 grid removes both. The east channel beside
 the bottom row, with the south edge's 170 ports, stays at 125%.
 
+Two changes to global routing alone were tried on p7's clock-tree database. Forty congestion
+iterations in place of ten took 1,837 s and ended at 7,009 (met2 4,395), with the wire length up
+from 4.07 to 4.49 m, so the negotiation detours more without settling. The CUGR router
+(``global_route -use_cugr``) counted li1 among its five layers and ended at 65,628, and was not
+pursued.
+
 By the plan's rule the next step is a floorplan inside the outline. The room for it is small.
 Three banks take 2,049 of the core's 2,329 um width and 1,250 of its 1,455 um height, so eight
 unrotated banks always stand in rows of three, three and two, and the row of two has 962 um free

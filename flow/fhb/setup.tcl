@@ -59,12 +59,6 @@ set clock_layers met1-met4
 # of the detailed router's first markers, 67% of them on met1
 # (runs/global_route_calibration.rst). The cuts are derived there.
 set global_route_adjustments {met1 0.5 met2 0.3 met3 0.15 met4 0.2}
-# Origin of the gcell grid in um. The banks' port-0 pins reach 1.06 um into
-# the macro, and from the die's origin the gcell edges at y = 434.7 and
-# 945.3 cut the pins of the upward-facing banks, so each pin sat in a gcell
-# with no vertical supply. From 3.0 every pin edge of the floorplan lies
-# inside one gcell.
-set global_route_origin {3.0 3.0}
 set global_route_iterations 10
 # Most overflow from which global routing's stage repairs timing and
 # antennas. Trial r2a left 119, 63 of them in gcells of no capacity at bank

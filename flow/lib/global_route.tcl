@@ -48,8 +48,7 @@ set route_report $report_dir/5_1_global_route.rpt
 file delete $congestion_report
 set start [clock seconds]
 pin_access
-set origin [lmap coordinate $global_route_origin {expr {round($coordinate * [$block getDbUnitsPerMicron])}}]
-tee -file $route_report -quiet [list global_route -grid_origin $origin -congestion_iterations $global_route_iterations -allow_congestion \
+tee -file $route_report -quiet [list global_route -congestion_iterations $global_route_iterations -allow_congestion \
   -congestion_report_file $congestion_report -verbose]
 puts "global_route took [expr {[clock seconds] - $start}] s"
 set file [open $route_report]

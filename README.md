@@ -12,18 +12,28 @@ IHP SG13G2, cycle-identical to it at 75 MHz. IHP is synthesized only, as the ref
 
 The picture is the final database of the clean run (commit 4a29ddd, `make layout-picture`): routed with 29,752 detailed-routing violations left, not clean.
 
-**Status: not signed off. RTL frozen at commit 09cf403**, the last commit that changed a file
-under `rtl/`; from there on only the flow, the constraints and the sign-off settings change, and
-coverage runs in CI. The latest routed GDS comes from `make signoff` on a clean clone, with the flow
-of commit 4a29ddd (`runs/signoff.rst`, clean run): global placement keeps logic out of the west
-vertical channel and thins the channel ends, global routing is its own stage with repair and antenna
-diodes (125 overflowed gcells left, not none), and detailed routing stops after iteration 6 with
-29,752 violations. Sign-off on it: 22 checks pass; hold is met at every corner in both modes; setup
-misses by 1.712 ns at ss; routing, drc, lvs, antenna, clock-pin slew and electrical fail, each
-listed in `signoff/pending` with its figure; with that list, `signoff run` on the same build reads
-SIGNOFF OPEN, 23 checks passed (record among them). Commit b767fd4 then spreads the pass-through stages
-over the channel's ends (trial ps: 116 overflowed gcells); it has not been routed. Records in
-`runs/signoff.rst`, `runs/placement_channels.rst` and `runs/routing.rst`.
+**Status: not signed off.** The RTL was frozen at commit 09cf403 and changed once after that: each
+half-band lane keeps a registered copy of the coefficients (commit ec49e60, design review L1), so
+that the coefficient nets no longer cross the centre slot to all ten multipliers. The bench, the
+bench on the IHP netlist, coverage, mutants and both port checks passed on it.
+
+The latest routed database is still the clean run's, `make signoff` on a clean clone with the flow
+of commit 4a29ddd (`runs/signoff.rst`): detailed routing stopped after iteration 6 with 29,752
+violations, and its sign-off reads SIGNOFF OPEN with routing, antenna, drc, lvs, slack, clocks and
+electrical on `signoff/pending`. The rows marked 4a29ddd below come from it, on the RTL before the
+coefficient copies.
+
+The flow has since been reworked against those misses and judged at global routing, without a
+detailed route yet: global routing with a supply calibrated on the detailed router's markers
+(`runs/global_route_calibration.rst`), met4 straps at 108.56 um, antenna jumpers at global routing
+and diodes only after detailed routing, clock leaves split by spread, an ECO stage in `make
+signoff`, scan chains ordered by location, and placement by data flow. Under the calibrated model no
+placement has reached zero overflow yet. The best, trial p7 with the flow of commit c7e10ca, leaves
+3,764 overflowed tracks, with setup at -1.19 ns at placement and +0.113 ns after the clock tree at
+ss. Its binding cut is the middle row, where banks 6 and 7 leave 962 um of the width and the
+vertical demand is 2,479 tracks against 2,300, so a floorplan study inside the outline, which three
+missed placements call for, is the next step (`runs/placement_attempts.rst`). Detailed routing waits
+for it.
 
 ## Targets and measured results
 
@@ -34,21 +44,21 @@ slow and fast corners, and are estimates.
 |---|---|---|---|
 | Core clock | 75 MHz, ss 1.60 V 100 C | routed, sign-off: -1.712 ns setup at ss in `func` (89 endpoints, TNS -51.97 ns), +3.205 at tt, +4.406 at ff; `shift` +2.839, +8.272, +10.299 (estimates) | 4a29ddd, clean run |
 | Hold | met at ss and ff | routed, sign-off: +0.195 ns at ss, +0.074 at tt, +0.032 at ff, the same in `func` and `shift` (estimate) | 4a29ddd, clean run |
-| Cells | about 37,000 | 36,405 logic cells and 47 clock gates at synthesis | 09cf403, `make synth` |
+| Cells | about 37,000 | 37,289 cells at synthesis, the eight macros and the clock gates included (36,405 logic cells and 47 gates before the coefficient copies) | ca81b8a, `make synth` |
 | Half-band length | 19 to 31 taps | 19 | 09cf403 |
-| Utilization at placement | 46% | 46.3% (453,615 um2 of cells and taps, port buffers included) | 4a29ddd, clean run |
-| Core and die | 1.6:1 | core 2328.5 x 1455.2 um, die 2353.4 x 1482.4 um | 21eb334, `place_grown` |
+| Utilization at placement | 46% | 47.2% (461,928 um2 of cells and taps, port buffers included) with the coefficient copies, in the same outline; 46.3% before them | 72df9d6, `place_main`; 4a29ddd, clean run |
+| Core and die | 1.6:1, die at most 3,500,000 um2 | core 2328.5 x 1455.2 um, die 2353.4 x 1482.4 um (3,488,621 um2) | 72df9d6, `place_main` |
 | `addr0` slew | 40 ps | routed: worst 104.2 ps at ss on bank 6's `addr0[1]`, 1 of 72 pins over (estimate; `runs/fhb_routed_addr0_slew.txt`) | 4a29ddd, clean run |
-| Ingress throughput | 256 cycles a symbol | `bench_ingress_cycles` 256 | 1f2c682, signoff bench |
-| Underruns | 0 | `bench_underruns` 0 | 1f2c682, signoff bench |
-| Release to first DUC sample | 16 cycles at most | `bench_max_release_cycles` 15 | 1f2c682, signoff bench |
-| Coverage | 90% of lines and branches | 100% and 100% (520 lines, 143 branches) | 1f2c682, signoff coverage |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | 1f2c682, signoff mutants |
-| Flop counts, IHP against sky130 | equal outside the wrappers | 6,217 and 6,217, no foreign cell | 09cf403, `make check-port` |
-| Bench on the IHP netlist | passes | all eight runs pass (kit cell models, Verilator) | e9b65b3, `make check-gatesim-ihp` |
+| Ingress throughput | 256 cycles a symbol | `bench_ingress_cycles` 256 | c7e10ca, CI (signoff bench) |
+| Underruns | 0 | `bench_underruns` 0 | c7e10ca, CI (signoff bench) |
+| Release to first DUC sample | 16 cycles at most | `bench_max_release_cycles` 15 | c7e10ca, CI (signoff bench) |
+| Coverage | 90% of lines and branches | 100% and 100% (528 lines, 147 branches) | c7e10ca, CI (signoff coverage) |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20; the two survivors in `doc/verification.rst` | c7e10ca, CI (signoff mutants) |
+| Flop counts, IHP against sky130 | equal outside the wrappers | 6,397 and 6,397, no foreign cell | ca81b8a, `make check-port` |
+| Bench on the IHP netlist | passes | all eight runs pass (kit cell models, Verilator), 11.5 min at 4 threads | ca81b8a, `make check-gatesim-ihp` |
 | SRAM read-data register clocked no later than `clk0` | every bank, both corners | met after the clock tree, least margin 0.176 ns at ff (placement parasitics) | 21eb334, `cts_grown` |
 | Clock skew, `clk` | reported | routed, sign-off: 0.567 ns, port skew 0.309 ns (first GDS: 1.33 ns) | 4a29ddd, clean run |
-| Global routing overflow | none | 125 gcells, 55 of them at bank 6's pin edge (trial ps: 116) | 4a29ddd, clean run |
+| Global routing overflow | none | calibrated supply: 3,764 overflowed tracks (12,786 before placement by data flow); uncalibrated, as routed in the clean run: 125 gcells | c7e10ca, `p7`; 4a29ddd, clean run |
 | Detailed routing, antennas | clean | 29,752 router violations after seven iterations (stopped); 294 nets over the antenna rule after repair on the global routes (12,777 diodes) | 4a29ddd, clean run |
 | Static IR drop | 3% per rail | VDD 0.035% (0.623 mV), VSS 0.034% (0.618 mV), supplies ideal at the met5 pins (estimate) | 4a29ddd, clean run |
 | Power | reported | 123.9 mW at tt on the bench's workload (estimate) | 4a29ddd, clean run |
@@ -56,13 +66,14 @@ slow and fast corners, and are estimates.
 | Netlist checks on the routed database | pass | gatesim, equiv, rtl, crossings, structure pass | 4a29ddd, clean run |
 | Clock-pin slew at tt | 150 ps | 203.4 ps, 1,095 of 6,481 pins over | 4a29ddd, clean run |
 | Port buffers | every switching port | met (312 input and 325 output buffers) | 4a29ddd, clean run |
-| Scan chains | eight in `clk`, one in `pclk` | 801 x 7, 797 and 77 flops, all shift correctly | 21eb334, `make check-scan` on `place_grown` |
+| Scan chains | eight in `clk`, one in `pclk` | 823 x 8 and 77 flops, chained in a nearest-neighbour tour after stitching; all shift correctly | c7e10ca, CI `make check-floorplan`; `make check-scan` on `p7` |
 | Control outputs after reset | never unknown | met in a four-state Icarus run | 1f2c682, `make check-x` |
 
-Open items (each in `signoff/pending`): detailed routing that converges (route the placement of
-b767fd4, and thin the lower left of the centre slot), the last overflow at bank 6's pin edge,
-antennas, setup at ss, clock-pin slew at tt, slew on the antenna diodes' long nets, and the ECO
-stage (`make eco`, drafted in flow/lib/eco.tcl, never run).
+Open items. From the clean run, each in `signoff/pending`: detailed routing, antennas, DRC and LVS,
+setup at ss, clock-pin slew at tt, and slew and capacitance on long nets. From the flow since:
+global routing without overflow under the calibrated supply (3,764 in trial p7), which detailed routing
+waits for; the ECO stage (`make eco`), which has never run; and release 1.0, which waits for a
+routed database of the current flow.
 
 ## Layout of the repository
 
@@ -85,7 +96,8 @@ The test command is
 
 It runs the sign-off command's lock, design, bench, coverage and mutant checks, synthesis and
 placement of `fhb`, the early sign-off checks on the placed database and on the IHP netlist, the
-port check and the floorplan check. `.ci/run` calls it on a clean checkout.
+port check and the floorplan check. `.ci/run` calls it on a clean checkout; on commit c7e10ca it
+took 35 minutes, 25 of them in placement.
 
 `make signoff` rebuilds everything from a clean checkout to the GDS, runs the full sign-off of
 `fhb`, the sign-off of `fhb_ihp` (lock, design, bench and size), every own check and its `-test`
