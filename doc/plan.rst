@@ -223,6 +223,33 @@ synthesized area (1.094), so that utilization at placement comes out at 46%. Tha
 2337.3 x 1460.6 um, vertical channels of 144 um and horizontal channels of 101 um. The figures of
 each run are in ``runs/``.
 
+Bank grid in the outline
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline leaves no other bank grid. A bank is 683.10 x 416.54 um and the core 2328.52 x 1455.20 um,
+so three banks take 2,049 um of the width and 1,250 um of the height, no row or column holds four,
+and eight unrotated banks always stand in rows of three, three and two. A horizontal line across a
+row of three crosses 279 um of free core and one across the row of two crosses 962 um. Only the
+206 um of horizontal channels are free across the whole width. A bank turned by 90 degrees is 683.10
+um tall, more than the 622 um between a top and a bottom row, and two stacked leave a gap of 89 um,
+about 240 horizontal tracks after the cuts below, for the ingress or DUC ports and the buses of the
+banks behind them. Turned banks would also run their met4 supply pins parallel to the met5 straps.
+So the grid stays, with the row of two in the middle, and its 962 um of free width carry all the
+traffic between the upper and lower halves. Within that width the floorplan places units.
+
+Lanes in the centre slot
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each interpolator lane starts global placement in one half of the centre slot, lane 0 (streams 0
+and 1) in the upper half beside the DUC ports of those streams, and lane 1 in the lower half, each
+with the delay lines of its two streams. The starting area of a lane ends at the slot's east side
+and is as wide as the lane's cells need at 70% with the placer's padding. It stays 22 um clear of
+the centre banks' pin edges, so that their read registers and address drivers keep their places.
+A lane's nets are nearly all its own, so the lane stays where it starts. Left free, the delay lines
+of streams 2 and 3 straddled the middle of the slot, and with lane 1 their nets made over a quarter
+of the global routes across it. The placer's region constraints were tried first, and its overflow
+in each region stayed at 6.5, so the flow seeds the lanes instead.
+
 Power grid
 ~~~~~~~~~~
 

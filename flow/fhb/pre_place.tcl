@@ -1,4 +1,4 @@
-# Blockages of fhb for global placement
+# Blockages and starting areas of fhb for global placement
 #
 # The west vertical channel is the pass-through bus's own channel (plan,
 # Floorplan: pass-through on met2 and met4 there). Left open, global
@@ -85,4 +85,73 @@ if {$east_channel_density < 100} {
   puts [format "placement blockage at %g%% in the east channel beside the bottom row: (%.2f %.2f) (%.2f %.2f)" \
     $east_channel_density [expr {$left / double($dbu)}] [expr {[$core yMin] / double($dbu)}] \
     [expr {$right / double($dbu)}] [expr {$high / double($dbu)}]]
+}
+
+# Interpolator lanes by half
+#
+# Each lane and the delay lines of its two streams start global placement
+# in one half of the centre slot and the channel beside it, lane 0
+# (streams 0 and 1) in the upper half and lane 1 in the lower one, on the
+# side of their DUC ports. Left to the initial placement, the delay lines
+# of streams 2 and 3 straddled the middle of the slot, and with lane 1
+# their nets made over a quarter of the demand across it, the narrowest
+# cut of the block (runs/floorplan_study.rst). The placer's own regions
+# are not used, since its overflow in each region stayed at 6.5.
+set middle [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} \
+  [dict get $rows [lindex $row_keys 1]]]
+lassign $middle middle_west middle_east
+set slot_right [expr {[[$middle_east getBBox] xMin] - [[$middle_east getHalo] xMin]}]
+set slot_left [expr {[[$middle_west getBBox] xMax] + [[$middle_west getHalo] xMax]}]
+set split [expr {([[$middle_west getBBox] yMin] + [[$middle_west getBBox] yMax]) / 2}]
+set top_bank [lindex [dict get $rows [lindex $row_keys end]] 0]
+set bottom_bank [lindex [dict get $rows [lindex $row_keys 0]] 0]
+set clearance [expr {round($lane_region_clearance * $dbu)}]
+set upper_top [expr {[[$top_bank getBBox] yMin] - [[$top_bank getHalo] yMin] - $clearance}]
+set lower_bottom [expr {[[$bottom_bank getBBox] yMax] + [[$bottom_bank getHalo] yMax] + $clearance}]
+
+set lane_members {0 {} 1 {}}
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[regexp {^u_hbi/g_lane\[(\d)\]\.} $name -> lane]} {
+    dict lappend lane_members $lane $inst
+  } elseif {[regexp {^u_hbi/g_stream\[(\d)\]\.} $name -> stream]} {
+    dict lappend lane_members [expr {$stream / 2}] $inst
+  }
+}
+
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set lane_regions {}
+foreach lane {0 1} low [list $split $lower_bottom] high [list $upper_top $split] {
+  set members [dict get $lane_members $lane]
+  if {[llength $members] == 0} { error "no cells of interpolator lane $lane" }
+  set area 0.0
+  foreach inst $members {
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth] + 2 * $place_padding * $site_width) * [$master getHeight]}]
+  }
+  set width [expr {int(ceil($area / $lane_region_density / ($high - $low) / $site_width)) * $site_width}]
+  set left [expr {max($slot_left, $slot_right - $width)}]
+  dict set lane_regions $lane [list $left $low $slot_right $high]
+  puts [format "lane %d: %d cells, %.0f um2 with padding, starts in (%.2f %.2f) (%.2f %.2f)" \
+    $lane [llength $members] [expr {$area / $dbu / $dbu}] [expr {$left / double($dbu)}] \
+    [expr {$low / double($dbu)}] [expr {$slot_right / double($dbu)}] [expr {$high / double($dbu)}]]
+}
+
+# Each lane's cells keep their order from the initial placement, scaled
+# into the lane's half.
+proc seed_placement {} {
+  global lane_members lane_regions
+  dict for {lane members} $lane_members {
+    lassign [dict get $lane_regions $lane] left low right high
+    set xs [lmap inst $members { lindex [$inst getLocation] 0 }]
+    set ys [lmap inst $members { lindex [$inst getLocation] 1 }]
+    set x_min [tcl::mathfunc::min {*}$xs]
+    set y_min [tcl::mathfunc::min {*}$ys]
+    set x_span [expr {max(1, [tcl::mathfunc::max {*}$xs] - $x_min)}]
+    set y_span [expr {max(1, [tcl::mathfunc::max {*}$ys] - $y_min)}]
+    foreach inst $members x $xs y $ys {
+      $inst setLocation [expr {$left + ($x - $x_min) * ($right - $left) / $x_span}] \
+        [expr {$low + ($y - $y_min) * ($high - $low) / $y_span}]
+    }
+  }
 }

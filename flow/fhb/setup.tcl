@@ -102,6 +102,11 @@ set channel_end_density 25
 # The same for the east vertical channel beside the bottom row, where the
 # south edge's ports come in
 set east_channel_density 100
+# Starting area of each interpolator lane in its half of the centre slot:
+# the density of its cells with the placer's padding, and the rows left
+# free beside the centre banks' pins for their read registers (um)
+set lane_region_density 0.70
+set lane_region_clearance 22
 set place_padding 1
 # Legalization padding in sites, on the cells of highest pin density: the
 # half-band multipliers, and the read crossbar, whose bins held the

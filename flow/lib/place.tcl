@@ -107,6 +107,7 @@ set placement_blockages {}
 if {[file exists $block_dir/pre_place.tcl]} { source $block_dir/pre_place.tcl }
 
 global_placement -skip_nesterov_place
+if {[info procs seed_placement] ne ""} { seed_placement }
 foreach net [$block getNets] {
   if {[$net isSpecial] || [llength [$net getITerms]] <= $high_fanout} continue
   set clock 0
