@@ -14,12 +14,18 @@ placement_padding
 # worst slews at the slow corner sat on them.
 set drc_report $report_dir/5_route_drc.rpt
 set antenna_report $report_dir/5_route_antennas.rpt
+
+# Routing after a repair touches only the changed nets, but each call of
+# the router walks the whole die for as many iterations as it is given
+# while violations remain. Left at the main route's count, three rounds on
+# a database with markers left would add three routes' time.
+set incremental_route_iterations 8
 set antenna_violations [check_antennas -report_file $antenna_report]
 for {set round 1} {$round <= $antenna_rounds && $antenna_violations > 0} {incr round} {
   puts "antenna round $round: $antenna_violations nets"
   set start [clock seconds]
   repair_antennas $antenna_diode -iterations 3
-  detailed_route -output_drc $drc_report -droute_end_iter $detailed_route_iterations -verbose 1
+  detailed_route -output_drc $drc_report -droute_end_iter $incremental_route_iterations -verbose 1
   puts "antenna round $round took [expr {[clock seconds] - $start}] s"
   set antenna_violations [check_antennas -report_file $antenna_report]
 }

@@ -112,12 +112,14 @@ puts "[dict size $changed] new or resized cells, wires of $rerouted nets destroy
 global_route -end_incremental
 global_connect
 
+# Incremental routes stop after as many iterations as the antenna stage's
 set drc_report $report_dir/5_3_eco_drc.rpt
+set incremental_route_iterations 8
 set start [clock seconds]
-detailed_route -output_drc $drc_report -droute_end_iter $detailed_route_iterations -verbose 1
+detailed_route -output_drc $drc_report -droute_end_iter $incremental_route_iterations -verbose 1
 for {set round 1} {$round <= $antenna_rounds && [check_antennas] > 0} {incr round} {
   repair_antennas $antenna_diode -iterations 3
-  detailed_route -output_drc $drc_report -droute_end_iter $detailed_route_iterations -verbose 1
+  detailed_route -output_drc $drc_report -droute_end_iter $incremental_route_iterations -verbose 1
 }
 puts "routing took [expr {[clock seconds] - $start}] s"
 write_db $eco_out
