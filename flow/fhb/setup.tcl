@@ -65,12 +65,15 @@ set global_route_iterations 10
 # 6's pin edge, and repair there took minutes (runs/placement_channels.rst);
 # from 846, repair ran for over 40 minutes (runs/routing.rst).
 set global_route_repair_overflow 400
-# Detailed routing's last iteration, counted from zero
-set detailed_route_iterations 24
+# Detailed routing's last iteration, counted from zero. Global routing
+# still overflows by about 3,000 tracks (runs/floorplan_study.rst), and on
+# such routes the router lost about 8% of its markers an iteration from
+# the fourth on (runs/routing.rst), so it stops after eight.
+set detailed_route_iterations 7
 
 # Antennas
 set antenna_diode sky130_fd_sc_hd__diode_2
-set antenna_rounds 3
+set antenna_rounds 2
 
 # Scan
 set scan_swaps {sky130_fd_sc_hd__sdfrbp_1 sky130_fd_sc_hd__sdfrtp_1}

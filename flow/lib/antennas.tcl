@@ -17,9 +17,9 @@ set antenna_report $report_dir/5_route_antennas.rpt
 
 # Routing after a repair touches only the changed nets, but each call of
 # the router walks the whole die for as many iterations as it is given
-# while violations remain. Left at the main route's count, three rounds on
-# a database with markers left would add three routes' time.
-set incremental_route_iterations 8
+# while violations remain. Left at the main route's count, each round on
+# a database with markers left would take a whole route's time.
+set incremental_route_iterations 4
 set antenna_violations [check_antennas -report_file $antenna_report]
 for {set round 1} {$round <= $antenna_rounds && $antenna_violations > 0} {incr round} {
   puts "antenna round $round: $antenna_violations nets"

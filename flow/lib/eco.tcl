@@ -114,7 +114,7 @@ global_connect
 
 # Incremental routes stop after as many iterations as the antenna stage's
 set drc_report $report_dir/5_3_eco_drc.rpt
-set incremental_route_iterations 8
+set incremental_route_iterations 4
 set start [clock seconds]
 detailed_route -output_drc $drc_report -droute_end_iter $incremental_route_iterations -verbose 1
 for {set round 1} {$round <= $antenna_rounds && [check_antennas] > 0} {incr round} {
