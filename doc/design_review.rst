@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements before any RTL was written, by reviewers who had
 no part in it and worked concrete cases through it. A second review of the plan followed, and the
 Murphi models of the buffer-half protocol added their own cases. Timing on the global routes later
-showed a case that changed the RTL after its freeze. Each row gives the failing case, its severity,
+showed a case that changed the RTL after its freeze, and a study of the floorplan was reviewed
+before its placement was routed. Each row gives the failing case, its severity,
 the fix now in the specification or the design, and the bench run or flow run that covers it.
 Bench runs are named by their ``+test`` plusarg (``tb/fhb_tb.sv``).
 
@@ -198,3 +199,90 @@ Changes after RTL freeze
        every stream), on the RTL and on the IHP netlist; ``make check-port``; setup on the next
        routed database. ``ticks`` also plays three ``COEF`` writes with partial strobes, which a
        copy that ignores the strobes fails.
+
+Floorplan study
+---------------
+
+Three placements missed zero overflow under the calibrated global-routing supply, and the plan's
+floorplan inside the outline was reviewed before the seeded placement was routed. The reviewer
+measured trials p7 and f3 (``runs/floorplan_study.rst``) on their placed and global-routed
+databases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The cut tables counted every guide that touches the gcell holding a cut line, guides that
+       end there included. p7 was routed with its grid at (3.0, 3.0) um and f3 at the die's
+       origin, so the same x lay on a gcell edge in one and inside a gcell in the other. Counted
+       at a gcell edge, the upper and lower channels at x = 1180 um carry 201 and 174 guides in p7
+       and 201 and 186 in f3 (supply 274 and 255), so the channels' middles did not rise to 131
+       and 136% as recorded.
+     - serious
+     - The records count guides across a gcell edge and say where they used the earlier count.
+       p7 and f3 are compared again at one grid origin.
+     - ``runs/floorplan_study.rst``, cut tables
+   * - F2
+     - The middle row does not bind as a whole. Across gcell edges its lines carry 1,270 to 1,521
+       guides in p7 and 1,220 to 1,416 in f3, against 2,300 tracks. Of p7's 3,764 overflowed
+       tracks, 2,060 lie in gcells inside the banks and 405 in the centre slot, so the overflow
+       is local.
+     - serious
+     - The plan's argument from the middle row's free width is withdrawn. The overflow is
+       followed to its gcells: routes drawn through the banks, and hot spots in the arms and
+       channels.
+     - ``runs/floorplan_study.rst``, overflow by region
+   * - F3
+     - The plan said that the outline admits no other bank grid. Three upright banks in the west
+       column, two more in the top row and three turned banks in a bottom band fit with their
+       halos and the required pin edges, and give 3,935 vertical tracks across the logic band
+       against 2,301, but only 967 horizontal tracks through the centre against 1,664. Each turned
+       bank needs two more met5 straps over its met4 supply bars, which are 671.84 um apart.
+     - moderate
+     - The plan names that grid and why it is not taken: the vertical cut that it widens does
+       not bind (F2), it narrows the horizontal one, and it needs a grid of its own for the
+       turned banks.
+     - plan, "Bank grid in the outline"
+   * - F4
+     - The plan and the calibration record said that global routing kept the die's origin when
+       given another. p7's guides lie on 3.0 + 6.9k um in x and y, f3's on multiples of 6.9 um, so
+       the router did use the origin it was given, and f3 differs from p7 in its grid as well as
+       in its seeding.
+     - moderate
+     - Texts corrected. p7's clock-tree database is routed again at the die's origin, so that the
+       seeding is judged alone.
+     - ``runs/floorplan_study.rst``, trial p7o0
+   * - F5
+     - The plan said that a lane stays where it starts. In f3, 16.6% of lane 1's cells end above
+       the split (9.8% in p7) and 28% of lane 0's above y = 1,047 um, in the vertical channels
+       beside the top row, outside its starting area. The delay lines of streams 2 and 3 moved
+       from a mean y of 725 and 730 um to 692 and 696 um, against a split at 737.8 um.
+     - moderate
+     - The plan states what the seeding holds and what it does not.
+     - ``runs/floorplan_study.rst``
+   * - F6
+     - The starting areas reach 59 um into the upper channel and 52 um into the lower one, and the
+       clearance of 22 um is counted from the banks' halos, 32 um from their pin edges. The areas
+       span 764 and 784 um of the slot's 942 um, where the plan puts the crossbar and FIFOs.
+     - minor
+     - Plan text corrected. The centre banks' read registers lie at most 29.8 and 25.6 um from
+       ``dout0`` in f3, against 32.1 and 28.6 um in p7.
+     - plan, "Lanes in the centre slot"
+   * - F7
+     - The plan gave a core of 2337.3 x 1460.6 um and channels of 144 and 101 um, against the
+       database's 2328.52 x 1455.20 um and channels of 139.84 um and 100.96 and 94.06 um.
+     - minor
+     - Plan text corrected to the database.
+     - ``make check-floorplan``
+   * - F8
+     - The study said that f3 was better than p7 in every column, but its tree slack is +0.103
+       against +0.113 ns and its met3 overflow 530 against 502.
+     - minor
+     - Record corrected.
+     - ``runs/floorplan_study.rst``

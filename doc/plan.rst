@@ -220,35 +220,40 @@ Signals use met1 to met4. The power grid uses met4 and met5 straps, met5 crossin
 their met4 supply pins, and met5 carries nothing else. The core and die sizes are derived in
 ``flow/fhb/floorplan.tcl`` from the synthesized area, grown by the measured ratio of placed to
 synthesized area (1.094), so that utilization at placement comes out at 46%. That gives a core of
-2337.3 x 1460.6 um, vertical channels of 144 um and horizontal channels of 101 um. The figures of
-each run are in ``runs/``.
+2328.52 x 1455.20 um, vertical channels of 139.84 um and horizontal channels of 100.96 um (upper)
+and 94.06 um (lower). The figures of each run are in ``runs/``.
 
 Bank grid in the outline
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The outline leaves no other bank grid. A bank is 683.10 x 416.54 um and the core 2328.52 x 1455.20 um,
-so three banks take 2,049 um of the width and 1,250 um of the height, no row or column holds four,
-and eight unrotated banks always stand in rows of three, three and two. A horizontal line across a
-row of three crosses 279 um of free core and one across the row of two crosses 962 um. Only the
-206 um of horizontal channels are free across the whole width. A bank turned by 90 degrees is 683.10
-um tall, more than the 622 um between a top and a bottom row, and two stacked leave a gap of 89 um,
-about 240 horizontal tracks after the cuts below, for the ingress or DUC ports and the buses of the
-banks behind them. Turned banks would also run their met4 supply pins parallel to the met5 straps.
-So the grid stays, with the row of two in the middle, and its 962 um of free width carry all the
-traffic between the upper and lower halves. Within that width the floorplan places units.
+Eight upright banks fit the core only in rows of three, three and two, since three banks take
+2,049 um of its 2,328.52 um width and 1,250 um of its 1,455.20 um height. A bank turned by 90
+degrees is 683.10 um tall, more than the 622 um between a top and a bottom row of three, but other
+grids with turned banks fit. One keeps three upright banks in the west column and two more in the
+top row, and turns three into a band along the south edge, which leaves a logic band of 1,645 x
+356 um. After the cuts below it has 3,935 vertical tracks across that band, against 2,301 across the
+middle row of the 3 x 3 grid, but only 967 horizontal tracks through the centre, against 1,664. Each
+turned bank would also need two more met5 straps over its met4 supply bars, which lie 671.84 um
+apart. The 3 x 3 grid stays, because the cut that such a grid widens does not bind. Across gcell
+edges the middle row's lines carry 53 to 66% of their supply, and the overflow lies in single
+gcells, over half of it inside the banks (``runs/floorplan_study.rst``). Within the grid the
+floorplan places units.
 
 Lanes in the centre slot
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each interpolator lane starts global placement in one half of the centre slot, lane 0 (streams 0
-and 1) in the upper half beside the DUC ports of those streams, and lane 1 in the lower half, each
-with the delay lines of its two streams. The starting area of a lane ends at the slot's east side
-and is as wide as the lane's cells need at 70% with the placer's padding. It stays 22 um clear of
-the centre banks' pin edges, so that their read registers and address drivers keep their places.
-A lane's nets are nearly all its own, so the lane stays where it starts. Left free, the delay lines
-of streams 2 and 3 straddled the middle of the slot, and with lane 1 their nets made over a quarter
-of the global routes across it. The placer's region constraints were tried first, and its overflow
-in each region stayed at 6.5, so the flow seeds the lanes instead.
+Each interpolator lane starts global placement in its own part of the centre slot, lane 0 (streams
+0 and 1) above the slot's middle, beside the DUC ports of those streams, and lane 1 below it, each
+with the delay lines of its two streams. A lane's starting area runs from the middle to 32 um short
+of the centre banks' pin edges (22 um from their halos), 59 um into the upper channel and 52 um into
+the lower one, so that the banks' read registers and address drivers keep their places. It ends at
+the slot's east side and is as wide as the lane's cells need at 70% with the placer's padding, 764
+and 784 um of the slot's 942 um. The placer then moves the cells freely. Lane 0 stays above the
+middle and spreads into the vertical channels beside the top row, 16.6% of lane 1 ends above the
+middle (9.8% when not seeded), and the delay lines of streams 2 and 3, which straddled the middle
+when not seeded, move down to a mean y of about 694 um, with the middle at 737.8 um. The placer's
+region constraints were tried first, and its overflow in each region stayed at 6.5, so the flow
+seeds the lanes instead.
 
 Power grid
 ~~~~~~~~~~
@@ -279,19 +284,20 @@ met1 in a row goes to the rails and to the pins' access, which the global router
 
 The gcells are 6.9 um squares from the die's origin, and the banks' top edges sit 0.8 um above a
 multiple of 6.9. The port-0 pins reach 1.06 um into the macro, so the gcell edges at y = 434.7 and
-945.3 um cut the pins of the upward-facing banks. Moving the router's grid
-(``global_route -grid_origin``) changed nothing, since the router kept the die's origin. Moving
-the banks so that every pin lies inside one gcell (top edges 1.3 um above a multiple of 6.9) did
-not lower the overflow in the gcell rows along the pin edges (541 against 489), so the banks stay
-where they were (``runs/global_route_calibration.rst``).
+945.3 um cut the pins of the upward-facing banks. Moving the banks so that every pin lies inside
+one gcell (top edges 1.3 um above a multiple of 6.9) did not lower the overflow in the gcell rows
+along the pin edges (541 against 489), so the banks stay where they were. Trials up to p8 routed
+with the router's grid at (3.0, 3.0) um, where their guides lie, although the congestion report
+names its gcells from the die's origin. The flow now routes with the grid at the die's origin
+(``runs/global_route_calibration.rst``, ``runs/floorplan_study.rst``).
 
 Placement does not use that model. With it, the placer inflated the cells in congested bins and
 packed the rest, and global routing overflowed more than without it. Instead the placement
 follows the data flow through blockages that hold other logic out of a channel during global
 placement. The arms of the horizontal channels beside banks 6 and 7 keep the ingress registers,
 the DUC output registers and the outer banks' read registers, and other logic there is held to
-25%. Logic that the placer spilled into the arms ran their met1 and met3 to 114 to 151% of their
-supply, and holding it out brought overflow from 9,863 to 3,725. The west vertical channel beside
+25%. Logic that the placer spilled into the arms filled them, and holding it out brought overflow
+from 9,863 to 3,725. The west vertical channel beside
 the top and bottom rows is held to 20% for the pass-through bus. The measurements are in
 ``runs/placement_attempts.rst``.
 

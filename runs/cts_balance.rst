@@ -29,7 +29,8 @@ Run                     Change                                  Setup (ns)  TNS 
 ``cts_coarse``          clusters of 30 sinks, 100 um            -0.494      -1.281      +0.049
 ``cts_leaf_035``        leaf balancing, clkbuf_4, 0.35 ns       -0.113      -0.150      +0.047
 ``cts_leaf_025``        leaf balancing, clkbuf_4, 0.25 ns       -0.197      -0.385      +0.052
-``cts_leaf_split``      balancing ahead of the slew split       failed: 290 clock nets over 0.25 ns
+``cts_leaf_split``      balancing ahead of the slew split;      failed      --          --
+                        290 clock nets over 0.25 ns
 ``cts_leaf_clkbuf8``    leaf balancing, clkbuf_8, 0.35 ns       -0.019      -0.019      +0.047
 ======================  ======================================  ==========  ==========  ==========
 

@@ -2,20 +2,24 @@ Floorplan study inside the outline
 ==================================
 
 Three placements in the 3 x 3 bank grid missed zero global-routing overflow under the calibrated
-supply (``placement_attempts.rst``), so the plan called for a floorplan inside the outline. The
-outline admits no other bank grid (plan, Floorplan, "Bank grid in the outline"): eight banks stand
-in rows of three, three and two, and the row of two in the middle leaves 962 um of free width for
-every route between the upper and lower halves. This record looks at what crosses that width and
-at three ways of placing units in it. Each trial is the netlist of ec49e60 placed, with its clock
-tree and global routing, in a build of its own at 7 threads. Slacks are at the slow corner.
+supply (``placement_attempts.rst``), so the plan called for a floorplan inside the outline. Eight
+upright banks stand in rows of three, three and two, and the row of two in the middle leaves
+962 um of free width for every route between the upper and lower halves (plan, Floorplan, "Bank
+grid in the outline"). This record looks at what crosses that width, at three ways of placing units
+in it, and at where the overflow lies. Each trial is the netlist of ec49e60 placed, with its clock
+tree and global routing, in a build of its own at 7 threads. Slacks are at the slow corner. The
+review of this study (``doc/design_review.rst``, F1 to F8) corrected its first count of the cuts,
+and the record gives both.
 
 What crosses the middle row
 ---------------------------
 
-Trial p7 (the flow of c7e10ca) has 2,479 global-route guides across the line y = 738 um between the
-middle banks, against 2,300 tracks after the cuts (met2 2,072 against 1,464, met4 407 against 836).
-We sorted the nets behind them by the units of their pins (``u_hbi`` split into its lanes, the delay
-lines and the rest):
+Trial p7 (the flow of c7e10ca) has 2,479 global-route guides in the gcell row that holds the line
+y = 738 um between the middle banks, against 2,300 tracks after the cuts. That count takes every
+guide that touches the row, those that end there included. Across the gcell edge at y = 741.3 um,
+which is what the router's capacity counts, there are 1,508 (met2 1,131 of 1,464, met4 377 of
+836). We sorted the nets of the 2,479 by the units of their pins (``u_hbi`` split into its lanes,
+the delay lines and the rest):
 
 ==================================  ======
 Nets within, or between             Guides
@@ -34,9 +38,8 @@ The units that straddle the line fill it with their own nets. In p7 lane 0 lies 
 line and lane 1 below it, but the delay lines of streams 2 and 3 sat across it (43 to 49% of their
 cells above), and lane 1 reached up to it.
 
-Lines at y = 600, 680, 800 and 880 um ran at 90 to 104% of their supply, so the whole middle row is
-close to full, and on every line the global router put 120 to 142% of met2's supply on met2 while
-met4 stayed at 42 to 50%.
+Counted by touch, lines at y = 600, 680, 800 and 880 um ran at 90 to 104% of their supply. Across
+gcell edges they carry 57 to 66%, so the middle row as a whole is not full.
 
 Trials
 ------
@@ -67,48 +70,76 @@ f3     p7, lanes started in their halves    -0.80   .42 .68 .80 (56)    +0.103  
 =====  ===================================  ======  ==================  ======  ======  ==================  ====  ======
 
 The band of f2 emptied the line at y = 738 um (58%), but the lines above it rose to 115 and 118%
-and overflow nearly doubled. f3 is better than p7 in every column: the least wire length of all
-trials, 0.4 ns more placed slack, and 1.4 ns more on the global routes. In f3 the delay lines of
+and overflow nearly doubled. f3 has the least wire length of all trials, 0.4 ns more placed slack
+than p7 and 1.4 ns more on the global routes, but 10 ps less after the tree and 28 more tracks of
+met3 overflow. f3 also routes with the router's grid at the die's origin, where p7's guides lie on
+3.0 + 6.9k um, since the flow stopped passing ``-grid_origin`` (commit 0eded3c). In f3 the delay lines of
 streams 2 and 3 have 12 to 19% of their cells above the line.
 
-Demand against supply at the cuts (global-route guides against tracks after the cuts):
+Demand against supply at the cuts, as global-route guides across a gcell edge against the tracks
+after the cuts. Each line is moved to the nearest gcell edge of its trial's grid (p7's edges lie
+3.0 um off the others):
 
-=============================  =====  =====  =====
-Cut                            p7     f2     f3
-=============================  =====  =====  =====
-upper channel, x = 400         80%    60%    66%
-upper channel, x = 1176        71%    128%   131%
-upper channel, x = 2000        79%    86%    78%
-lower channel, x = 400         55%    59%    58%
-lower channel, x = 1176        62%    136%   136%
-lower channel, x = 2000        76%    75%    88%
-middle row, y = 600            90%    100%   82%
-middle row, y = 680            93%    97%    91%
-middle row, y = 738            108%   58%    104%
-middle row, y = 800            93%    115%   105%
-middle row, y = 880            104%   118%   102%
-west channel, y = 1250         92%    94%    84%
-west channel, y = 230          86%    101%   75%
-east channel, y = 1250         75%    83%    62%
-east channel, y = 230          125%   139%   123%
-=============================  =====  =====  =====
+=============================  =====  =====  =====  ======
+Cut                            p7     f2     f3     Supply
+=============================  =====  =====  =====  ======
+upper channel, x = 400         156    121    148    274
+upper channel, x = 1176        195    187    199    274
+upper channel, x = 2000        150    159    141    274
+lower channel, x = 400         110    113    112    255
+lower channel, x = 1176        158    166    174    255
+lower channel, x = 2000        140    140    146    255
+middle row, y = 600            1302   1358   1220   2300
+middle row, y = 680            1347   1426   1330   2300
+middle row, y = 738            1508   1083   1416   2300
+middle row, y = 800            1343   1638   1390   2300
+middle row, y = 880            1484   1577   1382   2300
+west channel, y = 1250         277    287    252    333
+west channel, y = 230          276    304    243    333
+east channel, y = 1250         185    186    151    333
+east channel, y = 230          282    294    293    333
+=============================  =====  =====  =====  ======
 
-In f3 the lane seeding left the middle row as full as before (82 to 105%), and the horizontal
-channels' middles, beside the centre banks' pins, rose from 62 to 71% to 131 and 136%. At
-y = 738 um the nets of lane 1 fell from 405 guides to 222, but those of the FIFO of stream 2 and of
-the bank arbiter, which now straddle the line, rose from 239 to 296 and from 165 to 256. At
-y = 800 um the read crossbar's own nets take 813 guides.
+No cut is over its supply. The first count, by touch, had put the middle row at 82 to 118% and
+the channels' middles in f2 and f3 at 128 to 136%, which this count does not bear out.
+
+Where the overflow lies
+-----------------------
+
+The global router's congestion report names each overflowed gcell and the nets through it. By
+region:
+
+=====================================  =====  =====  =====
+Region                                 p7     f2     f3
+=====================================  =====  =====  =====
+inside banks                           2,060  4,128  1,658
+lower channel, middle                  435    574    458
+lower channel, east arm                269    442    332
+centre slot                            405    430    305
+upper channel, middle                  220    217    64
+east channel beside the bottom row     141    359    74
+upper channel, arms                    137    163    143
+other                                  97     398    76
+total                                  3,764  6,711  3,110
+=====================================  =====  =====  =====
+
+The overflow inside banks comes from few nets: 181 in p7 and 144 in f3, each drawn straight
+through a bank for up to 63 gcells, where a detour would run through the full lower channel or the
+east channel beside it (banks 3, 7, 6 and 5 hold 603, 531, 294 and 212 of f3's). Outside the banks
+the lower channel, 94.06 um high against the upper channel's 100.96 um, holds the most, in gcells
+one or two tracks over a capacity of 15 to 18.
 
 Where it stands
 ---------------
 
-The flow keeps f3's seeding (commit 3da5f48). No arrangement of units tried brings the middle row
-under its supply. Whichever unit stands on a line fills it with its own nets: the lanes, then the
-FIFOs and the arbiter, and the crossbar, whose bank inputs each fan out to the multiplexers of all
-four streams. Routability (zero overflow under the calibrated supply) has now been missed by three
-different placements and by the units' floorplan inside the only grid the outline allows. It stays
-in ``signoff/pending`` with f3's 3,110 as its best figure, and detailed routing goes on from the
-flow of 3da5f48, since ECOs, hand-off and the release need a routed database of the current design.
+The flow keeps f3's seeding (commit 3da5f48). Routability (zero overflow under the calibrated
+supply) has now been missed by three different placements and by the units' floorplan, with f3's
+3,110 as the best figure, and it stays in ``signoff/pending``. The first reading of this study, that
+the middle row binds as a whole and no arrangement of units can relieve it, rested on the count by
+touch and is withdrawn. The overflow is local: the lower channel and the centre slot, and the nets
+that the router draws through the banks beside them. Detailed routing goes on from the flow of
+3da5f48 and its successors, since ECOs, hand-off and the release need a routed database of the
+current design.
 
-Not done: a detailed route of f1 to f3, and any trial with the units of the crossbar or the FIFOs
-placed by stream.
+Not done: a detailed route of f1 to f3, a lower channel as high as the upper one, and any trial
+with the crossbar or the FIFOs placed by stream.

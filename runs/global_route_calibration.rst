@@ -1,5 +1,5 @@
 Global routing supply, calibrated on the detailed router
-=======================================================
+========================================================
 
 The clean run (flow of 4a29ddd) reported 125 overflowed gcells at global routing, and the detailed
 router then started from 124,141 violations, 60% of them on met1. With no cut of any layer's supply,
@@ -15,14 +15,14 @@ sessions of their own with 10 or 2 congestion iterations, and compared the overf
 the detailed router's first marker report (``5_route_drc.rpt-1.rpt``, 20,441 markers: 13,760 on
 met1, 4,821 on met2, 1,365 on met3, 63 on met4). Markers and overflow were counted in 40 um bins.
 
-=========================  ========  ==============  ==============  =================================
+=========================  ========  ===============  ===============  =================================
 Cuts on met1 to met4       Overflow  Markers in bins  Worst 50 marker  Overflow by layer
                                      with overflow    bins covered     (met1, met2, met3, met4)
-=========================  ========  ==============  ==============  =================================
-0, 0, 0, 0 (clean run)     135       4.4%            3               12%, 55%, 15%, 19%
-0.5, 0.3, 0.15, 0.2        41,712    84.0%           44              42%, 44%, 10%, 4%
-0.5, 0.2, 0.1, 0.1         27,212    71.0%           41              44%, 43%, 10%, 3%
-=========================  ========  ==============  ==============  =================================
+=========================  ========  ===============  ===============  =================================
+0, 0, 0, 0 (clean run)     135       4.4%             3                12%, 55%, 15%, 19%
+0.5, 0.3, 0.15, 0.2        41,712    84.0%            44               42%, 44%, 10%, 4%
+0.5, 0.2, 0.1, 0.1         27,212    71.0%            41               44%, 43%, 10%, 3%
+=========================  ========  ===============  ===============  =================================
 
 Without cuts the global router's hot spots miss the detailed router's almost entirely, and its
 overflow sits at the banks' pin edges (below). With 0.5, 0.3, 0.15 and 0.2 it overflows where 84% of
@@ -52,12 +52,14 @@ The port-0 pins reach 1.06 um into the macro (``addr0[1]`` is ``RECT 85.68 0.0 8
 and these banks face upward with their top edges 0.8 um above a gcell edge, so every such pin is cut
 by the edge and its lower part lies in a gcell inside the macro.
 
-The first fix started global routing's grid at (3.0, 3.0) um (``global_route -grid_origin``). It
-had no effect. Trial p7's clock-tree database routed at origins of (3.0, 3.0) and (3.0, 6.43) gave
-the same overflow (3,764), the same wire length (4,072,483 um) and the same slacks, and both
-congestion reports name gcells on multiples of 6.9 um from the die's origin, although the router
-printed the origin that it was given (``GRT-0023 Grid origin: (3000, 6430)``). The option is no
-longer passed.
+The first fix started global routing's grid at (3.0, 3.0) um (``global_route -grid_origin``).
+Trial p7's clock-tree database routed at origins of (3.0, 3.0) and (3.0, 6.43) gave the same
+overflow (3,764), the same wire length (4,072,483 um) and the same slacks, and both congestion
+reports name gcells on multiples of 6.9 um from the die's origin, so we took the option to have no
+effect and stopped passing it (commit 0eded3c). That was wrong: p7's guides lie on 3.0 + 6.9k um in
+x and y (``doc/design_review.rst``, F4), so the router did route on the grid it was given, and only
+its report names gcells from the die's origin. Why the run at (3.0, 6.43) came out the same was not
+found. The flow now routes on the die's origin.
 
 Trial p8 then moved the banks instead, with each top edge 1.3 um above a multiple of 6.9 um. That
 puts the pins of the upward banks (0.24 to 1.3 um modulo 6.9) and of the downward ones (5.66 to

@@ -62,7 +62,10 @@ Demand against supply at the channel cuts
 -----------------------------------------
 
 To see where the supply runs out, we counted the global route guides of p2 that cross a line
-across each channel, against the tracks on that line after the cuts. A line at x across a
+across each channel, against the tracks on that line after the cuts. These counts take every guide
+in the gcells that hold the line, those that end there included, and so overstate the load that
+the router's capacity sees at a gcell edge (``floorplan_study.rst``, and ``doc/design_review.rst``,
+F1). Across gcell edges no cut of p7 is over its supply. A line at x across a
 horizontal channel counts met1 and met3, and a line at y across a vertical channel met2 and met4.
 
 =============================  ===============  ======  ======  =====  ======================
@@ -89,7 +92,7 @@ banks 6 and 7 leave 962 um of the 2,329 um width, is the narrowest cut of the bl
 The router also loads met2 against met4 (113% against 42% at the middle row).
 
 Attempt 3: placement by data flow
---------------------------------
+---------------------------------
 
 The cuts point at logic in the arms of the horizontal channels beside the outer banks, which the
 plan gives to the ingress at the west mouths and the DUC output registers at the east mouths, with
