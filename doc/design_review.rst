@@ -252,11 +252,13 @@ databases.
    * - F4
      - The plan and the calibration record said that global routing kept the die's origin when
        given another. p7's guides lie on 3.0 + 6.9k um in x and y, f3's on multiples of 6.9 um, so
-       the router did use the origin it was given, and f3 differs from p7 in its grid as well as
-       in its seeding.
+       the claim does not hold for the guides, and f3 may differ from p7 in its grid as well as in
+       its seeding.
      - moderate
-     - Texts corrected. p7's clock-tree database is routed again at the die's origin, so that the
-       seeding is judged alone.
+     - Texts corrected. p7's clock-tree database routed again at the die's origin (p7o0) gave the
+       same overflow (3,764) and wire length (4,072,483 um), with its guides on multiples of
+       6.9 um. The origin moves the guides that the router writes, not its routes, so f3 and p7
+       differ in the seeding alone.
      - ``runs/floorplan_study.rst``, trial p7o0
    * - F5
      - The plan said that a lane stays where it starts. In f3, 16.6% of lane 1's cells end above

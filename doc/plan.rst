@@ -286,10 +286,9 @@ The gcells are 6.9 um squares from the die's origin, and the banks' top edges si
 multiple of 6.9. The port-0 pins reach 1.06 um into the macro, so the gcell edges at y = 434.7 and
 945.3 um cut the pins of the upward-facing banks. Moving the banks so that every pin lies inside
 one gcell (top edges 1.3 um above a multiple of 6.9) did not lower the overflow in the gcell rows
-along the pin edges (541 against 489), so the banks stay where they were. Trials up to p8 routed
-with the router's grid at (3.0, 3.0) um, where their guides lie, although the congestion report
-names its gcells from the die's origin. The flow now routes with the grid at the die's origin
-(``runs/global_route_calibration.rst``, ``runs/floorplan_study.rst``).
+along the pin edges (541 against 489), so the banks stay where they were. Giving the router another
+grid origin (``global_route -grid_origin``) moves the guides that it writes but not its routes,
+which stay on the die's grid, so the flow no longer passes it (``runs/global_route_calibration.rst``).
 
 Placement does not use that model. With it, the placer inflated the cells in congested bins and
 packed the rest, and global routing overflowed more than without it. Instead the placement

@@ -73,7 +73,12 @@ The band of f2 emptied the line at y = 738 um (58%), but the lines above it rose
 and overflow nearly doubled. f3 has the least wire length of all trials, 0.4 ns more placed slack
 than p7 and 1.4 ns more on the global routes, but 10 ps less after the tree and 28 more tracks of
 met3 overflow. f3 also routes with the router's grid at the die's origin, where p7's guides lie on
-3.0 + 6.9k um, since the flow stopped passing ``-grid_origin`` (commit 0eded3c). In f3 the delay lines of
+3.0 + 6.9k um, since the flow stopped passing ``-grid_origin`` (commit 0eded3c). Routed again at
+the die's origin, p7's clock-tree database (trial p7o0) gave the same overflow, 3,764, and the same
+wire length, 4,072,483 um, with its guides on multiples of 6.9 um, so the grid origin moves only
+the guides that the router writes, and f3 differs from p7 in its seeding alone. The gain from
+3,764 to 3,110 is still within the spread of a third that we see between placements of one
+setting (``placement_attempts.rst``). In f3 the delay lines of
 streams 2 and 3 have 12 to 19% of their cells above the line.
 
 Demand against supply at the cuts, as global-route guides across a gcell edge against the tracks

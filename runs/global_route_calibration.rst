@@ -56,10 +56,11 @@ The first fix started global routing's grid at (3.0, 3.0) um (``global_route -gr
 Trial p7's clock-tree database routed at origins of (3.0, 3.0) and (3.0, 6.43) gave the same
 overflow (3,764), the same wire length (4,072,483 um) and the same slacks, and both congestion
 reports name gcells on multiples of 6.9 um from the die's origin, so we took the option to have no
-effect and stopped passing it (commit 0eded3c). That was wrong: p7's guides lie on 3.0 + 6.9k um in
-x and y (``doc/design_review.rst``, F4), so the router did route on the grid it was given, and only
-its report names gcells from the die's origin. Why the run at (3.0, 6.43) came out the same was not
-found. The flow now routes on the die's origin.
+effect and stopped passing it (commit 0eded3c). p7's guides do lie on 3.0 + 6.9k um in x and y
+(``doc/design_review.rst``, F4), but routed again at the die's origin (trial p7o0) the same database
+gave the same overflow and wire length, with its guides on multiples of 6.9 um. So the origin moves
+the guides that the router writes and not its routes, which stay on the die's grid. The flow routes
+on the die's origin.
 
 Trial p8 then moved the banks instead, with each top edge 1.3 um above a multiple of 6.9 um. That
 puts the pins of the upward banks (0.24 to 1.3 um modulo 6.9) and of the downward ones (5.66 to

@@ -23,17 +23,19 @@ violations, and its sign-off reads SIGNOFF OPEN with routing, antenna, drc, lvs,
 electrical on `signoff/pending`. The rows marked 4a29ddd below come from it, on the RTL before the
 coefficient copies.
 
-The flow has since been reworked against those misses and judged at global routing, without a
-detailed route yet: global routing with a supply calibrated on the detailed router's markers
-(`runs/global_route_calibration.rst`), met4 straps at 108.56 um, antenna jumpers at global routing
-and diodes only after detailed routing, clock leaves split by spread, an ECO stage in `make
-signoff`, scan chains ordered by location, and placement by data flow. Under the calibrated model no
-placement has reached zero overflow yet. The best, trial p7 with the flow of commit c7e10ca, leaves
-3,764 overflowed tracks, with setup at -1.19 ns at placement and +0.113 ns after the clock tree at
-ss. Its binding cut is the middle row, where banks 6 and 7 leave 962 um of the width and the
-vertical demand is 2,479 tracks against 2,300, so a floorplan study inside the outline, which three
-missed placements call for, is the next step (`runs/placement_attempts.rst`). Detailed routing waits
-for it.
+The flow has since been reworked against those misses: global routing with a supply calibrated on
+the detailed router's markers (`runs/global_route_calibration.rst`), met4 straps at 108.56 um,
+antenna diodes only after detailed routing, clock leaves split by spread, an ECO stage in `make
+signoff`, scan chains ordered by location, placement by data flow, and each interpolator lane
+started in its own half of the centre slot. Under the calibrated model no placement has reached
+zero global-routing overflow: three placements and a study of the floorplan inside the outline
+missed it (`runs/placement_attempts.rst`, `runs/floorplan_study.rst`), and the reviewed study
+(`doc/design_review.rst`, F1 to F8) found the overflow local rather than a cut that is too narrow.
+The best, trial f3 with the flow of commit 3da5f48, leaves 3,110 overflowed tracks, 1,658 of them
+on 144 nets that the router draws through banks beside the full lower and east channels. The item
+stays open in `signoff/pending`, and the flow goes on to detailed routing from there, with eight
+router iterations, so that ECOs, the hand-off views and the release have a routed database of the
+current design. That run (`make signoff` on a clean clone of commit 7476c12) is under way.
 
 ## Targets and measured results
 
@@ -46,8 +48,8 @@ slow and fast corners, and are estimates.
 | Hold | met at ss and ff | routed, sign-off: +0.195 ns at ss, +0.074 at tt, +0.032 at ff, the same in `func` and `shift` (estimate) | 4a29ddd, clean run |
 | Cells | about 37,000 | 37,289 cells at synthesis, the eight macros and the clock gates included (36,405 logic cells and 47 gates before the coefficient copies) | ca81b8a, `make synth` |
 | Half-band length | 19 to 31 taps | 19 | 09cf403 |
-| Utilization at placement | 46% | 47.2% (461,928 um2 of cells and taps, port buffers included) with the coefficient copies, in the same outline; 46.3% before them | 72df9d6, `place_main`; 4a29ddd, clean run |
-| Core and die | 1.6:1, die at most 3,500,000 um2 | core 2328.5 x 1455.2 um, die 2353.4 x 1482.4 um (3,488,621 um2) | 72df9d6, `place_main` |
+| Utilization at placement | 46% | 46.7% (457,043 um2 of cells and taps, port buffers included) with the coefficient copies, in the same outline; 46.3% before them | 7476c12, clean clone (`make signoff` under way); 4a29ddd, clean run |
+| Core and die | 1.6:1, die at most 3,500,000 um2 | core 2328.5 x 1455.2 um, die 2353.4 x 1482.4 um (3,488,621 um2) | 7476c12, clean clone |
 | `addr0` slew | 40 ps | routed: worst 104.2 ps at ss on bank 6's `addr0[1]`, 1 of 72 pins over (estimate; `runs/fhb_routed_addr0_slew.txt`) | 4a29ddd, clean run |
 | Ingress throughput | 256 cycles a symbol | `bench_ingress_cycles` 256 | c7e10ca, CI (signoff bench) |
 | Underruns | 0 | `bench_underruns` 0 | c7e10ca, CI (signoff bench) |
@@ -58,7 +60,7 @@ slow and fast corners, and are estimates.
 | Bench on the IHP netlist | passes | all eight runs pass (kit cell models, Verilator), 11.5 min at 4 threads | ca81b8a, `make check-gatesim-ihp` |
 | SRAM read-data register clocked no later than `clk0` | every bank, both corners | met after the clock tree, least margin 0.176 ns at ff (placement parasitics) | 21eb334, `cts_grown` |
 | Clock skew, `clk` | reported | routed, sign-off: 0.567 ns, port skew 0.309 ns (first GDS: 1.33 ns) | 4a29ddd, clean run |
-| Global routing overflow | none | calibrated supply: 3,764 overflowed tracks (12,786 before placement by data flow); uncalibrated, as routed in the clean run: 125 gcells | c7e10ca, `p7`; 4a29ddd, clean run |
+| Global routing overflow | none | calibrated supply: 3,110 overflowed tracks, 1,658 of them inside banks (3,764 in p7 before the lane seeding, 12,786 before placement by data flow); uncalibrated, as routed in the clean run: 125 gcells | 3da5f48, `f3`; 4a29ddd, clean run |
 | Detailed routing, antennas | clean | 29,752 router violations after seven iterations (stopped); 294 nets over the antenna rule after repair on the global routes (12,777 diodes) | 4a29ddd, clean run |
 | Static IR drop | 3% per rail | VDD 0.035% (0.623 mV), VSS 0.034% (0.618 mV), supplies ideal at the met5 pins (estimate) | 4a29ddd, clean run |
 | Power | reported | 123.9 mW at tt on the bench's workload (estimate) | 4a29ddd, clean run |
@@ -71,9 +73,9 @@ slow and fast corners, and are estimates.
 
 Open items. From the clean run, each in `signoff/pending`: detailed routing, antennas, DRC and LVS,
 setup at ss, clock-pin slew at tt, and slew and capacitance on long nets. From the flow since:
-global routing without overflow under the calibrated supply (3,764 in trial p7), which detailed routing
-waits for; the ECO stage (`make eco`), which has never run; and release 1.0, which waits for a
-routed database of the current flow.
+global routing without overflow under the calibrated supply (3,110 in trial f3), missed by three
+placements and the floorplan study; the ECO stage (`make eco`), which has never run on a routed
+database; and release 1.0, which waits for a routed database of the current flow.
 
 ## Layout of the repository
 
