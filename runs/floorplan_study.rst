@@ -128,11 +128,20 @@ other                                  97     398    76
 total                                  3,764  6,711  3,110
 =====================================  =====  =====  =====
 
-The overflow inside banks comes from few nets: 181 in p7 and 144 in f3, each drawn straight
-through a bank for up to 63 gcells, where a detour would run through the full lower channel or the
-east channel beside it (banks 3, 7, 6 and 5 hold 603, 531, 294 and 212 of f3's). Outside the banks
-the lower channel, 94.06 um high against the upper channel's 100.96 um, holds the most, in gcells
-one or two tracks over a capacity of 15 to 18.
+The overflow inside banks comes from few nets: 181 in p7 and 144 in f3, each drawn straight through
+a bank for up to 63 gcells, where a detour would run through the full lower channel or the east
+channel beside it (banks 3, 7, 6 and 5 hold 603, 531, 294 and 212 of f3's). Outside the banks the
+lower channel, 94.06 um high against the upper channel's 100.96 um, holds the most, in gcells one or
+two tracks over a capacity of 15 to 18. In f3's lower channel the overflowed gcells of its middle
+carry the pass-through bus where it crosses the channel in the west vertical channel, and the
+alignment's and ingress's own nets, and those of its east arm carry lane 1's nets, the
+interpolator's output nets and the read data of banks 5 and 7. The nets through banks include the
+clock port's net (60 gcells, from its buffer at the south edge's east mouth to the tree's root in
+the centre slot), the nets from the air-time input buffers at that mouth to their registers in the
+lower channel at x = 1,080 to 1,115 um (41 to 60 gcells each, straight up through bank 3), and nets
+of bank 5's read registers. The air-time registers feed the ingress and the alignment at the west
+side, so the west mouth of the south edge, beside the pass-through's output, would put them next to
+their loads.
 
 Where it stands
 ---------------
