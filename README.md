@@ -46,18 +46,18 @@ slow and fast corners, and are estimates.
 |---|---|---|---|
 | Core clock | 75 MHz, ss 1.60 V 100 C | routed, sign-off: -1.712 ns setup at ss in `func` (89 endpoints, TNS -51.97 ns), +3.205 at tt, +4.406 at ff; `shift` +2.839, +8.272, +10.299 (estimates) | 4a29ddd, clean run |
 | Hold | met at ss and ff | routed, sign-off: +0.195 ns at ss, +0.074 at tt, +0.032 at ff, the same in `func` and `shift` (estimate) | 4a29ddd, clean run |
-| Cells | about 37,000 | 37,289 cells at synthesis, the eight macros and the clock gates included (36,405 logic cells and 47 gates before the coefficient copies) | ca81b8a, `make synth` |
+| Cells | about 37,000 | 37,289 cells at synthesis, the eight macros and the clock gates included (36,405 logic cells and 47 gates before the coefficient copies) | 0eded3c, `make synth` (`runs/ihp_reference.rst`) |
 | Half-band length | 19 to 31 taps | 19 | 09cf403 |
 | Utilization at placement | 46% | 46.7% (457,043 um2 of cells and taps, port buffers included) with the coefficient copies, in the same outline; 46.3% before them | 7476c12, clean clone (`make signoff` under way); 4a29ddd, clean run |
 | Core and die | 1.6:1, die at most 3,500,000 um2 | core 2328.5 x 1455.2 um, die 2353.4 x 1482.4 um (3,488,621 um2) | 7476c12, clean clone |
 | `addr0` slew | 40 ps | routed: worst 104.2 ps at ss on bank 6's `addr0[1]`, 1 of 72 pins over (estimate; `runs/fhb_routed_addr0_slew.txt`) | 4a29ddd, clean run |
-| Ingress throughput | 256 cycles a symbol | `bench_ingress_cycles` 256 | c7e10ca, CI (signoff bench) |
-| Underruns | 0 | `bench_underruns` 0 | c7e10ca, CI (signoff bench) |
-| Release to first DUC sample | 16 cycles at most | `bench_max_release_cycles` 15 | c7e10ca, CI (signoff bench) |
-| Coverage | 90% of lines and branches | 100% and 100% (528 lines, 147 branches) | c7e10ca, CI (signoff coverage) |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20; the two survivors in `doc/verification.rst` | c7e10ca, CI (signoff mutants) |
-| Flop counts, IHP against sky130 | equal outside the wrappers | 6,397 and 6,397, no foreign cell | ca81b8a, `make check-port` |
-| Bench on the IHP netlist | passes | all eight runs pass (kit cell models, Verilator), 11.5 min at 4 threads | ca81b8a, `make check-gatesim-ihp` |
+| Ingress throughput | 256 cycles a symbol | `bench_ingress_cycles` 256 | 6b7ad82, CI (signoff bench) |
+| Underruns | 0 | `bench_underruns` 0 | 6b7ad82, CI (signoff bench) |
+| Release to first DUC sample | 16 cycles at most | `bench_release_cycles` 15 | 6b7ad82, CI (signoff bench) |
+| Coverage | 90% of lines and branches | 100% and 100% (528 lines, 147 branches) | 6b7ad82, CI (signoff coverage) |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20; the two survivors in `doc/verification.rst` | 6b7ad82, CI (signoff mutants) |
+| Flop counts, IHP against sky130 | equal outside the wrappers | 6,397 and 6,397, no foreign cell | 6b7ad82, CI `make check-port`; 0eded3c, `runs/ihp_reference.rst` |
+| Bench on the IHP netlist | passes | all eight runs pass (kit cell models, Verilator), 8.2 min at 3 threads | 0eded3c, `make check-gatesim-ihp` (`runs/ihp_reference.rst`) |
 | SRAM read-data register clocked no later than `clk0` | every bank, both corners | met after the clock tree, least margin 0.176 ns at ff (placement parasitics) | 21eb334, `cts_grown` |
 | Clock skew, `clk` | reported | routed, sign-off: 0.567 ns, port skew 0.309 ns (first GDS: 1.33 ns) | 4a29ddd, clean run |
 | Global routing overflow | none | calibrated supply: 3,110 overflowed tracks, 1,658 of them inside banks (3,764 in p7 before the lane seeding, 12,786 before placement by data flow); uncalibrated, as routed in the clean run: 125 gcells | 3da5f48, `f3`; 4a29ddd, clean run |
@@ -68,7 +68,7 @@ slow and fast corners, and are estimates.
 | Netlist checks on the routed database | pass | gatesim, equiv, rtl, crossings, structure pass | 4a29ddd, clean run |
 | Clock-pin slew at tt | 150 ps | 203.4 ps, 1,095 of 6,481 pins over | 4a29ddd, clean run |
 | Port buffers | every switching port | met (312 input and 325 output buffers) | 4a29ddd, clean run |
-| Scan chains | eight in `clk`, one in `pclk` | 823 x 8 and 77 flops, chained in a nearest-neighbour tour after stitching; all shift correctly | c7e10ca, CI `make check-floorplan`; `make check-scan` on `p7` |
+| Scan chains | eight in `clk`, one in `pclk` | 823 x 8 and 77 flops, chained in a nearest-neighbour tour after stitching; all shift correctly | 6b7ad82, CI `make check-floorplan`; c7e10ca, `make check-scan` on `p7` |
 | Control outputs after reset | never unknown | met in a four-state Icarus run | 1f2c682, `make check-x` |
 
 Open items. From the clean run, each in `signoff/pending`: detailed routing, antennas, DRC and LVS,
@@ -98,8 +98,8 @@ The test command is
 
 It runs the sign-off command's lock, design, bench, coverage and mutant checks, synthesis and
 placement of `fhb`, the early sign-off checks on the placed database and on the IHP netlist, the
-port check and the floorplan check. `.ci/run` calls it on a clean checkout; on commit c7e10ca it
-took 35 minutes, 25 of them in placement.
+port check and the floorplan check. `.ci/run` calls it on a clean checkout; on commit 6b7ad82 it
+took 35 minutes, 24 of them in placement (setup at ss -0.80 ns placed).
 
 `make signoff` rebuilds everything from a clean checkout to the GDS, runs the full sign-off of
 `fhb`, the sign-off of `fhb_ihp` (lock, design, bench and size), every own check and its `-test`
