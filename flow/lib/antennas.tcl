@@ -9,6 +9,10 @@ placement_padding
 
 # Repair on the detailed routes, jumpers first and diodes where a jumper
 # does not serve, then incremental detailed routing of the changed nets.
+# One repair pass a round, as the global router asks of detailed routes
+# (GRT-0121): on the 7476c12 run, three passes put 3,504, 1,925 and 450
+# diodes in, and the router's first pass after them counted some 44,000
+# markers (runs/route_seeded.rst).
 # Global routing's own repair, with a ratio margin of 30 on estimated
 # layers, put 12,777 diodes on the clean run (runs/routing.rst), and the
 # worst slews at the slow corner sat on them.
@@ -24,7 +28,8 @@ set antenna_violations [check_antennas -report_file $antenna_report]
 for {set round 1} {$round <= $antenna_rounds && $antenna_violations > 0} {incr round} {
   puts "antenna round $round: $antenna_violations nets"
   set start [clock seconds]
-  repair_antennas $antenna_diode -iterations 3
+  repair_antennas $antenna_diode
+  set drc_report $report_dir/5_2_antennas_drc.rpt
   detailed_route -output_drc $drc_report -droute_end_iter $incremental_route_iterations -verbose 1
   puts "antenna round $round took [expr {[clock seconds] - $start}] s"
   set antenna_violations [check_antennas -report_file $antenna_report]
@@ -47,8 +52,7 @@ proc overflow {report} {
   return $total
 }
 
-# Routing summary
-set drc_report $report_dir/5_route_drc.rpt
+# Routing summary, from the last route's markers
 set markers 0
 set file [open $drc_report]
 foreach line [split [read $file] \n] {

@@ -118,7 +118,7 @@ set incremental_route_iterations 4
 set start [clock seconds]
 detailed_route -output_drc $drc_report -droute_end_iter $incremental_route_iterations -verbose 1
 for {set round 1} {$round <= $antenna_rounds && [check_antennas] > 0} {incr round} {
-  repair_antennas $antenna_diode -iterations 3
+  repair_antennas $antenna_diode
   detailed_route -output_drc $drc_report -droute_end_iter $incremental_route_iterations -verbose 1
 }
 puts "routing took [expr {[clock seconds] - $start}] s"
