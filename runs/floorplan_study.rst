@@ -155,5 +155,13 @@ that the router draws through the banks beside them. Detailed routing goes on fr
 3da5f48 and its successors, since ECOs, hand-off and the release need a routed database of the
 current design.
 
-Not done: a detailed route of f1 to f3, a lower channel as high as the upper one, and any trial
-with the crossbar or the FIFOs placed by stream.
+Trial s1 (at 3 threads) then acted on that: the middle row one gcell higher, which makes the
+lower channel 100.96 um high and the upper one 94.06 um, and the air-time ports moved from the south
+edge's east mouth to its west mouth, after the pass-through's outputs. It placed at -1.10 ns and
+overflowed by 4,115 (met1 869, met2 2,304, met3 522, met4 420; wire 4.00 m; -1.521 ns on the global
+routes), more than f3, with 605 in the lower channel's middle and 583 in the centre slot, so it
+was not adopted. f3's placement was then routed in detail (``route_seeded.rst``): 2,260 router
+markers after eight iterations, where the clean run had 29,752 after seven.
+
+Not done: a detailed route of f1, f2 and s1, and any trial with the crossbar or the FIFOs placed by
+stream.

@@ -1,0 +1,84 @@
+Detailed route of the seeded placement
+======================================
+
+This is the first detailed route of the current design, the RTL with the lanes' coefficient copies
+and the flow with the lanes started in their halves (``floorplan_study.rst``). We cloned commit
+7476c12 into an empty build and ran ``make grt`` and then ``make signoff`` in it, 8 threads for the
+stages and 12 for routing. CI ran beside the first 35 minutes of the detailed route. Global routing
+still overflows under the calibrated supply, so this route starts from an overflowed global route,
+as ``signoff/pending`` records, to give ECOs, the views and the release a routed database.
+
+=====================  ========  =============================================================
+Stage                  Time (s)  Result
+=====================  ========  =============================================================
+floorplan, grid        23        die 2353.36 x 1482.40 um, core 2328.52 x 1455.20 um
+placement              1,130     utilization 46.7%, setup at ss -0.80 ns (TNS -6.70 ns)
+clock tree             297       setup +0.103 ns, hold +0.202 ns at ss and +0.044 ns at ff
+global route           409       overflow 3,110; setup -1.341 ns on its parasitics, not repaired
+detailed route         4,089     2,260 markers after eight iterations, 2.885 m of wire
+=====================  ========  =============================================================
+
+The placement, clock tree and global route came out exactly as trial f3's, which ran at 7
+threads.
+
+Detailed route
+--------------
+
+The router's markers after each iteration, against the earlier routes:
+
+=========  ==================  ===================  ============
+Iteration  This run (7476c12)  Clean run (4a29ddd)  p7 (c7e10ca)
+=========  ==================  ===================  ============
+0          43,092              124,141              89,156
+1          16,916              --                   29,847
+2          14,265              --                   not run
+3          5,524               --                   not run
+4          3,446               --                   not run
+5          2,861               --                   not run
+6          2,430               29,752 (stopped)     not run
+7          2,260               not run              not run
+=========  ==================  ===================  ============
+
+The last iteration still removed 7% of the markers::
+
+    [INFO DRT-0199]   Number of violations = 2260.
+    Viol/Layer        met1   met2   met3   met4
+    Metal Spacing      115     59    235    105
+    Short              660    497    444    145
+
+By region, with the bank outlines as in ``floorplan_study.rst``:
+
+==================================  =======
+Region                              Markers
+==================================  =======
+bank 7                              594
+lower channel, middle               569
+bank 3                              378
+bank 5                              219
+centre slot                         187
+bank 6                              163
+lower channel, west arm             64
+elsewhere                           86
+==================================  =======
+
+The markers lie where global routing overflowed: the lower channel, the centre slot and the banks
+beside them. Of bank 7's, 258 lie within 10 um of its pin edge and the rest up to 180 um inside it,
+where the router followed guides that global routing had drawn through the bank. Of bank 3's, 201
+lie within 16 um of its pin edge.
+
+Antennas
+--------
+
+After the route, 829 nets and 1,019 pins broke the antenna rule. The antenna stage of 7476c12 made
+three repair passes in its first round, which put in 3,504, 1,925 and 450 diodes and 103 jumpers,
+although the global router warns that a detailed route takes one pass::
+
+    [WARNING GRT-0121] repair_antennas should perform only one iteration when the routing source is detailed routing.
+    [INFO GRT-0015] Inserted 3504 diodes.
+
+The router's first pass after them counted about 44,000 markers at 70% of the die. Commit e89ea0e
+makes one pass a round and keeps the main route's marker reports. The run goes on with the script
+of 7476c12: a second antenna round, extraction, the ECO stage, the final database, the GDS and
+sign-off.
+
+Not run yet: everything after the antenna stage's first round.

@@ -33,9 +33,14 @@ missed it (`runs/placement_attempts.rst`, `runs/floorplan_study.rst`), and the r
 (`doc/design_review.rst`, F1 to F8) found the overflow local rather than a cut that is too narrow.
 The best, trial f3 with the flow of commit 3da5f48, leaves 3,110 overflowed tracks, 1,658 of them
 on 144 nets that the router draws through banks beside the full lower and east channels. The item
-stays open in `signoff/pending`, and the flow goes on to detailed routing from there, with eight
-router iterations, so that ECOs, the hand-off views and the release have a routed database of the
-current design. That run (`make signoff` on a clean clone of commit 7476c12) is under way.
+stays open in `signoff/pending`, and the flow goes on to detailed routing from there.
+
+`make signoff` on a clean clone of commit 7476c12 routed that placement in detail: 2,260 router
+markers after eight iterations (the clean run had 29,752 after seven), in 68 minutes at 12
+threads (`runs/route_seeded.rst`). Its antenna stage then found 829 nets over the rule and, in
+three repair passes, put in 5,879 diodes; one pass is what the router asks for on detailed routes,
+and commit e89ea0e makes it so. The run goes on past this README: antennas, the ECO stage, the
+GDS and sign-off have no figures here yet.
 
 ## Targets and measured results
 
@@ -61,7 +66,7 @@ slow and fast corners, and are estimates.
 | SRAM read-data register clocked no later than `clk0` | every bank, both corners | met after the clock tree, least margin 0.176 ns at ff (placement parasitics) | 21eb334, `cts_grown` |
 | Clock skew, `clk` | reported | routed, sign-off: 0.567 ns, port skew 0.309 ns (first GDS: 1.33 ns) | 4a29ddd, clean run |
 | Global routing overflow | none | calibrated supply: 3,110 overflowed tracks, 1,658 of them inside banks (3,764 in p7 before the lane seeding, 12,786 before placement by data flow); uncalibrated, as routed in the clean run: 125 gcells | 3da5f48, `f3`; 4a29ddd, clean run |
-| Detailed routing, antennas | clean | 29,752 router violations after seven iterations (stopped); 294 nets over the antenna rule after repair on the global routes (12,777 diodes) | 4a29ddd, clean run |
+| Detailed routing, antennas | clean | 2,260 router markers after eight iterations (29,752 in the clean run); 829 nets over the antenna rule before repair | 7476c12, `route_seeded`; 4a29ddd, clean run |
 | Static IR drop | 3% per rail | VDD 0.035% (0.623 mV), VSS 0.034% (0.618 mV), supplies ideal at the met5 pins (estimate) | 4a29ddd, clean run |
 | Power | reported | 123.9 mW at tt on the bench's workload (estimate) | 4a29ddd, clean run |
 | DRC, LVS | clean | drc 4,428 markers; lvs 187 shorts, none into the SRAMs' inner met1 | 4a29ddd, clean run |
@@ -74,8 +79,10 @@ slow and fast corners, and are estimates.
 Open items. From the clean run, each in `signoff/pending`: detailed routing, antennas, DRC and LVS,
 setup at ss, clock-pin slew at tt, and slew and capacitance on long nets. From the flow since:
 global routing without overflow under the calibrated supply (3,110 in trial f3), missed by three
-placements and the floorplan study; the ECO stage (`make eco`), which has never run on a routed
-database; and release 1.0, which waits for a routed database of the current flow.
+placements and the floorplan study; antenna repair that needs thousands of diodes on the detailed
+routes (829 nets over the rule), where buffering long nets at placement is still to be done; the
+ECO stage (`make eco`), which has not yet finished on a routed database; and release 1.0, which
+waits for the sign-off run of the current flow.
 
 ## Layout of the repository
 
