@@ -145,7 +145,8 @@ bin, are drawn in ``runs/p7_congestion_map.txt``: the density rises from a mean 
 of 0.69 at placement to 0.47 and 0.79 with the tree's buffers and the tree stage's repair. Three different placements have missed zero overflow: the
 calibrated model in placement (12,786), no model (9,863) and placement by data flow (3,725).
 
-The binding cut is the middle row, where banks 6 and 7 leave 962 um of the core's 2,329 um. In p7
+The binding cut seemed to be the middle row, where banks 6 and 7 leave 962 um of the core's
+2,329 um (counted by touch, which the floorplan study withdrew, ``floorplan_study.rst``). In p7
 its vertical demand is 2,479 guides against 2,300 tracks after the cuts, and the router puts
 2,072 of them on met2 (1,464 tracks) and only 407 on met4 (836). Holding logic out of the arms
 moved their excess into this cut, and holding it out of the vertical channels moved more

@@ -61,7 +61,10 @@ lower channel, west arm             64
 elsewhere                           86
 ==================================  =======
 
-The markers lie where global routing overflowed: the lower channel, the centre slot and the banks
+Cell density after the clock tree and the global router's overflow, per 40 um bin, are drawn in
+``runs/route_seeded_congestion_map.txt`` (written by ``scripts/congestion_map.tcl``): density mean
+0.45, p90 0.75, highest bin 0.92, with 119 bins over 0.7. The markers lie where global routing
+overflowed: the lower channel, the centre slot and the banks
 beside them. Of bank 7's, 258 lie within 10 um of its pin edge and the rest up to 180 um inside it,
 where the router followed guides that global routing had drawn through the bank. Of bank 3's, 201
 lie within 16 um of its pin edge.

@@ -10,7 +10,9 @@ IHP SG13G2, cycle-identical to it at 75 MHz. IHP is synthesized only, as the ref
 
 ![Routed fhb on sky130hd: eight SRAM banks in a 3 x 3 grid, logic in the centre and the channels](runs/fhb_layout.png)
 
-The picture is the final database of the clean run (commit 4a29ddd, `make layout-picture`): routed with 29,752 detailed-routing violations left, not clean.
+The picture is the detailed route of commit 7476c12 before antenna repair (`make layout-picture
+LAYOUT_PICTURE_DB=build/fhb/5_2_route_before_antennas.odb`), with 2,260 router markers left, not
+clean.
 
 **Status: not signed off.** The RTL was frozen at commit 09cf403 and changed once after that: each
 half-band lane keeps a registered copy of the coefficients (commit ec49e60, design review L1), so
