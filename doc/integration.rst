@@ -355,8 +355,10 @@ database carries all of them:
   exceed their limits on long routed nets, the worst at antenna diodes.
 - The ECO stage has never run.
 
-The placement of commit b767fd4 spreads the pass-through stages over the ends of their channel.
-It has not been routed, so none of its figures is in these notes.
+The current design, with the lanes' coefficient copies and the flow of commit 7476c12, has been
+routed in detail to 2,260 router markers after eight iterations (``runs/route_seeded.rst``). Its
+antenna repair, ECO, GDS and sign-off had not finished when these notes were written, so the
+views and figures here are still those of the clean run.
 
 
 Interpolator coefficients
