@@ -79,7 +79,17 @@ although the global router warns that a detailed route takes one pass::
     [WARNING GRT-0121] repair_antennas should perform only one iteration when the routing source is detailed routing.
     [INFO GRT-0015] Inserted 3504 diodes.
 
-The router's first pass after them counted about 44,000 markers at 70% of the die. Commit e89ea0e
+The router's first iteration after them counted 88,392 markers, twice the fresh route's first
+iteration, so the round's four iterations cannot bring the route back to where it was.
+
+Of the 1,123 side-area ratios over the limit in the report before repair, 683 are on met3, 205 on
+met2, 195 on met4 and 40 on met1, and the worst reach 11,000 to 12,300 against 400: read-data nets
+of banks 5 and 7, port buffers' nets and a lane's pre-adder sum. By net, 322 are top-level buffer
+and port nets, 234 the pass-through's stage-to-stage wires, which cross the whole block, 131 in the
+interpolator and 68 in the read crossbar. A diode lifts a net's limit to about 2,770, so the nets far
+above it took several diodes each, which is how 829 nets came to 5,879 diodes. Shorter runs on one
+layer, by jumpers or by buffering long nets at placement, are what would keep the count in the
+hundreds. Commit e89ea0e
 makes one pass a round and keeps the main route's marker reports. The run goes on with the script
 of 7476c12: a second antenna round, extraction, the ECO stage, the final database, the GDS and
 sign-off.
