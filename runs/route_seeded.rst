@@ -89,7 +89,16 @@ and port nets, 234 the pass-through's stage-to-stage wires, which cross the whol
 interpolator and 68 in the read crossbar. A diode lifts a net's limit to about 2,770, so the nets far
 above it took several diodes each, which is how 829 nets came to 5,879 diodes. Shorter runs on one
 layer, by jumpers or by buffering long nets at placement, are what would keep the count in the
-hundreds. Commit e89ea0e
+hundreds.
+
+A jumper-only repair (``repair_antennas -jumper_only``) on a copy of the routed database printed
+no jumper count, and the incremental route after it counted only 873 markers at half of the die,
+so the route itself can resume cheaply when cells stay in place. It then stopped on a pin that it
+found no access to, on a net that the repair had not touched::
+
+    [ERROR DRT-1231] Pin u_hbi/g_stream\[0\].u_delay_line/window\[160\]$_DFF_PN0_/RESET_B does not have access point
+
+This is a measurement at 3 threads, not a stage of the flow. Commit e89ea0e
 makes one pass a round and keeps the main route's marker reports. The run goes on with the script
 of 7476c12: a second antenna round, extraction, the ECO stage, the final database, the GDS and
 sign-off.
