@@ -69,6 +69,26 @@ beside them. Of bank 7's, 258 lie within 10 um of its pin edge and the rest up t
 where the router followed guides that global routing had drawn through the bank. Of bank 3's, 201
 lie within 16 um of its pin edge.
 
+Timing on the detailed route
+----------------------------
+
+We extracted the routed database before antenna repair with the flow's extraction rules
+(``flow/lib/corners.tcl``) in a session of its own at 3 threads, as a measurement beside the run:
+
+======  =============================  =============================
+Corner  Setup WNS, TNS (ns)            Hold WNS, TNS (ns)
+======  =============================  =============================
+ss      -1.992, -68.184                +0.045, 0
+ff      +4.826, 0                      -0.046, -0.344
+======  =============================  =============================
+
+Nothing has been repaired since the clock tree, since global routing overflowed. Of the 20 worst
+setup endpoints in ``clk``, 18 are the enables of clock gates, 15 of the FIFO entries' gates (-1.99
+to -1.28 ns) and three of the alignment's descriptor gates (-1.35 to -1.27 ns), whose check is made
+at the gate's own clock pin, ahead of the subtree that it drives. The other two are the first stage
+of lane 1's multiplier 3 (-1.41 and -1.26 ns). Every ``addr0`` pin is
+within its 40 ps at ss, the worst 39.6 ps at bank 6's ``addr0[1]`` (104.2 ps on the clean run).
+
 Antennas
 --------
 

@@ -51,13 +51,13 @@ slow and fast corners, and are estimates.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Core clock | 75 MHz, ss 1.60 V 100 C | routed, sign-off: -1.712 ns setup at ss in `func` (89 endpoints, TNS -51.97 ns), +3.205 at tt, +4.406 at ff; `shift` +2.839, +8.272, +10.299 (estimates) | 4a29ddd, clean run |
+| Core clock | 75 MHz, ss 1.60 V 100 C | current design, routed and extracted beside the run, before any repair: -1.992 ns at ss (TNS -68.18 ns), 18 of the 20 worst endpoints clock-gate enables (estimate); the clean run's sign-off: -1.712 ns at ss in `func`, +3.205 at tt, +4.406 at ff, `shift` +2.839, +8.272, +10.299 (estimates) | 7476c12, `route_seeded`; 4a29ddd, clean run |
 | Hold | met at ss and ff | routed, sign-off: +0.195 ns at ss, +0.074 at tt, +0.032 at ff, the same in `func` and `shift` (estimate) | 4a29ddd, clean run |
 | Cells | about 37,000 | 37,289 cells at synthesis, the eight macros and the clock gates included (36,405 logic cells and 47 gates before the coefficient copies) | 0eded3c, `make synth` (`runs/ihp_reference.rst`) |
 | Half-band length | 19 to 31 taps | 19 | 09cf403 |
 | Utilization at placement | 46% | 46.7% (457,043 um2 of cells and taps, port buffers included) with the coefficient copies, in the same outline; 46.3% before them | 7476c12, clean clone (`make signoff` under way); 4a29ddd, clean run |
 | Core and die | 1.6:1, die at most 3,500,000 um2 | core 2328.5 x 1455.2 um, die 2353.4 x 1482.4 um (3,488,621 um2) | 7476c12, clean clone |
-| `addr0` slew | 40 ps | routed: worst 104.2 ps at ss on bank 6's `addr0[1]`, 1 of 72 pins over (estimate; `runs/fhb_routed_addr0_slew.txt`) | 4a29ddd, clean run |
+| `addr0` slew | 40 ps | routed, before antenna repair: worst 39.6 ps at ss on bank 6's `addr0[1]`, none of 72 over (estimate; extracted beside the run, `runs/route_seeded.rst`); the clean run's sign-off: 104.2 ps, 1 pin over | 7476c12, `route_seeded`; 4a29ddd, clean run |
 | Ingress throughput | 256 cycles a symbol | `bench_ingress_cycles` 256 | 6b7ad82, CI (signoff bench) |
 | Underruns | 0 | `bench_underruns` 0 | 6b7ad82, CI (signoff bench) |
 | Release to first DUC sample | 16 cycles at most | `bench_release_cycles` 15 | 6b7ad82, CI (signoff bench) |
