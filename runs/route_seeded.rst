@@ -100,7 +100,8 @@ although the global router warns that a detailed route takes one pass::
     [INFO GRT-0015] Inserted 3504 diodes.
 
 The router's first iteration after them counted 88,392 markers, twice the fresh route's first
-iteration, so the round's four iterations cannot bring the route back to where it was.
+iteration, and the next two 52,777 and 42,654, so the round's four iterations could not bring the
+route back to where it was. We stopped the run there, in the antenna stage's third iteration.
 
 Of the 1,123 side-area ratios over the limit in the report before repair, 683 are on met3, 205 on
 met2, 195 on met4 and 40 on met1, and the worst reach 11,000 to 12,300 against 400: read-data nets
@@ -118,9 +119,14 @@ found no access to, on a net that the repair had not touched::
 
     [ERROR DRT-1231] Pin u_hbi/g_stream\[0\].u_delay_line/window\[160\]$_DFF_PN0_/RESET_B does not have access point
 
-This is a measurement at 3 threads, not a stage of the flow. Commit e89ea0e
-makes one pass a round and keeps the main route's marker reports. The run goes on with the script
-of 7476c12: a second antenna round, extraction, the ECO stage, the final database, the GDS and
-sign-off.
+This is a measurement at 3 threads, not a stage of the flow. Commit e89ea0e makes one repair pass
+a round and keeps the main route's marker reports, which 7476c12's antenna stage wrote over.
 
-Not run yet: everything after the antenna stage's first round.
+Sign-off of the route without antenna repair
+--------------------------------------------
+
+So that the routed database of the current design gets its sign-off figures in this round, trial
+z1 takes this run's build from the detailed route on, with the flow of the head at the time and
+antenna repair left out of the antenna and ECO stages (``antenna_rounds`` set to 0 there, in the
+trial's copy only). It runs ``make signoff`` from the antenna stage: extraction, the ECO stage,
+the final database, the GDS, sign-off, the project's checks and the views.
