@@ -1,5 +1,6 @@
 # Antenna stage: antennas on the detailed routes, and the routing summary
 source $::env(BLOCK_SETUP)
+source [file join [file dirname [info script]] reroute.tcl]
 read_db $build_dir/5_2_route_before_antennas.odb
 set block [ord::get_db_block]
 set failures {}
@@ -30,7 +31,7 @@ for {set round 1} {$round <= $antenna_rounds && $antenna_violations > 0} {incr r
   set start [clock seconds]
   repair_antennas $antenna_diode
   set drc_report $report_dir/5_2_antennas_drc.rpt
-  detailed_route -output_drc $drc_report -droute_end_iter $incremental_route_iterations -verbose 1
+  incremental_route $drc_report $incremental_route_iterations
   puts "antenna round $round took [expr {[clock seconds] - $start}] s"
   set antenna_violations [check_antennas -report_file $antenna_report]
 }

@@ -10,6 +10,7 @@
 source $::env(BLOCK_SETUP)
 source $block_dir/clock.tcl
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] reroute.tcl]
 # The input is the routed database with the parasitics that the extraction
 # stage took from it in another session: extraction drops the detailed
 # router's patches from the database that it runs on.
@@ -116,10 +117,10 @@ global_connect
 set drc_report $report_dir/5_3_eco_drc.rpt
 set incremental_route_iterations 4
 set start [clock seconds]
-detailed_route -output_drc $drc_report -droute_end_iter $incremental_route_iterations -verbose 1
+incremental_route $drc_report $incremental_route_iterations
 for {set round 1} {$round <= $antenna_rounds && [check_antennas] > 0} {incr round} {
   repair_antennas $antenna_diode
-  detailed_route -output_drc $drc_report -droute_end_iter $incremental_route_iterations -verbose 1
+  incremental_route $drc_report $incremental_route_iterations
 }
 puts "routing took [expr {[clock seconds] - $start}] s"
 write_db $eco_out
