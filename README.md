@@ -39,10 +39,13 @@ stays open in `signoff/pending`, and the flow goes on to detailed routing from t
 
 `make signoff` on a clean clone of commit 7476c12 routed that placement in detail: 2,260 router
 markers after eight iterations (the clean run had 29,752 after seven), in 68 minutes at 12
-threads (`runs/route_seeded.rst`). Its antenna stage then found 829 nets over the rule and, in
-three repair passes, put in 5,879 diodes; one pass is what the router asks for on detailed routes,
-and commit e89ea0e makes it so. The run goes on past this README: antennas, the ECO stage, the
-GDS and sign-off have no figures here yet.
+threads, with setup at -1.992 ns at ss before any repair and every `addr0` pin within 40 ps
+(`runs/route_seeded.rst`). Its antenna stage found 829 nets over the rule and put in 5,879 diodes
+in three repair passes, after which the router restarted from 88,392 markers, so the run was
+stopped there. Commits e89ea0e and 929e7e5 make one repair pass a round, as the router asks, and
+route again around a pin that the router finds no access to (DRT-1231), which stopped the ECO
+stage once. Trial z1 takes the 7476c12 route on to the ECO stage, the GDS and sign-off without
+antenna repair; its figures are not in this README yet.
 
 ## Targets and measured results
 
