@@ -110,8 +110,8 @@ The test command is
 
 It runs the sign-off command's lock, design, bench, coverage and mutant checks, synthesis and
 placement of `fhb`, the early sign-off checks on the placed database and on the IHP netlist, the
-port check and the floorplan check. `.ci/run` calls it on a clean checkout; on commit 6b7ad82 it
-took 35 minutes, 24 of them in placement (setup at ss -0.80 ns placed).
+port check and the floorplan check. `.ci/run` calls it on a clean checkout; on commit 929e7e5 it
+took 34 minutes, 24 of them in placement (setup at ss -0.80 ns placed; 6b7ad82 took 35).
 
 `make signoff` rebuilds everything from a clean checkout to the GDS, runs the full sign-off of
 `fhb`, the sign-off of `fhb_ihp` (lock, design, bench and size), every own check and its `-test`
