@@ -326,10 +326,14 @@ Antennas
 --------
 
 Global routing repairs antennas by jumpers alone. Diodes wait for the detailed routes, where each
-net's layers are known: after detailed routing, up to three rounds of repair (jumpers first, then
-diodes) each end in incremental detailed routing of the changed nets. On the clean run, repair with
-a ratio margin of 30 on the global routes put 12,777 diodes into the design, 23% of its cells, and
-the slowest nets at the slow corner were those with diodes on them.
+net's layers are known: after detailed routing, up to two rounds of one repair pass each (jumpers
+first, then diodes) each end in four iterations of incremental detailed routing. On the clean run,
+repair with a ratio margin of 30 on the global routes put 12,777 diodes into the design, 23% of
+its cells, and the slowest nets at the slow corner were those with diodes on them. On the first
+detailed route of the current design, 829 nets broke the rule, many of them long wires on one
+layer (the pass-through's stage-to-stage wires among them), and three passes put in 5,879 diodes
+(``runs/route_seeded.rst``). Keeping that count in the hundreds needs shorter runs on one layer,
+by buffering long nets at placement, which the flow does not do yet.
 
 
 Known risks
