@@ -41,6 +41,7 @@ Run                    Commit    Stage       WNS (ns)  TNS (ns)  Hold (ns)  Over
 ``p7o0``               ab4340e+  global rt.  -2.723    -89.23    -0.079     3,764     --      --
 ``s1``                 5d9f8f2+  global rt.  -1.521    -62.37    -0.063     4,115     --      --
 ``route_seeded``       7476c12   det. route  -1.341    -43.10    -0.054     3,110     2,260   457,043
+``z1``                 929e7e5+  ECO route   --        --        --         3,110     18,989  --
 =====================  ========  ==========  ========  ========  =========  ========  ======  ===============
 
 Records: ``synthesis_and_taps.rst`` (the first two rows), ``cts_19taps.rst``,
@@ -51,7 +52,8 @@ Records: ``synthesis_and_taps.rst`` (the first two rows), ``cts_19taps.rst``,
 global placement, ``p7o0`` is p7's clock-tree database routed again at the die's grid origin, and
 ``s1`` moves the middle row and the air-time ports), ``route_seeded.rst`` (``route_seeded``, whose
 slacks are on global-route parasitics and whose DRC column is the router's count after eight
-iterations); the placement trials against the overflow of the uncalibrated
+iterations, and ``z1``, the ECO stage on that route without antenna repair, whose DRC column is
+the router's count at 90% of its last iteration); the placement trials against the overflow of the uncalibrated
 model are in ``placement_channels.rst``, with their own table. From ``place_main`` on, global
 routing uses the calibrated supply (``global_route_calibration.rst``), so those overflows are not
 comparable with the rows above them, and the stage repairs nothing at that overflow: the slacks are

@@ -125,8 +125,31 @@ a round and keeps the main route's marker reports, which 7476c12's antenna stage
 Sign-off of the route without antenna repair
 --------------------------------------------
 
-So that the routed database of the current design gets its sign-off figures in this round, trial
-z1 takes this run's build from the detailed route on, with the flow of the head at the time and
-antenna repair left out of the antenna and ECO stages (``antenna_rounds`` set to 0 there, in the
-trial's copy only). It runs ``make signoff`` from the antenna stage: extraction, the ECO stage,
-the final database, the GDS, sign-off, the project's checks and the views.
+So that the routed database of the current design gets its sign-off figures, trial z1 takes this
+run's build from the detailed route on, with the flow of the head at the time and antenna repair
+left out of the antenna and ECO stages (``antenna_rounds`` set to 0 there, in the trial's copy
+only), and runs ``make signoff`` from the antenna stage.
+
+Its first ECO stage stopped on the same pin as the jumper trial (DRT-1231), which commit 929e7e5
+answers by destroying that net's wires and routing again. In the second, repair on the extracted
+parasitics took 56 s and changed 503 cells (69 buffers and 220 resized cells for slew and
+capacitance, then setup and hold repair), and the wires of 1,173 nets were destroyed. The router
+stopped once more on that pin, destroyed the wires of its net (``net6818``, a reset net) and routed
+again. That route started far from the main route's state and did not come back in four
+iterations:
+
+=========  =======
+Iteration  Markers
+=========  =======
+0          41,428
+1          25,402
+2          23,661
+3          20,342
+4          18,989 at 90% of the die
+=========  =======
+
+So the ECO stage as it stands undoes the detailed route: the nets that it reroutes, with the reset
+net, are enough to send the router back to its early iterations, and four are far from enough. The
+ECO needs either far fewer touched nets, the main route's iteration count, or both. Its timing
+after repair, the GDS and sign-off had not come out when this record was written; the trial goes
+on.

@@ -44,8 +44,10 @@ threads, with setup at -1.992 ns at ss before any repair and every `addr0` pin w
 in three repair passes, after which the router restarted from 88,392 markers, so the run was
 stopped there. Commits e89ea0e and 929e7e5 make one repair pass a round, as the router asks, and
 route again around a pin that the router finds no access to (DRT-1231), which stopped the ECO
-stage once. Trial z1 takes the 7476c12 route on to the ECO stage, the GDS and sign-off without
-antenna repair; its figures are not in this README yet.
+stage once. Trial z1 took the 7476c12 route on to the ECO stage without antenna
+repair. Its repair changed 503 cells and its incremental route, with only four iterations, sent
+the router back to 41,428 markers and ended near 19,000, so the ECO stage as it stands undoes the
+route. Its GDS and sign-off had not come out when this README was written.
 
 ## Targets and measured results
 
@@ -71,7 +73,7 @@ slow and fast corners, and are estimates.
 | SRAM read-data register clocked no later than `clk0` | every bank, both corners | met after the clock tree, least margin 0.176 ns at ff (placement parasitics) | 21eb334, `cts_grown` |
 | Clock skew, `clk` | reported | routed, sign-off: 0.567 ns, port skew 0.309 ns (first GDS: 1.33 ns) | 4a29ddd, clean run |
 | Global routing overflow | none | calibrated supply: 3,110 overflowed tracks, 1,658 of them inside banks (3,764 in p7 before the lane seeding, 12,786 before placement by data flow); uncalibrated, as routed in the clean run: 125 gcells | 3da5f48, `f3`; 4a29ddd, clean run |
-| Detailed routing, antennas | clean | 2,260 router markers after eight iterations (29,752 in the clean run); 829 nets over the antenna rule before repair | 7476c12, `route_seeded`; 4a29ddd, clean run |
+| Detailed routing, antennas | clean | 2,260 router markers after eight iterations (29,752 in the clean run); 829 nets over the antenna rule before repair; after the ECO stage's incremental route about 19,000 markers (trial z1) | 7476c12, `route_seeded`; 929e7e5+, `z1`; 4a29ddd, clean run |
 | Static IR drop | 3% per rail | VDD 0.035% (0.623 mV), VSS 0.034% (0.618 mV), supplies ideal at the met5 pins (estimate) | 4a29ddd, clean run |
 | Power | reported | 123.9 mW at tt on the bench's workload (estimate) | 4a29ddd, clean run |
 | DRC, LVS | clean | drc 4,428 markers; lvs 187 shorts, none into the SRAMs' inner met1 | 4a29ddd, clean run |
