@@ -54,22 +54,28 @@ set address_buffer_master sky130_fd_sc_hd__buf_8
 # Routing
 set signal_layers met1-met4
 set clock_layers met1-met4
-# Global routing's cut of each layer's track supply. With no cut, global
-# routing of the clean run's database overflowed in 135 gcells that held 4%
-# of the detailed router's first markers, 67% of them on met1
-# (runs/global_route_calibration.rst). The cuts are derived there.
-set global_route_adjustments {met1 0.5 met2 0.3 met3 0.15 met4 0.2}
+# Global routing's cut of each layer's track supply, from the geometry of
+# a row: on met1 the rails take about 5.6 of a 6.9 um gcell's 18.6 counted
+# tracks (0.3); on met2 the via stacks of the rails and straps and the
+# pins' vias (0.2); met3 and met4 lose the straps and their spacing (0.1).
+# The heavier cuts of the first calibration (0.5, 0.3, 0.15, 0.2), fitted
+# to the detailed router's first-iteration markers, overflowed by 5,132 on
+# run route_buffered's tree, 2,595 of it on nets drawn through banks, where
+# the router left 3,505 markers; these give 366, 53 inside banks
+# (runs/global_route_calibration.rst, trials g0 to g3).
+set global_route_adjustments {met1 0.3 met2 0.2 met3 0.1 met4 0.1}
 set global_route_iterations 10
 # Most overflow from which global routing's stage repairs timing and
 # antennas. Trial r2a left 119, 63 of them in gcells of no capacity at bank
 # 6's pin edge, and repair there took minutes (runs/placement_channels.rst);
 # from 846, repair ran for over 40 minutes (runs/routing.rst).
 set global_route_repair_overflow 400
-# Detailed routing's last iteration, counted from zero. Global routing
-# still overflows by about 3,000 tracks (runs/floorplan_study.rst), and on
-# such routes the router lost about 8% of its markers an iteration from
-# the fourth on (runs/routing.rst), so it stops after eight.
-set detailed_route_iterations 7
+# Detailed routing's last iteration, counted from zero. On routes that
+# overflowed by about 3,000 tracks the router lost about 8% of its markers
+# an iteration from the fourth on (runs/routing.rst); the later iterations
+# work only where markers are left, so with the lighter cuts the router
+# gets two more, ten in all, and stops earlier once it reaches none.
+set detailed_route_iterations 9
 
 # Antennas
 set antenna_diode sky130_fd_sc_hd__diode_2
