@@ -17,10 +17,13 @@ set clock_max_slew 0.18
 set clock_split_buffer sky130_fd_sc_hd__clkbuf_8
 set clock_split_square 80.0
 
-# Leaf balancing at the slow corner
+# Balancing at the slow corner. A buffer on one tree cell's clock input
+# adds less delay than one that drives a leaf net, so the check runs in up
+# to six rounds; in four, trial cb1 left 292 of 6,584 registers early
+# (runs/cts_balance.rst).
 set clock_balance_clock clk
 set clock_leaf_spread 0.35
-set clock_balance_rounds 4
+set clock_balance_rounds 6
 set clock_balance_buffer sky130_fd_sc_hd__clkbuf_8
 
 # Macro clocks. The macro drives its read data after the falling edge and

@@ -158,57 +158,100 @@ if {[llength $nets]} {
   puts "WARNING: clock nets over $clock_max_slew ns at the slow corner: [lmap net $nets {get_full_name $net}]"
 }
 
-# Leaf balancing. The tree builder leaves the leaf nets of clk spread over
-# 0.8 ns at the slow corner, mostly between the small gated trees and the
-# far corners of the register tree, so every leaf net that arrives more
-# than the allowed spread before the latest one gets a buffer at its root,
-# and the check is repeated.
-proc leaf_arrivals {clock} {
-  set registers {}
-  foreach pin [all_registers -clock_pins -edge_triggered -clock $clock] { dict set registers [get_full_name $pin] 1 }
-  set leaves {}
-  set trunks {}
+# Balancing. The tree builder leaves the register clock pins of clk spread
+# over about 0.8 ns at the slow corner, mostly between the small trees
+# behind the clock gates and the far corners of the register tree. Every
+# tree cell whose whole fan-out reaches only registers earlier than the
+# latest one by more than the allowed spread gets a buffer on its clock
+# input, at the highest such cell, and the check is repeated. Delay put in
+# above a clock gate rather than below it moves the gate's own clock pin
+# later with its registers, which the gate's enable check needs: with one
+# buffer on each early leaf net, run route_buffered's tree built 1,156
+# buffers, 773 of them in the first round, and clocked the alignment's
+# descriptor gates 1.8 ns before their registers (runs/cts_balance.rst).
+proc clock_register_arrivals {clock} {
+  set arrivals {}
   foreach pin [all_registers -clock_pins -edge_triggered -clock $clock] {
     set arrival [get_property $pin arrival_max_rise]
     if {$arrival eq "" || $arrival < -1e9 || $arrival > 1e9} continue
-    set net [get_full_name [get_nets -of_objects $pin]]
-    if {[dict exists $trunks $net]} continue
-    if {![dict exists $leaves $net]} {
-      foreach load [get_pins -of_objects [get_nets $net] -filter "direction == input"] {
-        if {![dict exists $registers [get_full_name $load]]} { dict set trunks $net 1 }
-      }
-      if {[dict exists $trunks $net]} continue
-    }
-    if {![dict exists $leaves $net] || $arrival < [dict get $leaves $net]} { dict set leaves $net $arrival }
+    dict set arrivals [get_full_name $pin] $arrival
   }
-  return $leaves
+  return $arrivals
+}
+# Names of the clock input and output pins of a tree cell (buffer, inverter
+# or clock gate), or nothing for any other cell
+proc clock_tree_cell_pins {cell} {
+  set name [get_full_name $cell]
+  set master [get_property $cell ref_name]
+  if {[regexp {__(clk)?(buf|inv)_} $master]} {
+    set output [expr {[regexp {inv} $master] ? "Y" : "X"}]
+    return [list $name/A $name/$output]
+  }
+  if {[regexp {__s?dlclkp_} $master]} { return [list $name/CLK $name/GCLK] }
+  return {}
+}
+# Whether every load below a net (by name) is a register clock pin earlier
+# than the threshold; memoized in the array early_memo
+proc clock_net_early {net threshold arrivals} {
+  global early_memo
+  if {[info exists early_memo($net)]} { return $early_memo($net) }
+  set early 1
+  foreach load [get_pins -of_objects [get_nets $net] -filter "direction == input"] {
+    set load_name [get_full_name $load]
+    if {[dict exists $arrivals $load_name]} {
+      if {[dict get $arrivals $load_name] >= $threshold} { set early 0; break }
+      continue
+    }
+    set pins [clock_tree_cell_pins [get_cells -of_objects $load]]
+    if {[llength $pins] == 0 || [lindex $pins 0] ne $load_name} { set early 0; break }
+    set output [get_nets -quiet -of_objects [get_pins [lindex $pins 1]]]
+    if {$output eq "" || ![clock_net_early [get_full_name $output] $threshold $arrivals]} { set early 0; break }
+  }
+  set early_memo($net) $early
+  return $early
+}
+# Clock input pins of the tree cells below a net whose fan-out is wholly
+# early while the net's is not: the highest points at which a buffer
+# delays only early registers
+proc clock_early_inputs {net threshold arrivals} {
+  set inputs {}
+  foreach load [get_pins -of_objects [get_nets $net] -filter "direction == input"] {
+    set pins [clock_tree_cell_pins [get_cells -of_objects $load]]
+    if {[llength $pins] == 0 || [lindex $pins 0] ne [get_full_name $load]} continue
+    set output [get_nets -quiet -of_objects [get_pins [lindex $pins 1]]]
+    if {$output eq ""} continue
+    set output [get_full_name $output]
+    if {[clock_net_early $output $threshold $arrivals]} {
+      lappend inputs [lindex $pins 0]
+    } else {
+      lappend inputs {*}[clock_early_inputs $output $threshold $arrivals]
+    }
+  }
+  return $inputs
 }
 set balanced 0
+# The clock's source: the port that carries the clock's name
+set clock_balance_root [[[$block findBTerm $clock_balance_clock] getNet] getName]
 for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
-  set leaves [leaf_arrivals $clock_balance_clock]
-  set latest [tcl::mathfunc::max {*}[dict values $leaves]]
-  set early [dict keys [dict filter $leaves script {net arrival} {expr {$arrival < $latest - $clock_leaf_spread}}]]
-  puts [format "balance round %d: latest leaf %.3f ns, %d of %d leaf nets earlier than %.3f ns" \
-    $round $latest [llength $early] [dict size $leaves] [expr {$latest - $clock_leaf_spread}]]
-  if {[llength $early] == 0} break
-  foreach net $early {
-    set loads [get_pins -of_objects [get_nets $net] -filter "direction == input"]
-    set xs {}
-    set ys {}
-    foreach load $loads {
-      lassign [[sta::sta_to_db_inst [get_cells -of_objects $load]] getLocation] x y
-      lappend xs $x
-      lappend ys $y
-    }
-    set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $dbu}]
-    set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $dbu}]
+  set arrivals [clock_register_arrivals $clock_balance_clock]
+  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+  set threshold [expr {$latest - $clock_leaf_spread}]
+  array unset early_memo
+  set inputs [clock_early_inputs $clock_balance_root $threshold $arrivals]
+  set early [llength [lmap arrival [dict values $arrivals] {expr {$arrival < $threshold ? 1 : [continue]}}]]
+  puts [format "balance round %d: latest register %.3f ns, %d of %d registers earlier than %.3f ns, under %d tree cells" \
+    $round $latest $early [dict size $arrivals] $threshold [llength $inputs]]
+  if {[llength $inputs] == 0} break
+  foreach input $inputs {
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects [get_pins $input]]] getLocation] x y
     incr balanced
-    insert_buffer -buffer_cell $clock_balance_buffer -load_pins $loads -location [list $x $y] \
+    insert_buffer -buffer_cell $clock_balance_buffer -load_pins [get_pins $input] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
       -buffer_name clock_balance_$balanced -net_name clock_balance_$balanced
   }
   estimate_parasitics -placement
 }
-puts "$balanced leaf balancing buffers"
+puts "$balanced balancing buffers"
 
 # Macro clocks, each from the leaf net of its bank's latest read-data
 # register through a buffer beside that register
