@@ -282,9 +282,14 @@ signal, and it is what crosses the macros to their met4 supply pins, each macro 
 Global routing supply
 ~~~~~~~~~~~~~~~~~~~~~
 
-Global routing cuts each layer's supply (0.5 on met1, 0.3 on met2, 0.15 on met3 and 0.2 on met4)
-by what the detailed router found, as derived in ``runs/global_route_calibration.rst``. Most of
-met1 in a row goes to the rails and to the pins' access, which the global router does not see.
+Global routing cuts each layer's supply by 0.3 on met1, 0.2 on met2 and 0.1 on met3 and met4,
+from a row's geometry: on met1 the rails take about 5.6 of the 18.6 tracks that the router counts in
+a 6.9 um gcell; on met2 the via stacks of the rails and straps and the pins' vias take about a
+fifth; met3 and met4 lose the straps and their spacing. A first set (0.5, 0.3, 0.15 and 0.2),
+fitted to the detailed router's first-iteration markers, also charged met1 for the pins' access.
+Under it global routing overflowed by about 5,100 and drew nets through the banks, where the
+detailed router can never finish them; under the row's cuts it overflows by 366, 53 of that inside
+banks (``runs/global_route_calibration.rst``, trials g0 to g3).
 
 The gcells are 6.9 um squares from the die's origin, and the banks' top edges sit 0.8 um above a
 multiple of 6.9. The port-0 pins reach 1.06 um into the macro, so the gcell edges at y = 434.7 and
@@ -314,9 +319,11 @@ Clock tree
 ----------
 
 The tree builder's leaves of ``clk`` spread over about 0.8 ns at the slow corner, between the small
-trees behind the clock gates and the far corners of the register tree. After the tree, every leaf
-net that arrives more than 0.35 ns before the latest gets one more buffer at its root, in up to four
-rounds. Each bank's ``clk0`` is then hung on the leaf net of its latest read-data register through
+trees behind the clock gates and the far corners of the register tree. After the tree, the highest
+tree cells (buffers, inverters, clock gates) whose registers all arrive more than 0.35 ns before the
+latest register get a buffer on their clock input, in up to six rounds. A gate's delay so goes in
+above it, and its own clock pin, which its enable's check uses, moves later with its registers
+(``runs/cts_balance.rst``, trial cb1). Each bank's ``clk0`` is then hung on the leaf net of its latest read-data register through
 two buffers, one beside the register and one beside the pin.
 
 Sign-off holds every clock pin to 150 ps at the typical corner, and a routed leaf net is longer

@@ -130,3 +130,34 @@ markers, 297 of them on met1, nearly all on the crossbar's own nets, although it
 44% of that bin. The crossbar is dense in wires rather than in cells, since each bank's read data
 goes to the multiplexers of all four streams, and the padding did not remove it.
 
+
+Third calibration point: cuts from a row's geometry (trials g0 to g3)
+---------------------------------------------------------------------
+
+The cuts above were fitted to the detailed router's first-iteration markers, which its later
+iterations remove. On run ``route_buffered`` (``route_buffered.rst``) they overflowed by 5,094,
+half of it on nets that the global router drew straight through banks, and the detailed router
+left 3,505 of its 5,814 markers inside banks 7, 3, 5 and 6, where no iteration can move a net out
+of its guide. Trials g0 to g3 routed that run's clock-tree database (``4_cts.odb``) globally again
+with four sets of cuts, at 3 threads each, with no repair (script outside the repository: the
+stage's ``global_route`` call with its 10 congestion iterations, then ``write_guides``), and
+``scripts/congestion_map.tcl`` counted the overflow inside and outside the banks:
+
+=====  ========================  ========  =============  =======  ====  =======
+Trial  Cuts on met1 to met4      Overflow  Inside banks   Outside  Wire  Time
+                                                                   (m)   (s)
+=====  ========================  ========  =============  =======  ====  =======
+g0     0.5, 0.3, 0.15, 0.2       5,132     2,595          2,537    4.02  623
+g1     0.3, 0.2, 0.1, 0.1        366       53             313      3.79  524
+g2     0.2, 0.1, 0.05, 0.05      159       9              150      3.70  501
+g3     none                      57        0              57       3.58  493
+=====  ========================  ========  =============  =======  ====  =======
+
+g0 repeats the run's own global route (5,094 there, after the run's repair and incremental route).
+Each step of the cuts moves nets out of the banks and shortens the wire. The flow now takes g1's
+cuts (commit d354a89), which follow from a row rather than from a fit: on met1 the rails take
+about 5.6 of the 18.6 tracks that the router counts in a 6.9 um gcell, 0.3; on met2 the rails'
+and straps' via stacks and the pins' vias take about a fifth; met3 and met4 lose the straps and
+their spacing. The pins' access on met1, which the first fit added to the rails, is left to the
+detailed router, whose first iteration it costs. Whether the detailed router ends with fewer
+markers on g1's guides than on g0's is what run ``route_light`` measures (``route_light.rst``).
