@@ -79,8 +79,13 @@ if {$overflow > 0} {
 estimate_parasitics -global_routing
 puts "before repair on global routes\n[slack_lines]"
 set start [clock seconds]
+# The wire-length limit stays with placement: on run route_light, whose
+# global routes overflowed by 337, repair_design with the limit on the
+# routed lengths put 1,880 buffers on 1,564 nets (1,512 long wires),
+# legalization then moved cells up to 330.7 um, and setup at ss, -0.094 ns
+# after repair, was -1.555 ns after the incremental route.
 if {$overflow <= $global_route_repair_overflow} {
-  repair_design -max_wire_length $max_wire_length
+  repair_design
 } else {
   puts "WARNING: no slew and capacitance repair on global routes with an overflow of $overflow"
 }
@@ -96,6 +101,20 @@ global_route -end_incremental -congestion_iterations $global_route_iterations -a
   -congestion_report_file $report_dir/5_1_congestion_repair.rpt
 puts "incremental global route took [expr {[clock seconds] - $start}] s"
 
+# A second setup repair on the new routes, by sizing and pin swaps alone,
+# so that legalization moves few cells
+estimate_parasitics -global_routing
+puts "after the incremental route\n[slack_lines]"
+if {[sta::worst_slack -max -scene slow] < 0} {
+  set start [clock seconds]
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering -skip_gate_cloning
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_iterations $global_route_iterations -allow_congestion \
+    -congestion_report_file $report_dir/5_1_congestion_sizing.rpt
+  puts "second setup repair and incremental route took [expr {[clock seconds] - $start}] s"
+}
+
 # Antennas on the global routes, by jumpers alone, whatever the overflow:
 # diodes wait for the detailed routes (flow/lib/antennas.tcl), where the
 # layers are known. On the 7476c12 placement one pass took 127 s, put 289
@@ -110,6 +129,27 @@ foreach net [$block getNets] {
 set start [clock seconds]
 repair_antennas $antenna_diode -jumper_only -iterations 1 -allow_congestion
 puts "repair_antennas took [expr {[clock seconds] - $start}] s"
+
+# Diodes on the nets that the jumpers left over the rule, so that the
+# detailed route takes them in its one pass: each repair after it costs an
+# incremental route of the whole die, which on a route with thousands of
+# markers left did not come back (runs/route_seeded.rst, trials a1, a2).
+# The kit's repair puts each diode beside its pin without the padding of
+# its neighbours, so the cells are legalized after it and the moved nets
+# routed again (trial d1 left 46 padding misses without that; trial d2
+# put 403 diodes on 315 nets and moved no cell more than 12.8 um).
+set start [clock seconds]
+repair_antennas $antenna_diode -diode_only -iterations 1 -allow_congestion
+global_route -start_incremental
+placement_padding
+detailed_placement
+global_route -end_incremental -congestion_iterations $global_route_iterations -allow_congestion \
+  -congestion_report_file $report_dir/5_1_congestion_diodes.rpt
+set diodes 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $antenna_diode} { incr diodes }
+}
+puts "$diodes diodes on the global routes, with legalization and incremental route, in [expr {[clock seconds] - $start}] s"
 
 # Timing on global routes, functional mode
 estimate_parasitics -global_routing
