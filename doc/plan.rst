@@ -348,13 +348,17 @@ Three measures follow from that, in this order:
   of the current design, 297 of the 1,019 pins over the rule sat on such joined wires, up to 30
   times over, where no diode serves (``runs/route_seeded.rst``). The buffers do not count towards
   the starting utilization (Floorplan).
-- Global routing repairs by jumpers alone, one pass, whatever its overflow: a jumper lifts the
+- Global routing repairs by jumpers first, one pass, whatever its overflow: a jumper lifts the
   last stretch into a gate to the layer above, so that the gate no longer sees the long lower wire
-  before the driver is joined.
+  before the driver is joined. The nets still over the rule then get the kit's diodes, one pass,
+  and the cells are legalized with the placement's padding and the moved nets routed again, so
+  that the detailed route takes the diodes in its one pass (trial d2: 403 diodes on 315 nets,
+  no cell moved more than 12.8 um; ``runs/route_light.rst``).
 - After detailed routing, each pin still over the rule gets one diode beside it
   (``insert_diodes``, ``flow/lib/reroute.tcl``), legalized with every other cell locked; the wires
   of those nets are destroyed and routed again incrementally (four iterations), in up to two
-  rounds, and a pin gets no second diode. One diode lifts a pin from 400 to about 2,770. The kit's
+  rounds, and a pin gets no second diode, on a route with at most 500 markers left
+  (``incremental_route_marker_limit``). One diode lifts a pin from 400 to about 2,770. The kit's
   own repair puts several diodes at a pin and moves neighbours to legalize them: on the clean run,
   with a ratio margin of 30 on the global routes, it put 12,777 diodes into the design, 23% of its
   cells, and the slowest nets at the slow corner were those with diodes on them; on the first

@@ -47,6 +47,11 @@ Run                    Commit    Stage       WNS (ns)  TNS (ns)  Hold (ns)  Over
 ``a2``                 bcdace0+  antennas    --        --        --         3,110     25,522  --
 ``route_buffered``     bcdace0   det. route  -1.653    -29.12    -0.027     5,094     5,814   498,253
 ``d1``                 bcdace0+  global rt.  -0.613    -6.16     -0.067     5,094     --      --
+``g0``                 58400e8+  global rt.  --        --        --         5,132     --      --
+``g1``                 58400e8+  global rt.  --        --        --         366       --      --
+``g2``                 58400e8+  global rt.  --        --        --         159       --      --
+``g3``                 58400e8+  global rt.  --        --        --         57        --      --
+``cb1``                58400e8+  clock tree  +0.116    0         +0.041     --        --      --
 =====================  ========  ==========  ========  ========  =========  ========  ======  ===============
 
 Records: ``synthesis_and_taps.rst`` (the first two rows), ``cts_19taps.rst``,
@@ -64,7 +69,11 @@ the nets' wires destroyed (DRC column at 60% of the first iteration) and kept (a
 iteration)), ``route_buffered.rst`` (``route_buffered``: wire-length buffers at placement and repair
 on the global routes; slacks on the extracted detailed route, hold at ff; the DRC column is the
 router's count after eight iterations, and the cell area is placement's; ``d1``, diodes on its
-global routes, stopped by the stage's placement check); the placement trials against the overflow of the uncalibrated
+global routes, stopped by the stage's placement check); ``global_route_calibration.rst`` (``g0``
+to ``g3``: the clock-tree database of ``route_buffered`` routed globally again under four sets of
+cuts, without repair; the flow takes ``g1``'s from commit d354a89), ``cts_balance.rst`` (``cb1``:
+balancing at the highest early tree cell, four rounds, on ``route_buffered``'s placement; slacks
+after the stage's repair, placement parasitics); the placement trials against the overflow of the uncalibrated
 model are in ``placement_channels.rst``, with their own table. From ``place_main`` on, global
 routing uses the calibrated supply (``global_route_calibration.rst``), so those overflows are not
 comparable with the rows above them, and the stage repairs nothing at that overflow: the slacks are
