@@ -52,6 +52,9 @@ Run                    Commit    Stage       WNS (ns)  TNS (ns)  Hold (ns)  Over
 ``g2``                 58400e8+  global rt.  --        --        --         159       --      --
 ``g3``                 58400e8+  global rt.  --        --        --         57        --      --
 ``cb1``                58400e8+  clock tree  +0.116    0         +0.041     --        --      --
+``route_light``        ecd23c8   det. route  -2.406    -44.20    +0.018     337       3,699   498,253
+``d2``                 ecd23c8+  global rt.  -0.332    -1.17     +0.006     337       --      --
+``route_diodes``       1881641   det. route  -1.159    -14.23    +0.027     337       2,411   498,253
 =====================  ========  ==========  ========  ========  =========  ========  ======  ===============
 
 Records: ``synthesis_and_taps.rst`` (the first two rows), ``cts_19taps.rst``,
@@ -73,7 +76,11 @@ global routes, stopped by the stage's placement check); ``global_route_calibrati
 to ``g3``: the clock-tree database of ``route_buffered`` routed globally again under four sets of
 cuts, without repair; the flow takes ``g1``'s from commit d354a89), ``cts_balance.rst`` (``cb1``:
 balancing at the highest early tree cell, four rounds, on ``route_buffered``'s placement; slacks
-after the stage's repair, placement parasitics); the placement trials against the overflow of the uncalibrated
+after the stage's repair, placement parasitics); ``route_light.rst`` (``route_light`` and
+``route_diodes``, the row's cuts and the new balancing, the second with diodes on the global routes;
+slacks from the flow's final report on extracted parasitics, hold the worse of ss and ff, DRC the
+router's count after ten iterations, cell area placement's; ``d2``, that global-route stage on
+``route_light``'s tree, slacks on global-route parasitics); the placement trials against the overflow of the uncalibrated
 model are in ``placement_channels.rst``, with their own table. From ``place_main`` on, global
 routing uses the calibrated supply (``global_route_calibration.rst``), so those overflows are not
 comparable with the rows above them, and the stage repairs nothing at that overflow: the slacks are

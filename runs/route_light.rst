@@ -49,7 +49,8 @@ antenna nets, router's estimate           514, 216 jumpers on      529, 226 jump
 diodes                                    --                       403 on 315 nets, 37 s
 setup at ss after the stage (ns)          -1.555, TNS -12.94       -0.332, TNS -1.17
 hold at ss / ff after the stage (ns)      +0.052 / -0.050          +0.097 / +0.006
-stage time (s)                            1,216                    about 1,000
+stage time (s)                            1,216                    630 (``route_diodes``, 7
+                                                                   threads)
 ========================================  =======================  =======================
 
 The first global route of both drew the worst path at -5.324 ns through one net of 0.394 pF
@@ -63,3 +64,67 @@ the sizing pass after the incremental route took the stage to -0.332 ns.
 The remaining overflow lies in the gcell rows along the banks' pin edges, the top edge of the
 middle row's west bank and the top edges of the bottom row (39 tracks inside banks, 298 outside,
 ``scripts/congestion_map.tcl`` on ``route_light``'s report).
+
+Where the detailed router's markers lie
+---------------------------------------
+
+After the sixth iteration of ``route_light`` (5,403 markers: met1 3,523, met2 1,595, met3 229,
+met4 40), 4,204 lay in two 200 um squares, x = 600 to 1,000 um and y = 400 to 600 um, and within
+them in a box of 160 x 140 um at the crossing of the west vertical channel with the lower
+channel (x = 700 to 860 um, y = 420 to 560 um), with up to 306 markers in one 20 um square (met1
+shorts 1,947, met2 shorts 990, met1 spacing 641, met2 spacing 391 in the two squares). After its
+eighth and last iteration ``route_buffered`` had 1,298 and 1,051 markers in those squares, and
+1,250 more in bank 7's square (x = 1,600 to 1,800 um, y = 400 to 600 um), where this route had
+323 after its sixth: the nets that the heavier cuts drew through banks are gone, and the met3 and
+met4 markers, 2,453 at the end of ``route_buffered``, were 269.
+
+The crossing is packed. The global-route database of ``route_light`` holds 15,671 um2 of cells in
+that box, about 81% of the 19,400 um2 that the banks' halos leave free there: 719 cells of
+``u_align`` (8,493 um2), 258 of ``u_ingress`` (2,462 um2), 174 of ``u_pass`` (1,710 um2), and
+clock, repair and wire-length buffers. The plan places the alignment in the centre slot; the
+placer pulled it to the west crossing, between the ingress registers at the lower channel's west
+end and the banks. No density limit holds the crossings, only the channel arms beside the middle
+row's banks and the west channel beside the top and bottom rows (plan, Global routing supply).
+
+``route_light``: detailed route and after
+-----------------------------------------
+
+Ten iterations, 9,132 s at 8 threads (the tenth alone about 30 minutes):
+
+=========  ===================  ======================  ======================
+Iteration  ``route_light``      ``route_diodes``        ``route_buffered``
+=========  ===================  ======================  ======================
+0          47,721               45,929                  52,123
+1          33,567               31,065                  26,012
+2          31,930               29,301                  23,298
+3          13,006               11,987                  11,804
+4          8,133                6,782                   8,258
+5          6,199                5,091                   6,990
+6          5,403                4,008                   6,184
+7          4,696                3,272                   5,814 (last)
+8          4,301                3,039                   --
+9          3,699                2,411                   --
+=========  ===================  ======================  ======================
+
+``route_light`` ended with 3,699 markers (met1 2,547, met2 1,042, met3 83, met4 20), 3,255 of
+them in the two squares of the west crossing and 143 in bank 7's square. With more than 500 left,
+the antenna stage (372 nets over the rule) and the ECO stage repaired nothing, by design. The
+flow's final report (extracted, ``func``): setup -2.406 ns at ss (TNS -44.20 ns), the same lane 1
+multiplier 4 path as on the global routes, +4.392 ns at ff; hold +0.200 ns at ss and +0.018 ns at
+ff. The alignment's descriptor gates are no longer among the worst paths. Stage times: antennas
+15 s, extraction 113 s, ECO 66 s, final 139 s, GDS 12 s. The run was stopped when its sign-off
+had started, so that ``route_diodes`` and CI had the cores; it has no sign-off.
+
+``route_diodes``: detailed route and after
+------------------------------------------
+
+Global routing at 7 threads came out as trial d2's at 6, figure for figure (the table above), in
+630 s. The detailed route took ten iterations, 7,584 s at 7 threads, and ended with 2,411 markers
+(met1 1,606, met2 726, met3 59, met4 12), 1,853 of them in the west crossing's two squares and 219
+in bank 7's square. The routing summary: overflow 337, 2,411 markers, 181 nets over the antenna
+rule with the 403 diodes of the global-route stage in place (415 on ``route_buffered``, 372 on
+``route_light``), no unrouted net. With more than 500 markers left the antenna and ECO stages
+repaired nothing. The flow's final report (extracted, ``func``): setup -1.159 ns at ss (TNS
+-14.23 ns), the worst endpoints in lane 1's multipliers 3 and 4, +4.896 ns at ff; hold +0.224 ns
+at ss and +0.027 ns at ff. Stage times: antennas 16 s, extraction 98 s, ECO 63 s, final 130 s,
+GDS 11 s.
