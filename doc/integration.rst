@@ -13,6 +13,12 @@ is named; figures of the clean run (commit 4a29ddd, ``runs/signoff.rst``) are na
 they were not measured again. Detailed routing left 5,814 router markers, so the hand-off views
 carry the parasitics and timing of an unfinished route. The open items are listed at the end.
 
+These notes and the views of release 1.0 are those of run ``route_buffered``. A later run,
+``route_diodes`` (commit 1881641, ``runs/route_light.rst``), routed the same placement with 2,411
+markers left and has since passed hold, the clock-pin slew and the port skew at tt and ff; its
+figures are in the README's table and in ``signoff/pending``. The notes below were not brought
+to it.
+
 
 Clocks
 ------

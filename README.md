@@ -10,35 +10,37 @@ IHP SG13G2, cycle-identical to it at 75 MHz. IHP is synthesized only, as the ref
 
 ![Routed fhb on sky130hd: eight SRAM banks in a 3 x 3 grid, logic in the centre and the channels](runs/fhb_layout.png)
 
-The picture is the final database of run `route_buffered` (`make signoff` on a clean clone of
-commit bcdace0, `runs/route_buffered.rst`), drawn by `make layout-picture
-LAYOUT_PICTURE_DB=build/fhb/final.odb`: detailed routing left 5,814 router markers, so it is not
-clean.
+The picture is the final database of run `route_diodes` (`make signoff THREADS=7` on a clean clone
+of commit 1881641, `runs/route_light.rst`), drawn by `runs/layout_picture.tcl` on its
+`build/fhb/final.odb`: detailed routing left 2,411 router markers, so it is not clean.
 
 **Status: not signed off.** The RTL was frozen at commit 09cf403 and changed once after that: each
 half-band lane keeps a registered copy of the coefficients (commit ec49e60, design review L1), so
 that the coefficient nets no longer cross the centre slot to all ten multipliers. The bench, the
 bench on the IHP netlist, coverage, mutants and both port checks pass on it.
 
-The run of record is `route_buffered`: `make signoff` on a clean clone, at 8 threads, with the flow
-of commit bcdace0. Placement buffers every wire longer than 250 um, the antenna rule's length on
-one layer, and global routing repairs setup and hold and puts in jumpers whatever its overflow.
-Global routing overflowed by 5,094 tracks, detailed routing left 5,814 markers after eight
-iterations, and with that many left the antenna and ECO stages repaired nothing. Its sign-off
-read SIGNOFF FAIL: 21 checks passed, and routing, drc, lvs, slack, clocks and record failed against
-a pending list that still held the clean run's figures, with antenna and electrical open. With the
-pending list (`signoff/pending`) brought to this run's figures, `make signoff` at commit f87f782
-on the same databases reads SIGNOFF OPEN, and that commit is release 1.0 (below).
+The run of record is `route_diodes`: `make signoff THREADS=7` on a clean clone of commit 1881641,
+with the placement and clock tree of run `route_light` (commit ecd23c8) taken from their stamps.
+Against the earlier run of record `route_buffered` (commit bcdace0, release 1.0), three changes:
+global routing cuts the supply from a row's geometry (0.3, 0.2, 0.1, 0.1 on met1 to met4) rather
+than from the first-iteration fit, which had drawn nets through the banks; the clock tree's delay
+buffers go on the highest tree cell whose registers are all early, above the clock gates, 471 of
+them in place of 1,156; and the global-route stage repairs slew without the wire-length limit,
+sizes once more after its incremental route, and puts diodes on the nets that its jumpers leave
+(403 diodes, legalized before the detailed route). Global routing overflowed by 337 tracks (5,094),
+detailed routing left 2,411 markers after ten iterations (5,814 after eight), and the antenna and
+ECO stages, which repair only a route with at most 500 markers left, repaired nothing.
 
-Against the route of commit 7476c12 (`runs/route_seeded.rst`), the wire-length buffers halved the
-antenna nets (829 to 415) and setup repair on the global routes took setup at ss from -1.992 ns to
--1.653 ns on the routed database, but the 4,789 buffers raised the overflow from 3,110 to 5,094
-and the router's markers from 2,260 to 5,814. On that route, a repair of hundreds of nets after the
-detailed route, by the kit's diodes, by one diode a pin or by the ECO stage, sent the router back
-to tens of thousands of markers that four iterations could not bring down (trials a1, a2, z1).
-Repairs therefore belong before the detailed route, and routability is still the first open
-class: no placement has reached zero global-routing overflow under the calibrated supply (best
-3,110, trial f3 and the 7476c12 route; `runs/floorplan_study.rst`).
+Its sign-off read SIGNOFF FAIL against the pending list of `route_buffered`: hold, the clock-pin
+slew at tt, port skew at tt and the wires that touched the macros' inner met1 now pass, so their
+rows had nothing left under them, and the record check found setup, wire length and the excepted
+endpoints moved. With the pending list brought to this run (`signoff/pending`, commit 0e4564d),
+`signoff run signoff/fhb.toml --record` on the same databases reads the verdict given in the
+table below. Open: routing (615 shorts), antennas (181 nets), drc (499 markers), lvs (85 shorts),
+setup at ss (-1.159 ns, lane 1's multipliers), port skew at ss (0.705 ns against 0.5), slew and
+capacitance. 1,853 of the 2,411 markers lie at one crossing, the west vertical channel's with the
+lower channel, which placement packs to about 81% with the alignment, the ingress and the
+pass-through; no density limit holds the crossings yet (`runs/route_light.rst`).
 
 ## Release 1.0
 
@@ -55,43 +57,43 @@ are `doc/integration.rst`.
 ## Targets and measured results
 
 Figures that pass through a macro rest on the SRAM's typical-only model, derated by 10% at the
-slow and fast corners, and are estimates. "route_buffered" is the run of record, on commit bcdace0.
+slow and fast corners, and are estimates. "route_diodes" is the run of record, on commit 1881641; rows not yet measured on it name their own run.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Core clock | 75 MHz, ss 1.60 V 100 C | routed, sign-off: -1.653 ns at ss in `func` (69 endpoints, TNS -29.12 ns; the worst four at alignment descriptor gates, whose clock pins the tree reaches 2.45 ns before the launching register's), +3.642 at tt, +4.686 at ff; `shift` +2.497, +8.059, +10.083 (estimates) | bcdace0, `route_buffered` |
-| Hold | met at ss and ff | routed, sign-off: +0.064 ns at ss, -0.044 at tt (6 endpoints), -0.061 at ff (15 endpoints, the worst `fh_data[39]` to its ingress register), the same in `shift` (estimate) | bcdace0, `route_buffered` |
-| Cells | about 37,000 | 37,281 cells at synthesis by sign-off's count (37,289 by `make synth`); 46,313 placed after the wire-length, repair and hold buffers and the clock tree | bcdace0, `route_buffered`; 0eded3c, `make synth` (`runs/ihp_reference.rst`) |
+| Core clock | 75 MHz, ss 1.60 V 100 C | routed, sign-off: -1.159 ns at ss in `func` (46 endpoints, TNS -14.22 ns, all in lane 1's multipliers 3 and 4), +4.202 at tt, +4.896 at ff; `shift` +2.618, +8.116, +10.130 (estimates); the descriptor-gate paths of `route_buffered` (-1.653 ns) are no longer among the worst | 1881641, `route_diodes` |
+| Hold | met at ss and ff | routed, sign-off: +0.224 ns at ss, +0.108 at tt, +0.027 at ff in `func`; +0.204, +0.073, +0.027 in `shift` (estimate) | 1881641, `route_diodes` |
+| Cells | about 37,000 | 37,281 cells at synthesis by sign-off's count (37,289 by `make synth`); 46,035 placed after the wire-length, repair and hold buffers, the clock tree and 403 diodes | 1881641, `route_diodes`; 0eded3c, `make synth` (`runs/ihp_reference.rst`) |
 | Half-band length | 19 to 31 taps | 19 | 09cf403 |
-| Utilization at placement | 46% | 45.7% without the 4,596 wire-length buffers (51,093 um2), 50.9% with them (498,253 um2 of cells and taps) | bcdace0, `route_buffered`; CI `make check-floorplan` |
-| Core and die | 1.6:1, die at most 3,500,000 um2 | core 2328.5 x 1455.2 um, die 2353.4 x 1482.4 um (3,488,621 um2) | bcdace0, `route_buffered` |
-| `addr0` slew | 40 ps | routed: worst 39.1 ps at ss, none of 72 over (estimate; `build/fhb/reports/6_final_addr0_slew.rpt`) | bcdace0, `route_buffered` |
-| Ingress throughput | 256 cycles a symbol | `bench_ingress_cycles` 256 | bcdace0, `route_buffered` (signoff bench) |
-| Underruns | 0 | `bench_underruns` 0 | bcdace0, `route_buffered` (signoff bench) |
-| Release to first DUC sample | 16 cycles at most | `bench_release_cycles` 15 | bcdace0, `route_buffered` (signoff bench) |
-| Coverage | 90% of lines and branches | 100% and 100% | bcdace0, `route_buffered` (signoff coverage) |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30 (93.3%), 20 of 20; the two survivors in `doc/verification.rst` | bcdace0, `route_buffered` (signoff mutants) |
+| Utilization at placement | 46% | 45.7% without the 4,596 wire-length buffers (51,093 um2), 50.9% with them (498,253 um2 of cells and taps); the same placement in every run since | bcdace0, `route_buffered` (placement unchanged in `route_light` and `route_diodes`); CI `make check-floorplan` |
+| Core and die | 1.6:1, die at most 3,500,000 um2 | core 2328.5 x 1455.2 um, die 2353.4 x 1482.4 um (3,488,621 um2) | 1881641, `route_diodes` |
+| `addr0` slew | 40 ps | routed: worst 39.7 ps at ss, none of 72 over (estimate; `build/fhb/reports/6_final_addr0_slew.rpt`) | 1881641, `route_diodes` |
+| Ingress throughput | 256 cycles a symbol | `bench_ingress_cycles` 256 | 1881641, `route_diodes` (signoff bench) |
+| Underruns | 0 | `bench_underruns` 0 | 1881641, `route_diodes` (signoff bench) |
+| Release to first DUC sample | 16 cycles at most | `bench_release_cycles` 15 | 1881641, `route_diodes` (signoff bench) |
+| Coverage | 90% of lines and branches | 100% and 100% | 1881641, `route_diodes` (signoff coverage) |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30 (93.3%), 20 of 20; the two survivors in `doc/verification.rst` | 1881641, `route_diodes` (signoff mutants) |
 | Flop counts, IHP against sky130 | equal outside the wrappers | 6,397 and 6,397, equal in every module, no foreign cell in either netlist; its test passes on a netlist with a foreign cell | bcdace0, `route_buffered` and f87f782, `make signoff` (`make check-port check-port-test`); f87f782, CI |
 | Bench on the IHP netlist | passes | all eight runs pass (kit cell models, Verilator), 353 s at 8 threads; its test fails on a broken netlist | bcdace0, `route_buffered` (`make check-gatesim-ihp`) |
-| SRAM read-data register clocked no later than `clk0` | every bank, both corners | met on the routed database, least margin 0.098 ns at ff (bank 3), 0.279 ns at ss (estimate: the macro holds `dout0` as its typical model says) | bcdace0, `route_buffered` (`build/fhb/reports/6_final_clock.rpt`) |
-| Clock skew, `clk` | reported | routed, sign-off: 1.756 ns within the block, insertion 4.60 ns at ss; port skew 1.088 ns at ss and 0.626 at tt against 0.5 (0.387 at ff) | bcdace0, `route_buffered` |
-| Global routing overflow | none | calibrated supply: 5,094 overflowed tracks with the wire-length buffers, 2,518 of them inside banks; best 3,110 without them (trial f3, route of 7476c12) | bcdace0, `route_buffered`; 3da5f48, f3 |
-| Detailed routing, antennas | clean | 5,814 router markers after eight iterations (4,378 shorts); sign-off: 932 shorts between nets, 415 antenna nets (829 on the 7476c12 route) | bcdace0, `route_buffered` |
+| SRAM read-data register clocked no later than `clk0` | every bank, both corners | met on the routed database, least margin 0.129 ns at ff (bank 2), 0.304 ns at ss (estimate: the macro holds `dout0` as its typical model says) | 1881641, `route_diodes` (`build/fhb/reports/6_final_clock.rpt`) |
+| Clock skew, `clk` | reported | routed: 1.116 ns within the block, insertion 4.007 ns at ss (mean, 4.60 on `route_buffered`); port skew, sign-off: 0.705 ns at ss against 0.5, met at tt and ff | 1881641, `route_diodes` |
+| Global routing overflow | none | 337 tracks under the row's cuts, in the gcell rows along the banks' pin edges, 39 inside banks; 5,094 under the first calibration's cuts (`route_buffered`) | 1881641, `route_diodes`; bcdace0, `route_buffered` |
+| Detailed routing, antennas | clean | 2,411 router markers after ten iterations, 1,853 at the west crossing; sign-off: 615 shorts between nets, 181 antenna nets with 403 diodes in place (415 on `route_buffered`) | 1881641, `route_diodes` |
 | Static IR drop | 3% per rail | VDD 0.060% (1.08 mV), VSS 0.080% (1.44 mV), supplies ideal at the met5 pins (estimate) | bcdace0, `route_buffered` |
-| Power | reported | 119.8 mW at tt on the bench's workload (estimate) | bcdace0, `route_buffered` |
-| DRC, LVS | clean | drc 1,496 markers (m1.2 614, m2.2 345, m3.2 184, m4.2 127); lvs 53 shorts and 3,702 places where a wire touches a macro's inner met1 | bcdace0, `route_buffered` |
-| Netlist checks on the routed database | pass | gatesim, equiv, rtl, crossings, structure pass | bcdace0, `route_buffered` |
-| Clock-pin slew at tt | 150 ps | 157.6 ps, 198 of 6,661 pins over (203.4 ps and 1,095 pins on the clean run) | bcdace0, `route_buffered` |
-| Slew and capacitance | kit limits | 293 pins over the slew limit at ss (worst 4.834 ns on a wire-length buffer's input), 114 over capacitance; no slew repair after placement at this overflow | bcdace0, `route_buffered` |
+| Power | reported | 117.8 mW at tt on the bench's workload, 56.7 of it in the macros (estimate) | 1881641, `route_diodes` |
+| DRC, LVS | clean | drc 499 markers (m1.2 314, m2.2 123, m1.7 23); lvs 85 shorts; no wire touches a macro's inner met1 (3,702 places on `route_buffered`) | 1881641, `route_diodes` |
+| Netlist checks on the routed database | pass | gatesim, equiv, rtl, crossings, structure pass | 1881641, `route_diodes` |
+| Clock-pin slew at tt | 150 ps | met: 148.5 ps at worst (157.6 ps and 198 pins over on `route_buffered`) | 1881641, `route_diodes` |
+| Slew and capacitance | kit limits | 179 pins over the slew limit at ss (worst 4.719 ns in lane 1's multiplier 3, on a net with a diode), 56 over capacitance; no repair after the detailed route | 1881641, `route_diodes` |
 | Scan chains | eight in `clk`, one in `pclk` | 823 x 8 and 77 flops, stitched by location; every chain shifts on the routed database (SCAN-CHECK PASS); its test, which had no cut on chain 1 after the wire-length buffers, fails as it should on a cut chain since the search of commit ab0f060 | bcdace0, `route_buffered` (`make check-scan`); f87f782, `make signoff` on the same database (`make check-scan check-scan-test`) |
 | Control outputs after reset | never unknown | met in a four-state Icarus run (X-CHECK PASS) | bcdace0, `route_buffered` (`make check-x`) |
 | Hand-off views | every view, timing abstracts equal to flat timing at the ports | GDS, LEF abstract, Liberty and SPEF at ss, tt and ff, netlists with and without supplies, SDC of both modes, from the unsigned routed database; every model within 1.6 ps of flat timing at the ports (`runs/views.rst`) | bcdace0, `route_buffered` (`make views views-test`) |
 | Release 1.0 | `signoff run --release` | SIGNOFF FAIL: 22 passed; routing, antenna, drc, lvs, slack, clocks and electrical failed; the full sign-off of the same commit reads SIGNOFF OPEN | f87f782, `make signoff` (`build/signoff_release.txt`) |
 
-Open items, each in `signoff/pending` with its figure: detailed routing (5,814 markers), antennas
-(415 nets), DRC and LVS from the unfinished route, setup at ss, hold at tt and ff on input ports,
-port skew and clock-pin slew at tt, slew and capacitance, and the project's own target of zero
-global-routing overflow. The next steps are in `doc/integration.rst`, Open items.
+Open items, each in `signoff/pending` with its figure: detailed routing (2,411 markers, 615
+shorts), antennas (181 nets), DRC and LVS from the unfinished route, setup at ss, port skew at ss,
+slew and capacitance, and the project's own target of zero global-routing overflow. The next
+steps are in `doc/integration.rst`, Open items, and in `runs/route_light.rst`.
 
 ## Layout of the repository
 
@@ -114,8 +116,8 @@ The test command is
 
 It runs the sign-off command's lock, design, bench, coverage and mutant checks, synthesis and
 placement of `fhb`, the early sign-off checks on the placed database and on the IHP netlist, the
-port check and the floorplan check. `.ci/run` calls it on a clean checkout; on commit f87f782 it
-took 30 minutes (1,821 s), 21 of them in placement (placed setup at ss -0.30 ns; 953990a took 27).
+port check and the floorplan check. `.ci/run` calls it on a clean checkout; on commit ac2ea1a it
+took 23 minutes (1,359 s), with an empty HOME (f87f782 took 30).
 
 `make signoff` rebuilds everything from a clean checkout to the GDS, runs the full sign-off of
 `fhb`, then the release bars into a folder of their own (`build/signoff/fhb_release`, verdict in
