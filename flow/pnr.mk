@@ -93,8 +93,11 @@ check-floorplan: $(PNR_BUILD)/3_place.odb
 	$(PNR_ENV) PLACED_DB=$(PNR_BUILD)/3_place.odb $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 
 # Picture of the layout for the README, from the final database unless
-# another is named
+# another is named. The database is read as it stands and never built
+# here: the routing stamps hold the thread count, so a call with another
+# count would route again (runs/route_light.rst).
 LAYOUT_PICTURE_DB ?= $(PNR_BUILD)/final.odb
-layout-picture: $(LAYOUT_PICTURE_DB)
+layout-picture:
+	@test -f $(LAYOUT_PICTURE_DB) || { echo "no $(LAYOUT_PICTURE_DB): build it first"; exit 1; }
 	QT_QPA_PLATFORM=offscreen LAYOUT_DB=$(LAYOUT_PICTURE_DB) LAYOUT_PICTURE=runs/$(PNR_DESIGN)_layout.png \
 	  $(OPENROAD) -no_init -exit runs/layout_picture.tcl

@@ -128,3 +128,12 @@ repaired nothing. The flow's final report (extracted, ``func``): setup -1.159 ns
 -14.23 ns), the worst endpoints in lane 1's multipliers 3 and 4, +4.896 ns at ff; hold +0.224 ns
 at ss and +0.027 ns at ff. Stage times: antennas 16 s, extraction 98 s, ECO 63 s, final 130 s,
 GDS 11 s.
+
+While ``route_diodes``'s sign-off ran, ``make layout-picture`` was called in its clone with a
+thread count of 1. Its target depends on ``final.odb``, and the routing stamps hold the thread
+count, so make started the detailed route again; it was stopped after 15 minutes, before it wrote
+any database. That overwrote the run's detailed-route log (the figures above were read from it
+before) and rewrote the stamps from the route on with a thread count of 1. The stamps were written
+back with the run's count of 7, and the GDS stamp's hash of the final stamp matched the rewritten
+one, so the stamps are the run's again; no database was touched. The picture was then drawn by
+``runs/layout_picture.tcl`` directly.
