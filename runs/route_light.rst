@@ -137,3 +137,48 @@ before) and rewrote the stamps from the route on with a thread count of 1. The s
 back with the run's count of 7, and the GDS stamp's hash of the final stamp matched the rewritten
 one, so the stamps are the run's again; no database was touched. The picture was then drawn by
 ``runs/layout_picture.tcl`` directly.
+
+``route_diodes``: sign-off
+--------------------------
+
+``make signoff``'s full sign-off of the run (about 24 minutes at 7 threads) read::
+
+    SIGNOFF FAIL fhb (not signed off): 21 passed; failed: routing, drc, lvs, slack, clocks, record; open: antenna, electrical; not applicable: lock, frozen, rebuilt, levels, faults
+
+It failed against the pending list of ``route_buffered``: hold at tt and ff, the clock-pin slew at
+tt, port skew at tt and the macro-edge faults now pass, so their rows had nothing under them;
+routing and drc rules that ``route_buffered`` broke (met4 spacing, a via3 short, m3.1, m3.7,
+m4.2, m4.7, via3.1_b) are clean here; and the record check found setup, wire length and the
+excepted endpoints moved from ``runs/signoff.csv``. The pending list was then written from this
+run (commit 0e4564d), and ``signoff run signoff/fhb.toml -j 8 --record`` in a clean clone of that
+commit, on the run's databases, read (1,315 s)::
+
+    SIGNOFF OPEN fhb (not signed off): 21 passed; open: routing, antenna, drc, lvs, slack, clocks, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+=================================  ==========================  ==========================
+Item                               ``route_diodes``            ``route_buffered``
+=================================  ==========================  ==========================
+setup at ss, ``func``              -1.159 ns, 46 endpoints,    -1.653 ns, 69 endpoints,
+                                   TNS -14.22 ns               TNS -29.12 ns
+setup at tt and ff                 +4.202, +4.896 ns           +3.642, +4.686 ns
+hold at ss, tt, ff                 +0.224, +0.108, +0.027 ns   +0.064, -0.044, -0.061 ns
+``shift`` setup at ss, tt, ff      +2.618, +8.116, +10.130     +2.497, +8.059, +10.083
+clock insertion at ss (mean)       4.007 ns, skew 1.116 ns     4.60 ns, skew 1.756 ns
+port skew at ss (at most 0.5)      0.705 ns, 40 of 559 over    1.088 ns, 58 over
+port skew at tt                    met                         0.626 ns
+clock-pin slew at tt (150 ps)      148.5 ps, met               157.6 ps, 198 pins over
+slew / capacitance at ss           179 / 56 pins over          293 / 114 pins over
+routing shorts                     615                         932
+antenna nets                       181                         415
+drc markers                        499                         1,496
+lvs                                85 shorts, no macro-edge    53 shorts, 3,702 macro-edge
+                                   fault                       faults
+static IR drop, VDD / VSS          0.057% / 0.078%             0.060% / 0.080%
+power at tt                        117.8 mW                    119.8 mW
+cells placed; cell area            46,035; 515,125 um2         46,313; 523,223 um2
+wire                               2.94 m                      3.03 m
+=================================  ==========================  ==========================
+
+Paths into the macros, the IR drop and the power rest on the SRAM's typical-only model and are
+estimates. Every ``addr0`` pin is within 40 ps at ss (worst 39.7 ps, flow's report) and every
+bank's read-data registers are clocked before its ``clk0`` (least margin 0.129 ns at ff, bank 2).

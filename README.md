@@ -35,8 +35,8 @@ Its sign-off read SIGNOFF FAIL against the pending list of `route_buffered`: hol
 slew at tt, port skew at tt and the wires that touched the macros' inner met1 now pass, so their
 rows had nothing left under them, and the record check found setup, wire length and the excepted
 endpoints moved. With the pending list brought to this run (`signoff/pending`, commit 0e4564d),
-`signoff run signoff/fhb.toml --record` on the same databases reads the verdict given in the
-table below. Open: routing (615 shorts), antennas (181 nets), drc (499 markers), lvs (85 shorts),
+`signoff run signoff/fhb.toml --record` on the same databases (1,315 s at 8 threads) read
+SIGNOFF OPEN: 21 passed, every miss on the pending list; `runs/signoff.csv` holds that run's figures. Open: routing (615 shorts), antennas (181 nets), drc (499 markers), lvs (85 shorts),
 setup at ss (-1.159 ns, lane 1's multipliers), port skew at ss (0.705 ns against 0.5), slew and
 capacitance. 1,853 of the 2,411 markers lie at one crossing, the west vertical channel's with the
 lower channel, which placement packs to about 81% with the alignment, the ingress and the
@@ -79,7 +79,7 @@ slow and fast corners, and are estimates. "route_diodes" is the run of record, o
 | Clock skew, `clk` | reported | routed: 1.116 ns within the block, insertion 4.007 ns at ss (mean, 4.60 on `route_buffered`); port skew, sign-off: 0.705 ns at ss against 0.5, met at tt and ff | 1881641, `route_diodes` |
 | Global routing overflow | none | 337 tracks under the row's cuts, in the gcell rows along the banks' pin edges, 39 inside banks; 5,094 under the first calibration's cuts (`route_buffered`) | 1881641, `route_diodes`; bcdace0, `route_buffered` |
 | Detailed routing, antennas | clean | 2,411 router markers after ten iterations, 1,853 at the west crossing; sign-off: 615 shorts between nets, 181 antenna nets with 403 diodes in place (415 on `route_buffered`) | 1881641, `route_diodes` |
-| Static IR drop | 3% per rail | VDD 0.060% (1.08 mV), VSS 0.080% (1.44 mV), supplies ideal at the met5 pins (estimate) | bcdace0, `route_buffered` |
+| Static IR drop | 3% per rail | VDD 0.057% (1.02 mV), VSS 0.078% (1.41 mV), supplies ideal at the met5 pins (estimate) | 1881641, `route_diodes` |
 | Power | reported | 117.8 mW at tt on the bench's workload, 56.7 of it in the macros (estimate) | 1881641, `route_diodes` |
 | DRC, LVS | clean | drc 499 markers (m1.2 314, m2.2 123, m1.7 23); lvs 85 shorts; no wire touches a macro's inner met1 (3,702 places on `route_buffered`) | 1881641, `route_diodes` |
 | Netlist checks on the routed database | pass | gatesim, equiv, rtl, crossings, structure pass | 1881641, `route_diodes` |
