@@ -179,6 +179,14 @@ cells placed; cell area            46,035; 515,125 um2         46,313; 523,223 u
 wire                               2.94 m                      3.03 m
 =================================  ==========================  ==========================
 
+``make signoff`` went on with the release bars (``signoff run signoff/fhb.toml --release``, against
+the same old pending list and record), which read::
+
+    SIGNOFF FAIL fhb (not signed off): 21 passed; failed: routing, antenna, drc, lvs, slack, clocks, electrical, record; not applicable: lock, frozen, rebuilt, levels, faults
+
+and with the sign-off of ``fhb_ihp`` (lock, design, bench and size: 3 passed, lock not applicable
+without the specification's folder at hand).
+
 Paths into the macros, the IR drop and the power rest on the SRAM's typical-only model and are
 estimates. Every ``addr0`` pin is within 40 ps at ss (worst 39.7 ps, flow's report) and every
 bank's read-data registers are clocked before its ``clk0`` (least margin 0.129 ns at ff, bank 2).

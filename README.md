@@ -73,8 +73,8 @@ slow and fast corners, and are estimates. "route_diodes" is the run of record, o
 | Release to first DUC sample | 16 cycles at most | `bench_release_cycles` 15 | 1881641, `route_diodes` (signoff bench) |
 | Coverage | 90% of lines and branches | 100% and 100% | 1881641, `route_diodes` (signoff coverage) |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30 (93.3%), 20 of 20; the two survivors in `doc/verification.rst` | 1881641, `route_diodes` (signoff mutants) |
-| Flop counts, IHP against sky130 | equal outside the wrappers | 6,397 and 6,397, equal in every module, no foreign cell in either netlist; its test passes on a netlist with a foreign cell | bcdace0, `route_buffered` and f87f782, `make signoff` (`make check-port check-port-test`); f87f782, CI |
-| Bench on the IHP netlist | passes | all eight runs pass (kit cell models, Verilator), 353 s at 8 threads; its test fails on a broken netlist | bcdace0, `route_buffered` (`make check-gatesim-ihp`) |
+| Flop counts, IHP against sky130 | equal outside the wrappers | 6,397 and 6,397, equal in every module, no foreign cell in either netlist; its test passes on a netlist with a foreign cell | 1881641, `route_diodes`, `make signoff` (`make check-port check-port-test`); ac2ea1a, CI |
+| Bench on the IHP netlist | passes | all eight runs pass (kit cell models, Verilator); its test fails on a broken netlist | 1881641, `route_diodes` (`make check-gatesim-ihp`) |
 | SRAM read-data register clocked no later than `clk0` | every bank, both corners | met on the routed database, least margin 0.129 ns at ff (bank 2), 0.304 ns at ss (estimate: the macro holds `dout0` as its typical model says) | 1881641, `route_diodes` (`build/fhb/reports/6_final_clock.rpt`) |
 | Clock skew, `clk` | reported | routed: 1.116 ns within the block, insertion 4.007 ns at ss (mean, 4.60 on `route_buffered`); port skew, sign-off: 0.705 ns at ss against 0.5, met at tt and ff | 1881641, `route_diodes` |
 | Global routing overflow | none | 337 tracks under the row's cuts, in the gcell rows along the banks' pin edges, 39 inside banks; 5,094 under the first calibration's cuts (`route_buffered`) | 1881641, `route_diodes`; bcdace0, `route_buffered` |
@@ -85,8 +85,8 @@ slow and fast corners, and are estimates. "route_diodes" is the run of record, o
 | Netlist checks on the routed database | pass | gatesim, equiv, rtl, crossings, structure pass | 1881641, `route_diodes` |
 | Clock-pin slew at tt | 150 ps | met: 148.5 ps at worst (157.6 ps and 198 pins over on `route_buffered`) | 1881641, `route_diodes` |
 | Slew and capacitance | kit limits | 179 pins over the slew limit at ss (worst 4.719 ns in lane 1's multiplier 3, on a net with a diode), 56 over capacitance; no repair after the detailed route | 1881641, `route_diodes` |
-| Scan chains | eight in `clk`, one in `pclk` | 823 x 8 and 77 flops, stitched by location; every chain shifts on the routed database (SCAN-CHECK PASS); its test, which had no cut on chain 1 after the wire-length buffers, fails as it should on a cut chain since the search of commit ab0f060 | bcdace0, `route_buffered` (`make check-scan`); f87f782, `make signoff` on the same database (`make check-scan check-scan-test`) |
-| Control outputs after reset | never unknown | met in a four-state Icarus run (X-CHECK PASS) | bcdace0, `route_buffered` (`make check-x`) |
+| Scan chains | eight in `clk`, one in `pclk` | 823 x 8 and 77 flops, stitched by location; every chain shifts on the routed database (SCAN-CHECK PASS); its test, which had no cut on chain 1 after the wire-length buffers, fails as it should on a cut chain since the search of commit ab0f060 | 1881641, `route_diodes` (`make signoff`: `check-scan` on its `final.odb`, SCAN-CHECK PASS, and `check-scan-test`, which fails on the cut chain 1); bcdace0, `route_buffered` before |
+| Control outputs after reset | never unknown | met in a four-state Icarus run (X-CHECK PASS) | 1881641, `route_diodes` (`make check-x`, and its test fails as it should) |
 | Hand-off views | every view, timing abstracts equal to flat timing at the ports | GDS, LEF abstract, Liberty and SPEF at ss, tt and ff, netlists with and without supplies, SDC of both modes, from the unsigned routed database; every model within 1.6 ps of flat timing at the ports (`runs/views.rst`) | bcdace0, `route_buffered` (`make views views-test`) |
 | Release 1.0 | `signoff run --release` | SIGNOFF FAIL: 22 passed; routing, antenna, drc, lvs, slack, clocks and electrical failed; the full sign-off of the same commit reads SIGNOFF OPEN | f87f782, `make signoff` (`build/signoff_release.txt`) |
 
