@@ -185,7 +185,11 @@ the same old pending list and record), which read::
     SIGNOFF FAIL fhb (not signed off): 21 passed; failed: routing, antenna, drc, lvs, slack, clocks, electrical, record; not applicable: lock, frozen, rebuilt, levels, faults
 
 and with the sign-off of ``fhb_ihp`` (lock, design, bench and size: 3 passed, lock not applicable
-without the specification's folder at hand).
+without the specification's folder at hand). The own checks of ``make signoff`` then passed on the
+run's databases, and each ``-test`` target failed on its broken input as it should: port check
+(flop counts equal in every module, no foreign cell), floorplan, clock report, X check, scan shift
+through all nine chains on ``final.odb`` (the test cuts chain 1), and the bench on the IHP netlist
+(eight runs; the test inverts an output of the read crossbar).
 
 Paths into the macros, the IR drop and the power rest on the SRAM's typical-only model and are
 estimates. Every ``addr0`` pin is within 40 ps at ss (worst 39.7 ps, flow's report) and every
