@@ -194,3 +194,13 @@ through all nine chains on ``final.odb`` (the test cuts chain 1), and the bench 
 Paths into the macros, the IR drop and the power rest on the SRAM's typical-only model and are
 estimates. Every ``addr0`` pin is within 40 ps at ss (worst 39.7 ps, flow's report) and every
 bank's read-data registers are clocked before its ``clk0`` (least margin 0.129 ns at ff, bank 2).
+
+``make views`` from the run's ``final.odb`` (643 s) then wrote the GDS (86.0 MB), the LEF abstract,
+Liberty models at ss, tt and ff (0.52 MB each), netlists, SPEF and SDC, and each model's
+comparison with flat timing at the ports passed (VIEWS-COMPARE PASS at all three corners); the
+views' own tests failed on their broken inputs. These views were not brought into
+``runs/views.rst`` or the integration notes, which stay at release 1.0's run. ``make signoff``
+stopped with an error, as it must while the sign-off verdict is not PASS. Its times
+(``build/signoff_times.txt``): global route 630 s, detailed route 7,587 s, the rest to the GDS
+318 s; sign-off 1,250 s, release bars 1,439 s, ``fhb_ihp`` 22 s, own checks and their tests
+999 s, views 643 s.
