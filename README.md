@@ -116,16 +116,16 @@ The test command is
 
 It runs the sign-off command's lock, design, bench, coverage and mutant checks, synthesis and
 placement of `fhb`, the early sign-off checks on the placed database and on the IHP netlist, the
-port check and the floorplan check. `.ci/run` calls it on a clean checkout; on commit ac2ea1a it
-took 23 minutes (1,359 s), with an empty HOME (f87f782 took 30).
+port check and the floorplan check. `.ci/run` calls it on a clean checkout; on commit d8c3f8d it
+took 28 minutes (1,705 s), with an empty HOME (ac2ea1a took 23, f87f782 30).
 
 `make signoff` rebuilds everything from a clean checkout to the GDS, runs the full sign-off of
 `fhb`, then the release bars into a folder of their own (`build/signoff/fhb_release`, verdict in
 `build/signoff_release.txt`), the sign-off of `fhb_ihp` (lock, design, bench and size), every own
 check and its `-test` target, and `make views`, and writes each stage's time to
-`build/signoff_times.txt`. It takes hours and runs outside CI: about three and a half hours at 8
-threads on run `route_buffered` (2 h 19 min to the GDS, 95 minutes of it in detailed routing, and
-70 minutes of checks and views; `runs/route_buffered.rst`).
+`build/signoff_times.txt`. It takes hours and runs outside CI: on run `route_diodes` at 7 threads, 2 h 6 min of detailed
+routing alone (ten iterations), about 25 minutes of placement and tree, 24 minutes of sign-off,
+24 of release bars and 28 of checks and views (`runs/route_light.rst`).
 
 | Target | What it does |
 |---|---|
