@@ -124,8 +124,8 @@ took 28 minutes (1,705 s), with an empty HOME (ac2ea1a took 23, f87f782 30).
 `build/signoff_release.txt`), the sign-off of `fhb_ihp` (lock, design, bench and size), every own
 check and its `-test` target, and `make views`, and writes each stage's time to
 `build/signoff_times.txt`. It takes hours and runs outside CI: on run `route_diodes` at 7 threads, 2 h 6 min of detailed
-routing alone (ten iterations), about 25 minutes of placement and tree, 24 minutes of sign-off,
-24 of release bars and 28 of checks and views (`runs/route_light.rst`).
+routing alone (ten iterations), about 24 minutes of placement and tree, 21 minutes of sign-off,
+24 of release bars and 27 of checks and views (`runs/route_light.rst`).
 
 | Target | What it does |
 |---|---|
