@@ -42,6 +42,44 @@ foreach key [list [lindex $row_keys 0] [lindex $row_keys end]] side {bottom top}
     [expr {$right / double($dbu)}] [expr {$high / double($dbu)}]]
 }
 
+# Channel crossings. The square where a vertical channel between two bank
+# columns meets a horizontal channel between two bank rows is crossed by
+# both channels' buses, and the west ones carry the pass-through's 136
+# wires as well. Left open, global placement packed the lower west one
+# with alignment, ingress and pass-through logic to about 81%, and the
+# detailed router left 1,853 of its 2,411 markers there after ten
+# iterations (runs/route_light.rst, run route_diodes). Other logic in the
+# crossings named in held_crossings is held to crossing_density.
+if {[llength $held_crossings]} {
+  set by_x {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}}
+  lassign [lsort -command $by_x [dict get $rows [lindex $row_keys 0]]] bottom_west bottom_centre bottom_east
+  set top_west [lindex [lsort -command $by_x [dict get $rows [lindex $row_keys end]]] 0]
+  set middle_west [lindex [lsort -command $by_x [dict get $rows [lindex $row_keys 1]]] 0]
+  set gaps [dict create \
+    west [list [expr {[[$bottom_west getBBox] xMax] + [[$bottom_west getHalo] xMax]}] \
+      [expr {[[$bottom_centre getBBox] xMin] - [[$bottom_centre getHalo] xMin]}]] \
+    east [list [expr {[[$bottom_centre getBBox] xMax] + [[$bottom_centre getHalo] xMax]}] \
+      [expr {[[$bottom_east getBBox] xMin] - [[$bottom_east getHalo] xMin]}]] \
+    lower [list [expr {[[$bottom_west getBBox] yMax] + [[$bottom_west getHalo] yMax]}] \
+      [expr {[[$middle_west getBBox] yMin] - [[$middle_west getHalo] yMin]}]] \
+    upper [list [expr {[[$middle_west getBBox] yMax] + [[$middle_west getHalo] yMax]}] \
+      [expr {[[$top_west getBBox] yMin] - [[$top_west getHalo] yMin]}]]]
+  foreach crossing $held_crossings {
+    lassign [split $crossing _] column row
+    if {![dict exists $gaps $column] || ![dict exists $gaps $row] || $column in {lower upper} || $row in {west east}} {
+      error "unknown channel crossing $crossing: write column_row, column west or east, row lower or upper"
+    }
+    lassign [dict get $gaps $column] left right
+    lassign [dict get $gaps $row] low high
+    set blockage [odb::dbBlockage_create $block $left $low $right $high]
+    $blockage setMaxDensity $crossing_density
+    lappend placement_blockages $blockage
+    puts [format "placement blockage at %g%% at the %s crossing: (%.2f %.2f) (%.2f %.2f)" \
+      $crossing_density $crossing [expr {$left / double($dbu)}] [expr {$low / double($dbu)}] \
+      [expr {$right / double($dbu)}] [expr {$high / double($dbu)}]]
+  }
+}
+
 # The ends of the horizontal channels, beside the outer columns' middle
 # banks, hold the ingress and DUC output registers and the write and read
 # buses of the outer banks. Global routing overflowed there, horizontally,

@@ -108,6 +108,13 @@ set pass_channel_density 20
 # 151% of their supply at global routing (runs/placement_attempts.rst).
 # 100 sets no limit.
 set channel_end_density 25
+# The same for the crossings of the vertical and horizontal channels, each
+# named column_row (west or east, lower or upper). The pass-through's 136
+# wires take about 42% of the west channel's vertical tracks after the
+# cuts (260 on met2 at 80%, 130 on met4 at 90%), as beside the rows, where
+# the channel is held to pass_channel_density.
+set held_crossings {west_lower west_upper}
+set crossing_density 20
 # The same for the east vertical channel beside the bottom row, where the
 # south edge's ports come in
 set east_channel_density 100
