@@ -1,6 +1,57 @@
 Hand-off views
 ==============
 
+Views of run route_diodes
+-------------------------
+
+``make views views-test``, inside ``make signoff`` of run ``route_diodes`` (a clean clone of commit
+1881641 at 7 threads, ``runs/route_light.rst``), wrote every view from that run's ``final.odb`` and
+``final.gds`` in 643 s: the abstract in 25 s, each corner's model and SPEF in 82 to 94 s, each
+corner's flat timing in 96 to 116 s, every session on its own. The database is not signed off: its
+detailed route left 2,411 markers, and the views carry that route. These views were built in the
+run's clone and were not cut as a release; release 1.0 stays at run ``route_buffered``.
+
+=============  ========================  ===========  =====================================
+View           File in ``build/views/``  Size         Check
+=============  ========================  ===========  =====================================
+layout         ``fhb.gds``               86.0 MB      GDS-CHECK PASS: the eight SRAMs placed,
+                                                      every cut layer equal to the database
+                                                      (mcon 160,968, via 217,903, via2
+                                                      50,362, via3 22,450, via4 1,221)
+abstract       ``fhb.lef``               107 kB       LEF-CHECK PASS: 659 pins, 657 signal
+                                                      shapes on met2 (214), met3 (230), met4
+                                                      (213); west 98, east 132, north 136,
+                                                      south 291; met1 to met4 obstructed;
+                                                      ``VDD`` 53 and ``VSS`` 54 met5 straps
+timing         ``fhb_slow.lib``,         0.52 MB      read back in sta, and compared with
+               ``fhb_fast.lib``,         each         flat timing at the ports
+               ``fhb_typical.lib``
+netlist        ``fhb.v``,                12.5 and     none
+               ``fhb_power.v``           25.4 MB
+parasitics     ``fhb_slow.spef``,        68 to 70 MB  read by the flat timing
+               ``fhb_fast.spef``,
+               ``fhb_typical.spef``
+constraints    ``fhb_func.sdc``,         4.8 and      copies of ``constraints/``
+               ``fhb_shift.sdc``         4.1 kB
+=============  ========================  ===========  =====================================
+
+Each model against flat timing of the routed database at the ports (``scripts/compare_views.py``,
+10 ps and 0.5 fF allowed), VIEWS-COMPARE PASS at every corner:
+
+======================  =====  ==========================  ==========================  ==========================
+Figure                  Items  Slow: worst, mean           Fast: worst, mean           Typical: worst, mean
+======================  =====  ==========================  ==========================  ==========================
+setup                   618    0.0 ps, 0.0 ps              0.0 ps, 0.0 ps              0.0 ps, 0.0 ps
+hold                    616    0.0 ps, 0.0 ps              0.0 ps, 0.0 ps              0.0 ps, 0.0 ps
+clock-to-output         650    -1.2 ps, -0.4 ps            -0.8 ps, -0.3 ps            -1.0 ps, -0.3 ps
+clock pin capacitance   2      0.0 fF                      0.0 fF                      0.0 fF
+======================  =====  ==========================  ==========================  ==========================
+
+Every check of ``make views-test`` failed on its broken input: a pin moved to met1 in the abstract
+(LEF-CHECK FAIL at ``fh_sop``), ``apb_pready`` left out of a model, a hold figure 30 ps late
+(VIEWS-COMPARE FAIL at ``fh_sop``), and a GDS streamed without the LEF (via3 13,812 cuts of
+22,450).
+
 Views of run route_buffered
 ---------------------------
 
