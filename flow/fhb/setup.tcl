@@ -113,7 +113,7 @@ set channel_end_density 25
 # wires take about 42% of the west channel's vertical tracks after the
 # cuts (260 on met2 at 80%, 130 on met4 at 90%), as beside the rows, where
 # the channel is held to pass_channel_density.
-set held_crossings {west_lower west_upper}
+set held_crossings {west_lower west_upper east_lower east_upper}
 set crossing_density 20
 # The same for the east vertical channel beside the bottom row, where the
 # south edge's ports come in
