@@ -307,7 +307,11 @@ the DUC output registers and the outer banks' read registers, and other logic th
 25%. Logic that the placer spilled into the arms filled them, and holding it out brought overflow
 from 9,863 to 3,725. The west vertical channel beside
 the top and bottom rows is held to 20% for the pass-through bus. The measurements are in
-``runs/placement_attempts.rst``.
+``runs/placement_attempts.rst``. The four squares where the vertical channels cross the
+horizontal ones carry both channels' buses, and the west ones the pass-through too; left open,
+the lower west one was packed to about 81% by the alignment unit and held three quarters of the
+detailed router's last markers. Each crossing is held to 20% as well, which brought global
+routing's overflow from 337 to 176 (``runs/crossings.rst``).
 
 The SRAM's obstructions cover met1 to met4, so the global router has no supply over a bank. Where
 the channels beside a bank are full it still draws a net straight through, and each gcell of that
