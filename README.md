@@ -87,7 +87,7 @@ slow and fast corners, and are estimates. "route_diodes" is the run of record, o
 | Slew and capacitance | kit limits | 179 pins over the slew limit at ss (worst 4.719 ns in lane 1's multiplier 3, on a net with a diode), 56 over capacitance; no repair after the detailed route | 1881641, `route_diodes` |
 | Scan chains | eight in `clk`, one in `pclk` | 823 x 8 and 77 flops, stitched by location; every chain shifts on the routed database (SCAN-CHECK PASS); its test, which had no cut on chain 1 after the wire-length buffers, fails as it should on a cut chain since the search of commit ab0f060 | 1881641, `route_diodes` (`make signoff`: `check-scan` on its `final.odb`, SCAN-CHECK PASS, and `check-scan-test`, which fails on the cut chain 1); bcdace0, `route_buffered` before |
 | Control outputs after reset | never unknown | met in a four-state Icarus run (X-CHECK PASS) | 1881641, `route_diodes` (`make check-x`, and its test fails as it should) |
-| Hand-off views | every view, timing abstracts equal to flat timing at the ports | GDS, LEF abstract, Liberty and SPEF at ss, tt and ff, netlists with and without supplies, SDC of both modes, from the unsigned routed database; every model within 1.6 ps of flat timing at the ports (`runs/views.rst`) | bcdace0, `route_buffered` (`make views views-test`); rebuilt from `route_diodes` by its `make signoff`, every model compared with flat timing at the ports (VIEWS-COMPARE PASS at ss, tt and ff), not yet recorded in `runs/views.rst` |
+| Hand-off views | every view, timing abstracts equal to flat timing at the ports | GDS, LEF abstract, Liberty and SPEF at ss, tt and ff, netlists with and without supplies, SDC of both modes, from the unsigned routed database; every model within 1.6 ps of flat timing at the ports (`runs/views.rst`) | bcdace0, `route_buffered` (`make views views-test`); rebuilt from `route_diodes` by its `make signoff`: every model within 1.2 ps of flat timing at ss, tt and ff (VIEWS-COMPARE PASS), each view's test failing on its broken input (`runs/views.rst`), not cut as a release |
 | Release 1.0 | `signoff run --release` | SIGNOFF FAIL: 22 passed; routing, antenna, drc, lvs, slack, clocks and electrical failed; the full sign-off of the same commit reads SIGNOFF OPEN | f87f782, `make signoff` (`build/signoff_release.txt`) |
 
 Open items, each in `signoff/pending` with its figure: detailed routing (2,411 markers, 615
