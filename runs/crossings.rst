@@ -92,3 +92,34 @@ Bin (x, y)     Where         route_diodes    crossings_west  crossings4
 1680, 480      east arm      45              8               2
 1680, 400      east arm      32              22              11
 =============  ============  ==============  ==============  ==============
+
+Trial passslot: the centre slot's west strip held to 50%
+--------------------------------------------------------
+
+In ``crossings4``'s detailed route the markers left the crossing for the centre slot's west strip
+just north of it, the west channel's section beside the middle row, which the pass-through also
+crosses. After the router's third iteration (10,762 markers against 11,987 on ``route_diodes``)
+the crossing's two 80 um bins held 401 and 537 (1,743 and 1,203), and the two bins north of them
+648 and 386 (545 and 201). Trial ``passslot`` (commit 9125752, ``make signoff THREADS=7`` in a
+clean clone) held that strip to 50% as well (``pass_slot_density``).
+
+Its placement (498,626 um2, setup -0.61 ns at ideal clocks) took the strip down to 30 to 60%, but
+the logic went just east of it: 40 um bins at x 920 to 1160 reached 81 to 88%. The tree gave +0.094
+ns of setup and +0.201 and +0.045 ns of hold at ss and ff. Global routing overflowed by 158, and
+after the stage setup at ss read -5.599 ns, on the core reset's recovery path to a DUC output
+register through a 0.283 pF single-fanout net, with hold at +0.247 and +0.006 ns; 246 jumpers and
+530 diodes. The detailed router's first two iterations counted 47,891 and 33,620 markers
+(``crossings4``: 46,044 and 32,489), with the strip's bins down and the centre's up (529 and 560 at
+x 1040, y 720 and 800, after the first iteration). The run was stopped in the router's third
+iteration, to free its cores for the next trial.
+
+What the three placements share
+-------------------------------
+
+Global placement's log of ``crossings4`` gives the cause of the dense bins. With the blockages
+counted, the free area is 688,658 um2 for 542,504 um2 of cells with the placer's padding, so the
+target density of 0.60 cannot be met: the placer raises it to 0.79 (GPL-0302) and 0.81 after its
+timing-driven resizing, and stops at its default overflow of 10%. The centre slot holds 359,874
+um2 of the 500,051 (72%), a mean of 64.5% of its area, and the residual overflow gathers in
+40 um bins at 75 to 88%, where the router's last markers lie. Holding one channel harder only moves
+that overflow into the slot.
