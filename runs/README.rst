@@ -58,6 +58,7 @@ Run                    Commit    Stage       WNS (ns)  TNS (ns)  Hold (ns)  Over
 ``crossings_west``     8061fb5   global rt.  -1.427    -3.59     -0.173     234       --      498,913
 ``crossings4``         090b11d   global rt.  -0.463    -1.43     +0.029     176       --      500,051
 ``passslot``           9125752   global rt.  -5.599    -44.23    +0.006     158       --      498,626
+``overflow5``          06e7fc1   global rt.  -0.211    -0.23     -0.197     228       --      500,495
 =====================  ========  ==========  ========  ========  =========  ========  ======  ===============
 
 Records: ``synthesis_and_taps.rst`` (the first two rows), ``cts_19taps.rst``,
@@ -83,7 +84,7 @@ after the stage's repair, placement parasitics); ``route_light.rst`` (``route_li
 ``route_diodes``, the row's cuts and the new balancing, the second with diodes on the global routes;
 slacks from the flow's final report on extracted parasitics, hold the worse of ss and ff, DRC the
 router's count after ten iterations, cell area placement's; ``d2``, that global-route stage on
-``route_light``'s tree, slacks on global-route parasitics); ``crossings.rst`` (``crossings_west`` and ``crossings4``: the west or all four channel crossings held to 20% in global placement; ``passslot``: the centre slot's west strip held to 50% as well; slacks after the global-route stage on its parasitics, hold the worse of ss and ff, cell area placement's; ``crossings_west`` was stopped there, ``passslot`` in its detailed route's third iteration); the placement trials against the overflow of the uncalibrated
+``route_light``'s tree, slacks on global-route parasitics); ``crossings.rst`` (``crossings_west`` and ``crossings4``: the west or all four channel crossings held to 20% in global placement; ``passslot``: the centre slot's west strip held to 50% as well; ``overflow5``: global placement to 5% overflow, stopped after global routing; slacks after the global-route stage on its parasitics, hold the worse of ss and ff, cell area placement's; ``crossings_west`` was stopped there, ``passslot`` in its detailed route's third iteration); the placement trials against the overflow of the uncalibrated
 model are in ``placement_channels.rst``, with their own table. From ``place_main`` on, global
 routing uses the calibrated supply (``global_route_calibration.rst``), so those overflows are not
 comparable with the rows above them, and the stage repairs nothing at that overflow: the slacks are

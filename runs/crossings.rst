@@ -123,3 +123,16 @@ timing-driven resizing, and stops at its default overflow of 10%. The centre slo
 um2 of the 500,051 (72%), a mean of 64.5% of its area, and the residual overflow gathers in
 40 um bins at 75 to 88%, where the router's last markers lie. Holding one channel harder only moves
 that overflow into the slot.
+
+Trial overflow5: global placement to 5% overflow
+------------------------------------------------
+
+Trial ``overflow5`` (commit 06e7fc1, ``crossings4``'s settings, ``make signoff THREADS=8`` in a
+clean clone) let global placement run on to 5% overflow (``-overflow 0.05``, iteration 448 in
+place of 380), to spread the residual overflow. The placer set the same targets (0.79, then 0.81),
+and the 40 um bins did not change in kind: rows of 80 to 91% remain at y 720 and y 840 to 880,
+where the four streams' FIFOs (scan flops and read multiplexers) and delay lines lie. Placement
+setup -0.79 ns (TNS -5.34) at ideal clocks, 500,495 um2; the tree +0.047 ns setup, +0.211 and
++0.042 ns hold. Global routing overflowed by 228 (``crossings4`` 176), and after the stage setup
+read -0.211 ns at ss and hold -0.197 ns at ff, which the stage's hold repair left (RSZ-0064); 274
+jumpers and 477 diodes. It was stopped there.
