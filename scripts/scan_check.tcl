@@ -97,15 +97,22 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 
   # A plain-named scan net from halfway along, for the broken-netlist
   # test, wrapping round to the chain's start: with the wire-length
-  # buffers of commit 86ae490 the second half of chain 1 had none
-  for {set step 0} {$step < $length} {incr step} {
-    set index [expr {($length / 2 + $step) % $length}]
-    lassign [lindex $flops $index] flop scan_net
-    if {[regexp {^[A-Za-z_][A-Za-z0-9_]*$} [$scan_net getName]] && [llength [$scan_net getITerms]] == 2} {
-      lappend cuts "$chain [$flop getName] [$scan_net getName]"
-      break
+  # buffers of commit 86ae490 the second half of chain 1 had none. A net
+  # that joins only the two flops comes first; on the placement of run
+  # crossings4 chain 1 had none at all, so a plain-named net with other
+  # loads serves next, since the test ties only the one scan input low.
+  set cut {}
+  foreach only_two {1 0} {
+    for {set step 0} {$step < $length && $cut eq {}} {incr step} {
+      set index [expr {($length / 2 + $step) % $length}]
+      lassign [lindex $flops $index] flop scan_net
+      if {![regexp {^[A-Za-z_][A-Za-z0-9_]*$} [$scan_net getName]]} continue
+      if {$only_two && [llength [$scan_net getITerms]] != 2} continue
+      set cut "$chain [$flop getName] [$scan_net getName]"
     }
+    if {$cut ne {}} break
   }
+  if {$cut ne {}} { lappend cuts $cut }
 }
 
 # Every scan flop on some chain
