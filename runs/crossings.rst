@@ -136,3 +136,74 @@ setup -0.79 ns (TNS -5.34) at ideal clocks, 500,495 um2; the tree +0.047 ns setu
 +0.042 ns hold. Global routing overflowed by 228 (``crossings4`` 176), and after the stage setup
 read -0.211 ns at ss and hold -0.197 ns at ff, which the stage's hold repair left (RSZ-0064); 274
 jumpers and 477 diodes. It was stopped there.
+
+Run crossings4 to sign-off
+--------------------------
+
+``make signoff THREADS=7`` of ``crossings4`` (commit 090b11d) ran on: detailed route 6,487 s
+(ten iterations; ``route_diodes`` 7,587 s), antennas 17 s, extraction 102 s, ECO 59 s, final 127 s,
+GDS 13 s, 8,729 s to the GDS in all; sign-off 1,092 s, release bars 1,040 s.
+
+The router's counts by iteration were 46,044, 32,489, 30,055, 10,762, 5,781, 4,109, 3,028, 2,376,
+1,695 and 1,279 (``route_diodes``: 45,929 to 2,411). Of the last 1,279, 688 lie in the four 80 um
+bins at x 720 to 880, y 480 to 640 (the west crossing and the strip north of it) and 382 in
+the centre slot at x 880 to 1120, y 720 to 880::
+
+    y \ x    720   800   880   960  1040
+    800        .     .    65    33    49
+    720        4    77    49    84   100
+    560      325   170     .     .     .
+    480      104    89     6     .     .
+
+With over 500 markers left, the antenna and ECO stages repaired nothing again.
+
+===============================  ===========================  ===========================
+Sign-off item                    route_diodes (1881641)       crossings4 (090b11d)
+===============================  ===========================  ===========================
+Router markers                   2,411                        1,279 (1,217 by sign-off)
+Shorts between nets (routing)    615                          259
+DRC markers                      499                          398 (m1.2 288, m2.2 77)
+LVS shorts                       85                           58
+Antenna nets                     181 (403 diodes)             207 (466 diodes)
+Setup at ss, func                -1.159 ns, 46 endpoints,     -2.065 ns, 70 endpoints,
+                                 TNS -14.22                   TNS -29.37, lane 0's
+                                                              multiplier 4 to high_group
+Setup at tt, ff                  +4.202, +4.896               +3.744, +4.454
+Setup in shift (ss, tt, ff)      +2.618, +8.116, +10.130      +2.583, +8.094, +10.142
+Hold at ss, tt, ff               +0.224, +0.108, +0.027       +0.189, -0.019, +0.0003
+Clock insertion at ss, skew      4.007 ns, 1.116 ns           4.211 ns, 1.288 ns
+Port skew at ss, tt              0.705, met                   0.970 (59 of 560), 0.560
+Clock-pin slew at tt             148.5 ps                     142.3 ps
+Slew over (ss), capacitance      179, 56                      201, 57
+Wire length                      2.94 m                       3.00 m
+Static IR drop                   0.078%                       0.073%
+Power at tt                      117.8 mW                     118.1 mW
+===============================  ===========================  ===========================
+
+The routing classes gained: half the markers, shorts and LVS shorts, a fifth fewer DRC markers.
+Timing lost: the worst setup path runs through ``u_hbi/g_lane[0].u_lane/_3714_``, whose routed net
+of 163.6 fF gives a slew of 5.04 ns at ss; the hold miss at tt is ``bank_address[64]`` into bank 7's
+``addr0[1]`` (-0.019 ns, typical-only SRAM model: an estimate); the DUC output registers of lane 1
+are clocked late again (``duc_data[117]`` at 5.181 ns against a mean of 4.211). All of them are
+what the ECO stage repairs or would have to repair, and it ran on neither route. The sign-off
+verdict against ``route_diodes``'s pending list was SIGNOFF FAIL (21 passed): besides the misses
+above, rows with nothing left under them (met3 and met4 shorts, m2.1) and the record.
+
+The rest of that ``make signoff``: the release bars read SIGNOFF FAIL (21 passed), as they must with
+items open; ``fhb_ihp`` (lock, design, bench, size) 3 passed. The own checks passed on the run's
+databases: port check (and its test failed on the foreign cell), floorplan check and clock report
+(each test failed on its broken input), four-state reset check (its test too), scan shift through
+all nine chains of ``final.odb`` (SCAN-CHECK PASS), and the bench on the IHP netlist (eight runs;
+its test failed on the inverted crossbar gate). ``check-scan-test`` stopped before it could break a
+chain: the check picks the scan net to cut from each chain, and on this placement chain 1 had no
+plain-named net that joined only two flops, so the test had no input and failed with a Python
+``StopIteration``. Commit bc04c70's choice also takes a plain-named scan net with other loads where
+a chain has no two-pin one. With it, on this run's ``final.odb``, ``make check-scan
+check-scan-test`` gave SCAN-CHECK PASS, cut chain 1 at
+``u_hbi/g_lane[0].u_lane/pair_sum[0][45]`` (net3145), and the check failed on the cut netlist
+as it should (``SCAN-CHECK FAIL chain 1 never delivers the marker``), in 215 s. The check-clock
+report on the routed database kept every read-data register before its bank's ``clk0``, least
+margin 0.145 ns at ff (bank 2), and every ``addr0`` pin within 40 ps at ss (worst 39.4 ps, an
+estimate). ``make views views-test`` took 564 s: GDS-CHECK and LEF-CHECK PASS, every model within
+1.2 ps of flat timing at ss, tt and ff (VIEWS-COMPARE PASS), each view's test failing on its broken
+input.
