@@ -188,6 +188,9 @@ are clocked late again (``duc_data[117]`` at 5.181 ns against a mean of 4.211). 
 what the ECO stage repairs or would have to repair, and it ran on neither route. The sign-off
 verdict against ``route_diodes``'s pending list was SIGNOFF FAIL (21 passed): besides the misses
 above, rows with nothing left under them (met3 and met4 shorts, m2.1) and the record.
+With the pending list brought to this run (``signoff/pending``), ``signoff run signoff/fhb.toml
+--record`` on the same databases, in the run's clone at 7 threads, read SIGNOFF OPEN in 1,157 s:
+21 passed, every miss pending, and ``runs/signoff.csv`` renewed.
 
 The rest of that ``make signoff``: the release bars read SIGNOFF FAIL (21 passed), as they must with
 items open; ``fhb_ihp`` (lock, design, bench, size) 3 passed. The own checks passed on the run's
@@ -207,3 +210,26 @@ margin 0.145 ns at ff (bank 2), and every ``addr0`` pin within 40 ps at ss (wors
 estimate). ``make views views-test`` took 564 s: GDS-CHECK and LEF-CHECK PASS, every model within
 1.2 ps of flat timing at ss, tt and ff (VIEWS-COMPARE PASS), each view's test failing on its broken
 input.
+
+Trials on crossings4's routed database
+--------------------------------------
+
+Both ran outside the flow's stamps, in scratch folders, on copies of the run's databases, at 8
+threads.
+
+``continue``: the detailed router called again on ``5_2_route_before_antennas.odb`` (1,279 markers),
+first with four iterations, then with twenty on its result. Each call starts again from the first
+iteration's schedule, and on a route with nothing changed the first three iterations moved no
+marker (about a minute each). From the fourth on the count fell by 3 to 12% an iteration: 1,279,
+1,120 (first call, 538 s); then 1,120, 1,081, 978, 948 in the second call's fourth to seventh
+iterations, about three minutes each, when it was stopped. At that rate the route would need some
+fifteen more iterations to come under 500.
+
+``eco_wl``: the ECO stage (``flow/lib/eco.tcl``) on the run's ``5_route.odb`` and SPEF with the
+marker limit raised from 500 to 2,000 in a scratch copy of ``flow/lib/reroute.tcl``. Its
+``repair_design -max_wire_length 250`` found 66 slew and 13 capacitance misses but inserted 813
+buffers on 843 nets, most of them for the wire-length limit on long routed nets; setup repair
+resized 77 cells and hold repair added 17 buffers. 954 cells were new or resized and the wires of
+1,205 nets were destroyed, and the router's first iteration after them counted 44,095 markers,
+the whole die's first-iteration count again. It was stopped there. The global-route stage already
+repairs without the wire-length limit (commit 1881641); the ECO stage did not.

@@ -2,16 +2,16 @@ name,figure,value
 fhb,bench_ingress_cycles,256
 fhb,bench_release_cycles,15
 fhb,bench_underruns,0
-fhb,cell_area_um2,515125
+fhb,cell_area_um2,517421
 fhb,core_area_um2,3.38846e+06
 fhb,die_area_um2,3.48862e+06
-fhb,excepted_endpoints,9217
+fhb,excepted_endpoints,9215
 fhb,exceptions,15
-fhb,hold_slack_ns,0.026908
+fhb,hold_slack_ns,-0.019372
 fhb,max_delays_ns,13.333
 fhb,period_ns,13.333
-fhb,power_mw,117.844
-fhb,setup_slack_ns,-1.15855
+fhb,power_mw,118.063
+fhb,setup_slack_ns,-2.06473
 fhb,synth_cells,37281
-fhb,timed_endpoints,37048
-fhb,wire_length_um,2.9363e+06
+fhb,timed_endpoints,37047
+fhb,wire_length_um,3.00329e+06

@@ -10,37 +10,37 @@ IHP SG13G2, cycle-identical to it at 75 MHz. IHP is synthesized only, as the ref
 
 ![Routed fhb on sky130hd: eight SRAM banks in a 3 x 3 grid, logic in the centre and the channels](runs/fhb_layout.png)
 
-The picture is the final database of run `route_diodes` (`make signoff THREADS=7` on a clean clone
-of commit 1881641, `runs/route_light.rst`), drawn by `runs/layout_picture.tcl` on its
-`build/fhb/final.odb`: detailed routing left 2,411 router markers, so it is not clean.
+The picture is the final database of run `crossings4` (`make signoff THREADS=7` on a clean clone
+of commit 090b11d, `runs/crossings.rst`), drawn by `runs/layout_picture.tcl` on its
+`build/fhb/final.odb`: detailed routing left 1,279 router markers, so it is not clean.
 
 **Status: not signed off.** The RTL was frozen at commit 09cf403 and changed once after that: each
 half-band lane keeps a registered copy of the coefficients (commit ec49e60, design review L1), so
 that the coefficient nets no longer cross the centre slot to all ten multipliers. The bench, the
 bench on the IHP netlist, coverage, mutants and both port checks pass on it.
 
-The run of record is `route_diodes`: `make signoff THREADS=7` on a clean clone of commit 1881641,
-with the placement and clock tree of run `route_light` (commit ecd23c8) taken from their stamps.
-Against the earlier run of record `route_buffered` (commit bcdace0, release 1.0), three changes:
-global routing cuts the supply from a row's geometry (0.3, 0.2, 0.1, 0.1 on met1 to met4) rather
-than from the first-iteration fit, which had drawn nets through the banks; the clock tree's delay
-buffers go on the highest tree cell whose registers are all early, above the clock gates, 471 of
-them in place of 1,156; and the global-route stage repairs slew without the wire-length limit,
-sizes once more after its incremental route, and puts diodes on the nets that its jumpers leave
-(403 diodes, legalized before the detailed route). Global routing overflowed by 337 tracks (5,094),
-detailed routing left 2,411 markers after ten iterations (5,814 after eight), and the antenna and
-ECO stages, which repair only a route with at most 500 markers left, repaired nothing.
+The run of record is `crossings4`: `make signoff THREADS=7` on a clean clone of commit 090b11d,
+from the floorplan on. Against the previous run of record `route_diodes` (commit 1881641), one
+change: global placement holds other logic in the four squares where the vertical channels cross the
+horizontal ones to 20%, as it holds the pass-through's channel beside the bank rows. In
+`route_diodes` the lower west crossing was packed to about 81% and held 1,853 of the router's
+2,411 last markers. Global routing now overflows by 176 tracks (337), and detailed routing left
+1,279 markers after ten iterations (2,411), in 6,487 s at 7 threads (7,587). The antenna and ECO
+stages, which repair only a route with at most 500 markers left, again repaired nothing.
 
-Its sign-off read SIGNOFF FAIL against the pending list of `route_buffered`: hold, the clock-pin
-slew at tt, port skew at tt and the wires that touched the macros' inner met1 now pass, so their
-rows had nothing left under them, and the record check found setup, wire length and the excepted
-endpoints moved. With the pending list brought to this run (`signoff/pending`, commit 0e4564d),
-`signoff run signoff/fhb.toml --record` on the same databases (1,315 s at 8 threads) read
-SIGNOFF OPEN: 21 passed, every miss on the pending list; `runs/signoff.csv` holds that run's figures. Open: routing (615 shorts), antennas (181 nets), drc (499 markers), lvs (85 shorts),
-setup at ss (-1.159 ns, lane 1's multipliers), port skew at ss (0.705 ns against 0.5), slew and
-capacitance. 1,853 of the 2,411 markers lie at one crossing, the west vertical channel's with the
-lower channel, which placement packs to about 81% with the alignment, the ingress and the
-pass-through; no density limit holds the crossings yet (`runs/route_light.rst`).
+With the pending list brought to this run (`signoff/pending`), `signoff run signoff/fhb.toml
+--record` on its databases read SIGNOFF OPEN (1,157 s at 7 threads): 21 passed, every miss on the pending list; `runs/signoff.csv` holds that run's figures.
+Open: routing (259 shorts, 615 on `route_diodes`), antennas (207 nets), drc (398 markers, 499),
+lvs (58 shorts, 85), setup at ss (-2.065 ns, -1.159 on `route_diodes`: the lanes' multipliers,
+FIFO entry gates, descriptor gates and alignment state, behind weak drivers on detoured routes),
+hold at tt (-0.019 ns into bank 7's `addr0[1]`, an estimate), port skew at ss (0.970 ns) and tt
+(0.560 ns against 0.5: lane 1's DUC output registers), slew and capacitance. The routing classes
+gained and the timing classes lost, since no repair runs after the detailed route. The router's last
+markers now lie in the centre slot's west strip just north of the crossing (688) and in the slot's
+rows of stream FIFOs (382), where global placement leaves 40 um bins at 75 to 88% around a mean of
+64.5%: with the blockages counted, the placer's padded cells fill 79% of the free area, above its
+target of 60%. Three other placements (the west crossings only, the slot's west strip as well,
+placement to 5% overflow) were judged at global routing and stopped (`runs/crossings.rst`).
 
 ## Release 1.0
 
@@ -57,43 +57,43 @@ are `doc/integration.rst`.
 ## Targets and measured results
 
 Figures that pass through a macro rest on the SRAM's typical-only model, derated by 10% at the
-slow and fast corners, and are estimates. "route_diodes" is the run of record, on commit 1881641; rows not yet measured on it name their own run.
+slow and fast corners, and are estimates. "crossings4" is the run of record, on commit 090b11d; rows not yet measured on it name their own run.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Core clock | 75 MHz, ss 1.60 V 100 C | routed, sign-off: -1.159 ns at ss in `func` (46 endpoints, TNS -14.22 ns, all in lane 1's multipliers 3 and 4), +4.202 at tt, +4.896 at ff; `shift` +2.618, +8.116, +10.130 (estimates); the descriptor-gate paths of `route_buffered` (-1.653 ns) are no longer among the worst | 1881641, `route_diodes` |
-| Hold | met at ss and ff | routed, sign-off: +0.224 ns at ss, +0.108 at tt, +0.027 at ff in `func`; +0.204, +0.073, +0.027 in `shift` (estimate) | 1881641, `route_diodes` |
-| Cells | about 37,000 | 37,281 cells at synthesis by sign-off's count (37,289 by `make synth`); 46,035 placed after the wire-length, repair and hold buffers, the clock tree and 403 diodes | 1881641, `route_diodes`; 0eded3c, `make synth` (`runs/ihp_reference.rst`) |
+| Core clock | 75 MHz, ss 1.60 V 100 C | routed, sign-off: -2.065 ns at ss in `func` (70 endpoints, TNS -29.37 ns: 26 in the lanes' multipliers, worst through lane 0's `_3714_` on a 163.6 fF routed net; 29 FIFO entry gates to -0.685; 8 descriptor gates to -0.647; 7 alignment state registers to -0.245), +3.744 at tt, +4.454 at ff; `shift` +2.583, +8.094, +10.142 (estimates); -1.159 ns on `route_diodes` | 090b11d, `crossings4` |
+| Hold | met at ss and ff | routed, sign-off: +0.189 ns at ss, -0.019 at tt (`bank_address[64]` into bank 7's `addr0[1]`), +0.0003 at ff in `func`, the same in `shift` (estimates); met at every corner on `route_diodes` | 090b11d, `crossings4` |
+| Cells | about 37,000 | 37,281 cells at synthesis by sign-off's count (37,289 by `make synth`); 46,378 placed after the wire-length, repair and hold buffers, the clock tree and 466 diodes | 090b11d, `crossings4`; 0eded3c, `make synth` (`runs/ihp_reference.rst`) |
 | Half-band length | 19 to 31 taps | 19 | 09cf403 |
-| Utilization at placement | 46% | 45.7% without the 4,596 wire-length buffers (51,093 um2), 50.9% with them (498,253 um2 of cells and taps); the same placement in every run since | bcdace0, `route_buffered` (placement unchanged in `route_light` and `route_diodes`); CI `make check-floorplan` |
-| Core and die | 1.6:1, die at most 3,500,000 um2 | core 2328.5 x 1455.2 um, die 2353.4 x 1482.4 um (3,488,621 um2) | 1881641, `route_diodes` |
-| `addr0` slew | 40 ps | routed: worst 39.7 ps at ss, none of 72 over (estimate; `build/fhb/reports/6_final_addr0_slew.rpt`) | 1881641, `route_diodes` |
-| Ingress throughput | 256 cycles a symbol | `bench_ingress_cycles` 256 | 1881641, `route_diodes` (signoff bench) |
-| Underruns | 0 | `bench_underruns` 0 | 1881641, `route_diodes` (signoff bench) |
-| Release to first DUC sample | 16 cycles at most | `bench_release_cycles` 15 | 1881641, `route_diodes` (signoff bench) |
-| Coverage | 90% of lines and branches | 100% and 100% | 1881641, `route_diodes` (signoff coverage) |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30 (93.3%), 20 of 20; the two survivors in `doc/verification.rst` | 1881641, `route_diodes` (signoff mutants) |
-| Flop counts, IHP against sky130 | equal outside the wrappers | 6,397 and 6,397, equal in every module, no foreign cell in either netlist; its test passes on a netlist with a foreign cell | 1881641, `route_diodes`, `make signoff` (`make check-port check-port-test`); ac2ea1a, CI |
-| Bench on the IHP netlist | passes | all eight runs pass (kit cell models, Verilator); its test fails on a broken netlist | 1881641, `route_diodes` (`make check-gatesim-ihp`) |
-| SRAM read-data register clocked no later than `clk0` | every bank, both corners | met on the routed database, least margin 0.129 ns at ff (bank 2), 0.304 ns at ss (estimate: the macro holds `dout0` as its typical model says) | 1881641, `route_diodes` (`build/fhb/reports/6_final_clock.rpt`) |
-| Clock skew, `clk` | reported | routed: 1.116 ns within the block, insertion 4.007 ns at ss (mean, 4.60 on `route_buffered`); port skew, sign-off: 0.705 ns at ss against 0.5, met at tt and ff | 1881641, `route_diodes` |
-| Global routing overflow | none | 337 tracks under the row's cuts, in the gcell rows along the banks' pin edges, 39 inside banks; 5,094 under the first calibration's cuts (`route_buffered`) | 1881641, `route_diodes`; bcdace0, `route_buffered` |
-| Detailed routing, antennas | clean | 2,411 router markers after ten iterations, 1,853 at the west crossing; sign-off: 615 shorts between nets, 181 antenna nets with 403 diodes in place (415 on `route_buffered`) | 1881641, `route_diodes` |
-| Static IR drop | 3% per rail | VDD 0.057% (1.02 mV), VSS 0.078% (1.41 mV), supplies ideal at the met5 pins (estimate) | 1881641, `route_diodes` |
-| Power | reported | 117.8 mW at tt on the bench's workload, 56.7 of it in the macros (estimate) | 1881641, `route_diodes` |
-| DRC, LVS | clean | drc 499 markers (m1.2 314, m2.2 123, m1.7 23); lvs 85 shorts; no wire touches a macro's inner met1 (3,702 places on `route_buffered`) | 1881641, `route_diodes` |
-| Netlist checks on the routed database | pass | gatesim, equiv, rtl, crossings, structure pass | 1881641, `route_diodes` |
-| Clock-pin slew at tt | 150 ps | met: 148.5 ps at worst (157.6 ps and 198 pins over on `route_buffered`) | 1881641, `route_diodes` |
-| Slew and capacitance | kit limits | 179 pins over the slew limit at ss (worst 4.719 ns in lane 1's multiplier 3, on a net with a diode), 56 over capacitance; no repair after the detailed route | 1881641, `route_diodes` |
-| Scan chains | eight in `clk`, one in `pclk` | 823 x 8 and 77 flops, stitched by location; every chain shifts on the routed database (SCAN-CHECK PASS); its test, which had no cut on chain 1 after the wire-length buffers, fails as it should on a cut chain since the search of commit ab0f060 | 1881641, `route_diodes` (`make signoff`: `check-scan` on its `final.odb`, SCAN-CHECK PASS, and `check-scan-test`, which fails on the cut chain 1); bcdace0, `route_buffered` before |
-| Control outputs after reset | never unknown | met in a four-state Icarus run (X-CHECK PASS) | 1881641, `route_diodes` (`make check-x`, and its test fails as it should) |
-| Hand-off views | every view, timing abstracts equal to flat timing at the ports | GDS, LEF abstract, Liberty and SPEF at ss, tt and ff, netlists with and without supplies, SDC of both modes, from the unsigned routed database; every model within 1.6 ps of flat timing at the ports (`runs/views.rst`) | bcdace0, `route_buffered` (`make views views-test`); rebuilt from `route_diodes` by its `make signoff`: every model within 1.2 ps of flat timing at ss, tt and ff (VIEWS-COMPARE PASS), each view's test failing on its broken input (`runs/views.rst`), not cut as a release |
+| Utilization at placement | 46% | 45.7% without the 4,777 wire-length buffers (52,756 um2), 51.1% with them (500,051 um2 of cells and taps) | 090b11d, `crossings4` (`scripts/check_floorplan.tcl` on its `3_place.odb`); CI `make check-floorplan` |
+| Core and die | 1.6:1, die at most 3,500,000 um2 | core 2328.5 x 1455.2 um, die 2353.4 x 1482.4 um (3,488,621 um2) | 090b11d, `crossings4` |
+| `addr0` slew | 40 ps | routed: worst 39.4 ps at ss, none of 72 over (estimate; `build/fhb/reports/6_final_addr0_slew.rpt`) | 090b11d, `crossings4` |
+| Ingress throughput | 256 cycles a symbol | `bench_ingress_cycles` 256 | 090b11d, `crossings4` (signoff bench) |
+| Underruns | 0 | `bench_underruns` 0 | 090b11d, `crossings4` (signoff bench) |
+| Release to first DUC sample | 16 cycles at most | `bench_release_cycles` 15 | 090b11d, `crossings4` (signoff bench) |
+| Coverage | 90% of lines and branches | 100% and 100% | 090b11d, `crossings4` (signoff coverage) |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30 (93.3%), 20 of 20; the two survivors in `doc/verification.rst` | 090b11d, `crossings4` (signoff mutants) |
+| Flop counts, IHP against sky130 | equal outside the wrappers | 6,397 and 6,397, equal in every module, no foreign cell in either netlist; its test passes on a netlist with a foreign cell | 090b11d, `crossings4`, `make signoff` (`make check-port check-port-test`); c60ffc2, CI |
+| Bench on the IHP netlist | passes | all eight runs pass (kit cell models, Verilator); its test fails on a broken netlist | 090b11d, `crossings4` (`make check-gatesim-ihp`) |
+| SRAM read-data register clocked no later than `clk0` | every bank, both corners | met on the routed database, least margin 0.145 ns at ff (bank 2), 0.382 ns at ss (estimate: the macro holds `dout0` as its typical model says) | 090b11d, `crossings4` (`build/fhb/reports/6_final_clock.rpt`) |
+| Clock skew, `clk` | reported | routed: 1.288 ns within the block, insertion 4.211 ns at ss (mean); port skew, sign-off: 0.970 ns at ss and 0.560 at tt against 0.5 (59 and 57 of 560 port registers, lane 1's DUC outputs), met at ff; 0.705 at ss and met at tt on `route_diodes` | 090b11d, `crossings4` |
+| Global routing overflow | none | 176 tracks with the channel crossings held (337 without, `route_diodes`; 5,094 under the first calibration's cuts, `route_buffered`) | 090b11d, `crossings4`; 1881641, `route_diodes`; bcdace0, `route_buffered` |
+| Detailed routing, antennas | clean | 1,279 router markers after ten iterations, 688 at the west crossing and the strip north of it; sign-off: 259 shorts between nets, 207 antenna nets with 466 diodes in place | 090b11d, `crossings4` |
+| Static IR drop | 3% per rail | 0.073% (1.32 mV) at worst, supplies ideal at the met5 pins (estimate) | 090b11d, `crossings4` |
+| Power | reported | 118.1 mW at tt on the bench's workload, 56.7 of it in the macros (estimate) | 090b11d, `crossings4` |
+| DRC, LVS | clean | drc 398 markers (m1.2 288, m2.2 77, m1.7 15, m1.1 9, ct.2 6); lvs 58 shorts | 090b11d, `crossings4` |
+| Netlist checks on the routed database | pass | gatesim, equiv, rtl, crossings, structure pass | 090b11d, `crossings4` |
+| Clock-pin slew at tt | 150 ps | met: 142.3 ps at worst | 090b11d, `crossings4` |
+| Slew and capacitance | kit limits | 201 pins over the slew limit at ss (worst 5.038 ns at lane 0's `_3714_`), 57 over capacitance; no repair after the detailed route | 090b11d, `crossings4` |
+| Scan chains | eight in `clk`, one in `pclk` | 823 x 8 and 77 flops, stitched by location; every chain shifts on the routed database (SCAN-CHECK PASS); its test failed on `crossings4`'s own run for want of a cut on chain 1 and, with the choice of commit bc04c70, fails as it should on the cut chain (`runs/crossings.rst`) | 090b11d, `crossings4` (`make signoff`: `check-scan` on its `final.odb`); bc04c70, `make check-scan check-scan-test` on that `final.odb` |
+| Control outputs after reset | never unknown | met in a four-state Icarus run (X-CHECK PASS) | 090b11d, `crossings4` (`make check-x`, and its test fails as it should) |
+| Hand-off views | every view, timing abstracts equal to flat timing at the ports | GDS, LEF abstract, Liberty and SPEF at ss, tt and ff, netlists with and without supplies, SDC of both modes, from the unsigned routed database; every model within 1.2 ps of flat timing at the ports, each view's test failing on its broken input | 090b11d, `crossings4` (`make views views-test`, `runs/crossings.rst`); release 1.0's from bcdace0, `route_buffered` (`runs/views.rst`) |
 | Release 1.0 | `signoff run --release` | SIGNOFF FAIL: 22 passed; routing, antenna, drc, lvs, slack, clocks and electrical failed; the full sign-off of the same commit reads SIGNOFF OPEN | f87f782, `make signoff` (`build/signoff_release.txt`) |
 
-Open items, each in `signoff/pending` with its figure: detailed routing (2,411 markers, 615
-shorts), antennas (181 nets), DRC and LVS from the unfinished route, setup at ss, port skew at ss,
-slew and capacitance, and the project's own target of zero global-routing overflow. The next
-steps are in `doc/integration.rst`, Open items, and in `runs/route_light.rst`.
+Open items, each in `signoff/pending` with its figure: detailed routing (1,279 markers, 259
+shorts), antennas (207 nets), DRC and LVS from the unfinished route, setup at ss, hold at tt, port
+skew at ss and tt, slew and capacitance, and the project's own target of zero global-routing
+overflow. The next steps are in `runs/crossings.rst` and `doc/integration.rst`, Open items.
 
 ## Layout of the repository
 
@@ -116,16 +116,16 @@ The test command is
 
 It runs the sign-off command's lock, design, bench, coverage and mutant checks, synthesis and
 placement of `fhb`, the early sign-off checks on the placed database and on the IHP netlist, the
-port check and the floorplan check. `.ci/run` calls it on a clean checkout; on commit d8c3f8d it
-took 28 minutes (1,705 s), with an empty HOME (ac2ea1a took 23, f87f782 30).
+port check and the floorplan check. `.ci/run` calls it on a clean checkout; on commit c60ffc2 it
+took 31 minutes (1,862 s), with an empty HOME (d8c3f8d took 28, ac2ea1a 23).
 
 `make signoff` rebuilds everything from a clean checkout to the GDS, runs the full sign-off of
 `fhb`, then the release bars into a folder of their own (`build/signoff/fhb_release`, verdict in
 `build/signoff_release.txt`), the sign-off of `fhb_ihp` (lock, design, bench and size), every own
 check and its `-test` target, and `make views`, and writes each stage's time to
-`build/signoff_times.txt`. It takes hours and runs outside CI: on run `route_diodes` at 7 threads, 2 h 6 min of detailed
-routing alone (ten iterations), about 24 minutes of placement and tree, 21 minutes of sign-off,
-24 of release bars and 27 of checks and views (`runs/route_light.rst`).
+`build/signoff_times.txt`. It takes hours and runs outside CI: on run `crossings4` at 7 threads, 2 h 25 min to the
+GDS (1 h 48 min of it detailed routing, ten iterations), 18 minutes of sign-off, 17 of release
+bars and about 15 of checks and views (`runs/crossings.rst`).
 
 | Target | What it does |
 |---|---|
