@@ -56,7 +56,7 @@ Run                    Commit    Stage       WNS (ns)  TNS (ns)  Hold (ns)  Over
 ``d2``                 ecd23c8+  global rt.  -0.332    -1.17     +0.006     337       --      --
 ``route_diodes``       1881641   det. route  -1.159    -14.23    +0.027     337       2,411   498,253
 ``crossings_west``     8061fb5   global rt.  -1.427    -3.59     -0.173     234       --      498,913
-``crossings4``         090b11d   global rt.  -0.463    -1.43     +0.029     176       --      500,051
+``crossings4``         090b11d   det. route  -2.065    -29.37    -0.019     176       1,279   500,051
 ``passslot``           9125752   global rt.  -5.599    -44.23    +0.006     158       --      498,626
 ``overflow5``          06e7fc1   global rt.  -0.211    -0.23     -0.197     228       --      500,495
 =====================  ========  ==========  ========  ========  =========  ========  ======  ===============
@@ -84,7 +84,7 @@ after the stage's repair, placement parasitics); ``route_light.rst`` (``route_li
 ``route_diodes``, the row's cuts and the new balancing, the second with diodes on the global routes;
 slacks from the flow's final report on extracted parasitics, hold the worse of ss and ff, DRC the
 router's count after ten iterations, cell area placement's; ``d2``, that global-route stage on
-``route_light``'s tree, slacks on global-route parasitics); ``crossings.rst`` (``crossings_west`` and ``crossings4``: the west or all four channel crossings held to 20% in global placement; ``passslot``: the centre slot's west strip held to 50% as well; ``overflow5``: global placement to 5% overflow, stopped after global routing; slacks after the global-route stage on its parasitics, hold the worse of ss and ff, cell area placement's; ``crossings_west`` was stopped there, ``passslot`` in its detailed route's third iteration); the placement trials against the overflow of the uncalibrated
+``route_light``'s tree, slacks on global-route parasitics); ``crossings.rst`` (``crossings_west`` and ``crossings4``: the west or all four channel crossings held to 20% in global placement; ``passslot``: the centre slot's west strip held to 50% as well; ``overflow5``: global placement to 5% overflow, stopped after global routing; slacks after the global-route stage on its parasitics, hold the worse of ss and ff, cell area placement's, except ``crossings4``, routed and signed off: sign-off's slacks, hold the worst of its three corners (tt), DRC the router's count after ten iterations; ``crossings_west`` was stopped there, ``passslot`` in its detailed route's third iteration); the placement trials against the overflow of the uncalibrated
 model are in ``placement_channels.rst``, with their own table. From ``place_main`` on, global
 routing uses the calibrated supply (``global_route_calibration.rst``), so those overflows are not
 comparable with the rows above them, and the stage repairs nothing at that overflow: the slacks are
