@@ -233,3 +233,15 @@ resized 77 cells and hold repair added 17 buffers. 954 cells were new or resized
 1,205 nets were destroyed, and the router's first iteration after them counted 44,095 markers,
 the whole die's first-iteration count again. It was stopped there. The global-route stage already
 repairs without the wire-length limit (commit 1881641); the ECO stage did not.
+
+``eco_nowl``: the same, with ``repair_design`` without the wire-length limit in the scratch copy of
+the stage. It resized 57 cells, inserted 8 buffers on 72 nets, resized 69 more for setup and added
+18 hold buffers: 143 new or resized cells, the wires of 405 nets destroyed. The router's five
+iterations counted 5,642, 2,452, 2,223, 1,515 and 1,292 markers (1,292 against the 1,279 it
+started from), and the ECO stage reported 224 antenna nets (207). On its fresh extraction setup at
+ss read -11.173 ns (TNS -909.3 ns; -2.065 before), worst from lane 1's ``coefficient[87]``, whose
+rerouted net now carries 0.272 pF, through multiplier 4, with several rerouted nets of 0.16 to
+0.49 pF on the path; hold +0.241 ns at ss and +0.048 ns at ff. On this route the repaired nets
+cannot be routed again without long detours, which confirms the stage's marker limit of 500 as a
+bound that holds here. The ECO stage now repairs without the wire-length limit (commit below), as
+the global-route stage does; the limit is unchanged.

@@ -79,7 +79,12 @@ if {$route_left > $incremental_route_marker_limit} {
 remove_fillers
 global_route -start_incremental
 set start [clock seconds]
-repair_design -max_wire_length $max_wire_length
+# The wire-length limit stays with placement, as in the global-route stage:
+# on run crossings4's route, repair_design with it found 66 slew and 13
+# capacitance misses but put 813 buffers on 843 nets, and the router's
+# first iteration after them counted 44,095 markers (runs/crossings.rst,
+# trial eco_wl).
+repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 unset_case_analysis [get_ports $test_controls]
 repair_timing -hold -hold_margin $hold_margin

@@ -12,7 +12,11 @@
 # down from there. Above this count the antenna and ECO stages repair
 # nothing, say so, and hand the route on unchanged. The count itself is a
 # bound set here, not a measurement: every route measured so far held
-# 2,260 markers or more.
+# 1,279 markers or more. On the one with 1,279 (run crossings4), the ECO
+# without wire-length buffers changed 143 cells and 405 nets, and five
+# iterations brought the route back to 1,292 markers, but the rerouted
+# nets took such detours through the congested slot that setup at ss fell
+# from -2.065 to -11.173 ns (runs/crossings.rst, trial eco_nowl).
 set incremental_route_marker_limit 500
 
 # Router markers in a marker report
