@@ -243,5 +243,5 @@ ss read -11.173 ns (TNS -909.3 ns; -2.065 before), worst from lane 1's ``coeffic
 rerouted net now carries 0.272 pF, through multiplier 4, with several rerouted nets of 0.16 to
 0.49 pF on the path; hold +0.241 ns at ss and +0.048 ns at ff. On this route the repaired nets
 cannot be routed again without long detours, which confirms the stage's marker limit of 500 as a
-bound that holds here. The ECO stage now repairs without the wire-length limit (commit below), as
+bound that holds here. The ECO stage now repairs without the wire-length limit (commit ea459a9), as
 the global-route stage does; the limit is unchanged.
