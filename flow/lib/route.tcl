@@ -9,7 +9,14 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Detailed route on met1 to met4, from global routes without overflow. The
 # marker report is written after every iteration, for diagnosis.
-set route_iterations $detailed_route_iterations
+# Four iterations more than the block's detailed_route_iterations: on run
+# crossings4 the router's last three of ten still removed a quarter of the
+# markers each (2,376, 1,695, 1,279; 5, 8 and 12 minutes at 7 threads),
+# and the antenna and ECO stages repair only a route under their marker
+# limit (flow/lib/reroute.tcl). The block's count is left in setup.tcl,
+# which every stage's stamp holds, so that this reruns the detailed route
+# alone.
+set route_iterations [expr {$detailed_route_iterations + 4}]
 set drc_report $report_dir/5_route_drc.rpt
 puts "detailed_route on [ord::thread_count] threads"
 set start [clock seconds]
