@@ -245,3 +245,18 @@ rerouted net now carries 0.272 pF, through multiplier 4, with several rerouted n
 cannot be routed again without long detours, which confirms the stage's marker limit of 500 as a
 bound that holds here. The ECO stage now repairs without the wire-length limit (commit ea459a9), as
 the global-route stage does; the limit is unchanged.
+
+Next
+----
+
+- Commit d465e6f gives the detailed route four more iterations (fourteen): on ``crossings4`` the
+  last three still removed a quarter of the markers each. Its ``make signoff THREADS=7`` was started
+  from ``crossings4``'s global routes (every earlier stamp matched); at this record's commit it has
+  no result.
+- The centre slot's density: with the blockages counted the placer's padded cells fill 79% of the
+  free area, so its residual overflow sits in 75 to 88% bins of the slot. What would lower it is
+  more free area (the arms' and channels' limits, or the floorplan) or less cell area (the 4,777
+  wire-length buffers take 52,756 um2, a tenth of the cells); neither was tried here.
+- Lane 1's DUC output registers are clocked 0.6 to 1.0 ns after the mean on the routed database,
+  against about the mean at the tree (placement parasitics): the routed clock nets of that corner
+  of the lower channel run long. Not yet read net by net.
