@@ -246,6 +246,58 @@ cannot be routed again without long detours, which confirms the stage's marker l
 bound that holds here. The ECO stage now repairs without the wire-length limit (commit ea459a9), as
 the global-route stage does; the limit is unchanged.
 
+Trials arms40 and nopad: more free area or less padding in global placement
+---------------------------------------------------------------------------
+
+Both aim at the centre slot's residual overflow (above): with the crossings held, the placer's
+padded cells fill 79% of the free area, it raises its target to 0.81, and its last overflow
+gathers in 40 um bins of 75 to 88%. Each ran ``make grt THREADS=4`` in a clean clone of its trial
+branch, side by side, from synthesis on; ``crossings4``'s figures are those of ``make signoff
+THREADS=7`` on a clean clone of commit 0ea5ebc (run ``r12``, which reproduced ``crossings4``'s
+placement, tree and global routes to the figure).
+
+``arms40`` (trial/arms40, commit 0045dfc): the horizontal channels' arms beside the middle row's
+banks held to 40% in place of 25% (``channel_end_density``), for more free area. ``nopad``
+(trial/nopad, commit ab52a71): no padding in global placement (``place_padding`` 0 in place of
+one site a side); legalization still pads the multipliers and the read crossbar.
+
+Cell area per 40 um bin of each placed database (``3_place.odb``), counted over the whole die by a
+script outside the repository (standard cells and taps, macros left out):
+
+=================================  ===============  ===============  ===============
+Figure                             crossings4       arms40           nopad
+=================================  ===============  ===============  ===============
+Placer's target density            0.809            0.772            0.643
+Cell area at placement (um2)       500,051          506,157          502,258
+Placement setup WNS (ns)           -0.74            -2.79            -1.93
+Bins over 70, 75, 80, 85%          124, 66, 19, 4   88, 44, 14, 0    83, 22, 1, 0
+Fullest bin                        90%              84%              82%
+Global route overflow              176              872              317
+After the stage: setup ss (ns)     -0.463           -0.106           -1.562
+After the stage: hold ss, ff (ns)  +0.229, +0.029   +0.187, -0.073   +0.250, -0.119
+Stage times: place, tree, global   522, 117, 336 s  498, 144, 533 s  559, 146, 507 s
+route                              (7 threads)      (4 threads)      (4 threads)
+=================================  ===============  ===============  ===============
+
+Global-route overflow by 80 um bin (the stage's congestion report, the five largest bins; x, y of
+the bin's lower left corner in um):
+
+- ``crossings4``: 207 in all, spread thin: (480, 880) 19, (1680, 400) 13, (400, 880) 13,
+  (720, 480) 11, (240, 880) 10.
+- ``arms40``: 1,283; the arms that it opened filled and overflowed: (640, 480) 132, (1680, 480)
+  103, (1680, 400) 97, (640, 560) 87, (560, 480) 70.
+- ``nopad``: 583, at the east end of the lower channel, where lane 1 meets the east crossing:
+  (1680, 480) 69, (1680, 400) 58, (1600, 480) 46, (1360, 400) 29, (1280, 400) 27.
+
+``arms40`` is rejected: the arms took logic, as they did at 75% (``runs/placement_attempts.rst``),
+and overflowed five times as much. ``nopad`` did what it was for in the slot (one bin over 80%,
+against 19) but packed the lanes: each lane's starting region is sized from its cells' padded
+area (``lane_region_density``, ``flow/fhb/pre_place.tcl``), and without padding the regions shrank
+from 148,320 to 117,262 um2 of cells a lane and began 160 um further east (lane 1 at x = 1,028 in
+place of 864 um). Its worst path after the stage runs through lane 1's multiplier 4, on weak
+drivers with slews of 1.0 to 1.1 ns. Trial ``nopad2`` (branch trial/nopad2, commit 25a3556) drops
+the padding and keeps the lanes' starting regions at ``crossings4``'s size (density 0.553).
+
 Next
 ----
 

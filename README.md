@@ -116,8 +116,8 @@ The test command is
 
 It runs the sign-off command's lock, design, bench, coverage and mutant checks, synthesis and
 placement of `fhb`, the early sign-off checks on the placed database and on the IHP netlist, the
-port check and the floorplan check. `.ci/run` calls it on a clean checkout; on commit c60ffc2 it
-took 31 minutes (1,862 s), with an empty HOME (d8c3f8d took 28, ac2ea1a 23).
+port check and the floorplan check. `.ci/run` calls it on a clean checkout; on commit d465e6f it
+took 23 minutes (1,408 s), with an empty HOME (c60ffc2 took 31, d8c3f8d 28).
 
 `make signoff` rebuilds everything from a clean checkout to the GDS, runs the full sign-off of
 `fhb`, then the release bars into a folder of their own (`build/signoff/fhb_release`, verdict in
