@@ -298,6 +298,53 @@ place of 864 um). Its worst path after the stage runs through lane 1's multiplie
 drivers with slews of 1.0 to 1.1 ns. Trial ``nopad2`` (branch trial/nopad2, commit 25a3556) drops
 the padding and keeps the lanes' starting regions at ``crossings4``'s size (density 0.553).
 
+Trial nopad2: no padding, the lanes' regions kept
+-------------------------------------------------
+
+``make signoff THREADS=7`` in a clean clone of trial/nopad2 (commit 25a3556), beside run ``r12``.
+The lanes started where ``crossings4``'s did (lane 1 at x = 863 um), the placer's target was 0.643,
+and the slot came out as even as ``nopad``'s: no 40 um bin over 80% (19 in ``crossings4``), 20 over
+75% (66), fullest 80%; 500,953 um2 of cells, placement setup -1.71 ns at ideal clocks. Global
+routing overflowed by 233 (``crossings4`` 176), 350 in the congestion report, most of it again in
+the lower east, where lane 1 meets the east crossing: (1600, 480) 29, (1600, 400) 26, (1680, 480)
+24, (1680, 400) 24. Setup at ss read -1.567 ns before the stage's repair (``crossings4`` -1.422),
+-2.144 after its incremental route (-1.215) and -4.052 ns after the jumpers and diodes (-0.463,
+TNS -45.84), worst through lane 1's multiplier 4, whose ``_2335_`` (nand2_1) drives 0.148 pF at a
+slew of 2.35 ns; hold +0.240 and +0.043 ns at ss and ff; 237 jumpers, 499 diodes.
+
+Its detailed route, started by the same ``make signoff``, counted 51,607, 36,468, 35,170 and 17,203
+markers in its first four iterations, against 46,044, 32,489, 30,055 and 10,762 for
+``crossings4`` (reproduced to the marker by ``r12``). An even slot did not help the router: the
+whole die counted 12 to 17% more in the first three iterations and 60% more in the fourth, which is
+where the router has settled most of the die. It was stopped there, in its fifth iteration.
+
+Where the lanes' multipliers lie
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lanes' multipliers do not stay in the centre slot. Their cells' 5th to 95th percentile of
+position in ``crossings4``'s placement (``r12``'s ``3_place.odb``, script outside the repository;
+the centre slot is x 835 to 1,518 and y 530 to 946 um, the vertical channels run at x 705 to 825
+and 1,528 to 1,648, the horizontal ones at y 445 to 520 and 956 to 1,037):
+
+========  ==========================  ==========================
+Lane      multiplier 1                multiplier 3
+========  ==========================  ==========================
+0         x 749 to 1,030, y 936 to     x 1,537 to 1,895, y 979 to
+          1,338 (the upper channel     1,371 (the east channel
+          and the west channel         beside the top row and the
+          beside the top row)          upper east arm)
+1         x 1,301 to 1,619, y 715 to   x 1,455 to 1,993, y 465 to
+          832                          609 (the lower channel and
+                                       its east arm)
+========  ==========================  ==========================
+
+Lane 0's multiplier 4 reaches y = 1,455 in the east channel as well. Held to 20 and 25%, the
+channels and arms still take enough of a multiplier to stretch it over hundreds of microns. The
+worst setup paths of ``crossings4``'s sign-off (lane 0's multiplier 4 through ``_3714_``, 163.6 fF)
+and of this trial's global-route stage (lane 1's multiplier 4 through ``_2335_``, 0.148 pF) run
+through the lanes on minimum-size cells driving such loads; whether each of those nets is
+stretched by the spread was not checked net by net.
+
 Next
 ----
 
