@@ -32,7 +32,23 @@ if {$route_left > $incremental_route_marker_limit && $antenna_violations > 0} {
   puts "WARNING: no antenna repair: the route left $route_left markers, more than $incremental_route_marker_limit"
   set rounds 0
 }
+# A later round runs only if the last one's incremental route came back to
+# no more markers than the stage started from. A later round can only serve
+# the pins that have no diode yet, and each round's route starts again from
+# the router's first iteration: on run route14 the first round put 219
+# diodes on 208 nets and took the route from 205 markers to 284; the second
+# found 19 nets over the rule, could give 5 pins on 4 of them a diode, and
+# its route went to 551 markers, over the ECO stage's limit, for 4 nets
+# (runs/crossings.rst).
+set route_start $route_left
 for {set round 1} {$round <= $rounds && $antenna_violations > 0} {incr round} {
+  if {$round > 1} {
+    set route_now [route_markers $drc_report]
+    if {$route_now > $route_start} {
+      puts "no antenna round $round: the last round's route left $route_now markers, more than the $route_start that the stage started from"
+      break
+    }
+  }
   puts "antenna round $round: $antenna_violations nets"
   set start [clock seconds]
   if {[insert_diodes $antenna_report $antenna_violations $antenna_diode] == 0} break
