@@ -51,6 +51,7 @@ set before [instance_state $block]
 set pins_before {}
 foreach net [$block getNets] { dict set pins_before [$net getName] [net_pins $net] }
 
+set setup_before [sta::worst_slack -max -scene slow]
 set worst_setup [expr {min([sta::worst_slack -max -scene slow], [sta::worst_slack -max -scene fast])}]
 set worst_hold [expr {min([sta::worst_slack -min -scene slow], [sta::worst_slack -min -scene fast])}]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
@@ -153,20 +154,37 @@ extract_corners $eco_dir/eco_after
 timing_report $report_dir/5_3_eco_after.rpt
 puts "after the ECO\n[slack_lines]"
 
-set markers 0
-set file [open $drc_report]
-foreach line [split [read $file] \n] {
-  if {[string match {*violation type:*} $line]} { incr markers }
-}
-close $file
+set markers [route_markers $drc_report]
+set setup_after [sta::worst_slack -max -scene slow]
+
+# The ECO is kept only if setup at the slow corner is no worse than before
+# it, less the repair's own margin, and the route holds no more markers
+# than the limit; otherwise the
+# routed database goes on unchanged. On run route14 (284 markers) the
+# repair changed 142 cells, legalization moved some of them in the
+# alignment unit's packed strip, and the router took their nets around it:
+# u_align/_2427_'s net of 100 um came back at 0.719 pF, setup at ss fell
+# from -1.660 to -12.092 ns, and the route went to 666 markers
+# (runs/crossings.rst), as on crossings4's route (trial eco_nowl).
+set kept [expr {$setup_after >= $setup_before - $setup_margin && $markers <= $incremental_route_marker_limit}]
 set report [open $report_dir/5_3_eco_summary.rpt w]
 puts $report "new or resized cells [dict size $changed]"
 puts $report "rerouted nets $rerouted"
 puts $report "detailed route violations $markers"
 puts $report "antenna violations [check_antennas -report_file $report_dir/5_3_eco_antennas.rpt]"
+puts $report [format "setup at ss before and after %.3f %.3f ns" $setup_before $setup_after]
+if {$kept} {
+  puts $report "ECO kept"
+} else {
+  puts $report "ECO not kept: the routed database goes on unchanged"
+}
 close $report
+if {!$kept} {
+  puts "WARNING: ECO not kept (setup at ss [format %.3f $setup_before] to [format %.3f $setup_after] ns, $markers markers): $eco_in goes on unchanged"
+  file copy -force $eco_in $eco_out
+}
 puts [exec cat $report_dir/5_3_eco_summary.rpt]
-if {$markers > 0} { puts "WARNING: $markers detailed route violations, see $drc_report" }
+if {$kept && $markers > 0} { puts "WARNING: $markers detailed route violations, see $drc_report" }
 if {[llength $failures]} {
   foreach failure $failures { puts "FAIL: $failure" }
   exit 1
