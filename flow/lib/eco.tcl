@@ -182,6 +182,9 @@ close $report
 if {!$kept} {
   puts "WARNING: ECO not kept (setup at ss [format %.3f $setup_before] to [format %.3f $setup_after] ns, $markers markers): $eco_in goes on unchanged"
   file copy -force $eco_in $eco_out
+  # The copy keeps its source's date, which make would read as older than
+  # the parasitics that this stage is built from
+  file mtime $eco_out [clock seconds]
 }
 puts [exec cat $report_dir/5_3_eco_summary.rpt]
 if {$kept && $markers > 0} { puts "WARNING: $markers detailed route violations, see $drc_report" }
