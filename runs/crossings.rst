@@ -345,17 +345,120 @@ and of this trial's global-route stage (lane 1's multiplier 4 through ``_2335_``
 through the lanes on minimum-size cells driving such loads; whether each of those nets is
 stretched by the spread was not checked net by net.
 
+Run route14: fourteen iterations, one antenna round, the ECO not kept
+---------------------------------------------------------------------
+
+``make signoff THREADS=7`` on a clean clone of commit 0ea5ebc (the flow of commit d465e6f: fourteen
+detailed-route iterations), run ``r12`` on a fresh machine with an empty build folder. Synthesis,
+placement, the tree and global routing reproduced ``crossings4`` to the figure (500,051 um2,
+overflow 176, setup -0.463 ns and hold +0.229 and +0.029 ns after the global-route stage, 466
+diodes), and so did the router's first ten iterations. Stage times at 7 threads: placement 522 s,
+tree 117 s, global route 336 s, detailed route 5,453 s.
+
+The router's counts by iteration, with each iteration's time::
+
+    iteration   0       1       2       3       4      5      6      7      8      9
+    markers     46,044  32,489  30,055  10,762  5,781  4,109  3,028  2,376  1,695  1,279
+    minutes     6.3     6.7     6.6     9.6     5.4    4.0    3.1    2.9    5.4    7.2
+
+    iteration   10     11     12     13
+    markers     706    444    285    205
+    minutes     5.5    8.6    9.3    7.9
+
+Of the last 205, 163 lie at the west crossing and in the strip north of it (80 um bins at x 720
+and 800, y 480 and 560: 18, 60, 26, 59), 36 in the centre slot's FIFO rows (x 880 to 1,040, y 720
+to 800); 161 are on met1 (87 spacing, 74 shorts), 43 on met2.
+
+The antenna stage of that commit ran two rounds. The first put 219 diodes on 208 nets and its
+incremental route (five iterations of the router's schedule from the start) came back to 284
+markers: 2,737, 747, 613, 319, 284. The second found 19 nets over the rule, could give 5 pins on 4
+of them a diode (the rest had theirs), and its route went 743, 590, 590, 556, 551: 15 antenna nets
+were left and the route was over the ECO stage's limit of 500, so the ECO repaired nothing. Commit
+60fd27c runs a later round only if the last one's route came back to no more markers than the stage
+started from; the stage, run again on the same route, stopped after the first round with 284
+markers and 19 antenna nets (499 s).
+
+With 284 markers the ECO stage ran. On extracted parasitics setup at ss read -1.660 ns and hold
++0.177 and +0.016 ns at ss and ff. The repair resized 56 cells and put 7 buffers on 65 nets for
+slew and capacitance, resized 70 cells for setup and added 18 hold buffers: 142 new or resized
+cells, the wires of 402 nets destroyed. Its route counted 4,737, 1,555, 1,341, 747 and 666 markers
+(522 s), and on fresh extraction setup at ss read -12.092 ns (TNS -957.6 ns), worst through
+``u_align/_2427_``: legalization had moved the resized cell from (839.5, 564.6) to (855.6, 586.3)
+um inside the alignment unit's packed strip, and the router took its net of three pins within 100
+um around the strip, at 0.719 pF and a slew of 13.3 ns. Hold was +0.239 and +0.049 ns. As with
+trial ``eco_nowl`` on ``crossings4``'s route, the repaired nets in the strip cannot be routed again
+without long detours. Commit f00d330 keeps an ECO only if setup at ss is no worse than before it,
+less the repair margin of 0.05 ns, and the route is within the marker limit; here it was not kept,
+and the routed database went on unchanged (``5_3_eco_summary.rpt``: "ECO not kept"). The stage
+took 666 s. Final 83 s, GDS 8 s.
+
+Sign-off of ``route14`` (``make signoff``, against ``crossings4``'s pending list): SIGNOFF FAIL, 21
+passed, in 654 s; routing, drc and record failed (rows with nothing left under them, and the
+record's figures), antenna, lvs, slack, clocks and electrical open. With the pending list brought
+to this run, ``signoff run signoff/fhb.toml -j 7 --record`` in the run's clone read SIGNOFF OPEN: 21
+passed, every miss pending, ``runs/signoff.csv`` renewed. The release bars read SIGNOFF FAIL (21
+passed) in 651 s, as they must with items open; ``fhb_ihp`` (lock, design, bench, size) 3 passed.
+The own checks passed on the run's databases, each test failing on its broken input: port check,
+floorplan check, clock report (every read-data register before its bank's ``clk0``, least margin
+0.145 ns at ff and 0.383 ns at ss, bank 2; every ``addr0`` pin within 40 ps at ss, worst 39.4 ps,
+estimates), four-state reset check, scan shift through all nine chains of ``final.odb`` (its test
+cut chain 1), and the bench on the IHP netlist (eight runs).
+
+===============================  ===========================  ===========================
+Sign-off item                    crossings4 (090b11d)         route14 (0ea5ebc, 60fd27c,
+                                                              f00d330)
+===============================  ===========================  ===========================
+Router markers                   1,279 (1,217 by sign-off)    284 after the antenna round
+                                                              (270 by sign-off)
+Shorts between nets (routing)    259                          68
+DRC markers                      398 (m1.2 288, m2.2 77)      72 (m1.2 50, m2.2 15)
+LVS shorts                       58                           31
+Antenna nets                     207 (466 diodes)             19 (685 diodes)
+Setup at ss, func                -2.065 ns, 70 endpoints,     -1.660 ns, 67 endpoints,
+                                 TNS -29.37                   TNS -27.02, lane 1's
+                                                              coefficient[86] to
+                                                              multiplier 4
+Setup at tt, ff                  +3.744, +4.454               +3.708, +4.430
+Setup in shift (ss, tt, ff)      +2.583, +8.094, +10.142      +2.586, +8.095, +10.143
+Hold at ss, tt, ff               +0.189, -0.019, +0.0003      +0.177, -0.032, +0.002
+Clock insertion at ss, skew      4.211 ns, 1.288 ns           4.107 ns, 1.318 ns
+Port skew at ss, tt              0.970 (59 of 560), 0.560     1.000 (59 of 560), 0.580
+Clock-pin slew at tt             142.3 ps                     143.0 ps
+Slew over (ss), capacitance      201, 57                      197, 54
+Wire length                      3.00 m                       3.00 m
+Static IR drop                   0.073%                       0.073%
+Power at tt                      118.1 mW                     118.0 mW
+===============================  ===========================  ===========================
+
+The routing classes fell by four to five times; timing is where ``crossings4`` left it, since no
+repair runs after the detailed route on either.
+
+Lane 1's DUC output registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On ``route14``'s ``final.odb`` with its slow-corner SPEF (OpenSTA, scripts outside the
+repository), the 59 port registers that sign-off counts over are all lane 1's DUC output
+registers, in the lower channel's east arm (x 2,066 to 2,316, y 452 to 511 um), with late clock
+arrivals of 5.25 to 5.36 ns (sign-off: 5.107 ns at ``duc_data[117]`` against a mean of 4.107).
+Their eleven leaf buffers and two split buffers stand beside them; the delay comes one level up. ``clkbuf_5_23_0_clk_regs``, a clkbuf_16 at (1,644, 570) at the
+east channel's edge, drives one net to twelve buffers in the arm at x 2,077 to 2,304 um. That net
+carries 0.348 pF routed (the largest net of the design), and at ss its far loads see a slew of 1.49
+ns and 0.68 ns of wire delay; the path from the clock port to ``duc_data[117]``'s register takes
+4.85 ns at its early arrival. The tree builder put that branch's buffer in the east channel, 430 um or more from each of its
+loads, with the arm's registers behind one net.
+
 Next
 ----
 
-- Commit d465e6f gives the detailed route four more iterations (fourteen): on ``crossings4`` the
-  last three still removed a quarter of the markers each. Its ``make signoff THREADS=7`` was started
-  from ``crossings4``'s global routes (every earlier stamp matched); at this record's commit it has
-  no result.
-- The centre slot's density: with the blockages counted the placer's padded cells fill 79% of the
-  free area, so its residual overflow sits in 75 to 88% bins of the slot. What would lower it is
-  more free area (the arms' and channels' limits, or the floorplan) or less cell area (the 4,777
-  wire-length buffers take 52,756 um2, a tenth of the cells); neither was tried here.
-- Lane 1's DUC output registers are clocked 0.6 to 1.0 ns after the mean on the routed database,
-  against about the mean at the tree (placement parasitics): the routed clock nets of that corner
-  of the lower channel run long. Not yet read net by net.
+- The alignment unit's strip north of the west crossing holds 163 of the router's last 205
+  markers, and repairs there cannot be routed again without detours: the ECO is not kept on
+  either routed database. Making room there is the next placement step; holding the strip
+  (``passslot``) only moved the logic east, and an even slot without padding (``nopad2``) routed
+  worse. Less cell area (the 4,777 wire-length buffers take 52,756 um2, a tenth of the cells) or
+  more free area (the floorplan) are what is left; neither was tried.
+- The lanes' multipliers spread into the channels and arms (``nopad2``, above), and the worst
+  setup paths run through minimum-size drivers on their long nets.
+- Lane 1's DUC output registers: a branch buffer in the lower east arm, near its twelve loads,
+  in place of one at the arm's mouth (above), would take the 0.348 pF net off the path.
+- The hold miss at tt into bank 7's ``addr0[1]`` (-0.032 ns, an estimate) needs the ECO's hold
+  repair, which is not kept while the rest of the ECO is not.

@@ -2,16 +2,16 @@ name,figure,value
 fhb,bench_ingress_cycles,256
 fhb,bench_release_cycles,15
 fhb,bench_underruns,0
-fhb,cell_area_um2,517421
+fhb,cell_area_um2,517969
 fhb,core_area_um2,3.38846e+06
 fhb,die_area_um2,3.48862e+06
-fhb,excepted_endpoints,9215
+fhb,excepted_endpoints,9219
 fhb,exceptions,15
-fhb,hold_slack_ns,-0.019372
+fhb,hold_slack_ns,-0.032128
 fhb,max_delays_ns,13.333
 fhb,period_ns,13.333
-fhb,power_mw,118.063
-fhb,setup_slack_ns,-2.06473
+fhb,power_mw,118.01
+fhb,setup_slack_ns,-1.6598
 fhb,synth_cells,37281
-fhb,timed_endpoints,37047
-fhb,wire_length_um,3.00329e+06
+fhb,timed_endpoints,37049
+fhb,wire_length_um,2.99685e+06

@@ -10,37 +10,43 @@ IHP SG13G2, cycle-identical to it at 75 MHz. IHP is synthesized only, as the ref
 
 ![Routed fhb on sky130hd: eight SRAM banks in a 3 x 3 grid, logic in the centre and the channels](runs/fhb_layout.png)
 
-The picture is the final database of run `crossings4` (`make signoff THREADS=7` on a clean clone
-of commit 090b11d, `runs/crossings.rst`), drawn by `runs/layout_picture.tcl` on its
-`build/fhb/final.odb`: detailed routing left 1,279 router markers, so it is not clean.
+The picture is the final database of run `route14` (`make signoff THREADS=7` in a clean clone of
+commit f00d330, `runs/crossings.rst`), drawn by `runs/layout_picture.tcl` on its
+`build/fhb/final.odb`: the route left 284 router markers, so it is not clean.
 
 **Status: not signed off.** The RTL was frozen at commit 09cf403 and changed once after that: each
 half-band lane keeps a registered copy of the coefficients (commit ec49e60, design review L1), so
 that the coefficient nets no longer cross the centre slot to all ten multipliers. The bench, the
 bench on the IHP netlist, coverage, mutants and both port checks pass on it.
 
-The run of record is `crossings4`: `make signoff THREADS=7` on a clean clone of commit 090b11d,
-from the floorplan on. Against the previous run of record `route_diodes` (commit 1881641), one
-change: global placement holds other logic in the four squares where the vertical channels cross the
-horizontal ones to 20%, as it holds the pass-through's channel beside the bank rows. In
-`route_diodes` the lower west crossing was packed to about 81% and held 1,853 of the router's
-2,411 last markers. Global routing now overflows by 176 tracks (337), and detailed routing left
-1,279 markers after ten iterations (2,411), in 6,487 s at 7 threads (7,587). The antenna and ECO
-stages, which repair only a route with at most 500 markers left, again repaired nothing.
+The run of record is `route14`: `make signoff THREADS=7` in a clean clone, whose detailed route
+runs fourteen iterations in place of ten. It ran at commit 0ea5ebc from synthesis on, then again
+at 60fd27c and at f00d330 as the antenna and the ECO stage changed; each stage's stamp holds its
+inputs' content, so each call rebuilt only those stages, and the databases are those that one call
+at f00d330 builds. Placement, the tree and global routing are
+`crossings4`'s to the figure (global routing overflows by 176 tracks). Detailed routing left 205
+markers after fourteen iterations (1,279 after ten), 163 of them at the west crossing and in the
+alignment unit's strip north of it. The antenna stage's one round put 219 diodes on 208 nets and
+left the route at 284 markers and 19 antenna nets; a second round, which the stage now runs only
+when the first one's route came back to no more markers than it started from, had served 4 nets
+and taken the route to 551. The ECO stage repaired 142 cells, but legalization moved some of them
+in the alignment unit's packed strip and the router took their nets around it: setup at ss fell
+from -1.660 to -12.092 ns and the route went to 666 markers, so the stage now keeps an ECO only if
+it leaves setup no worse and the route within its limit, and this one was not kept.
 
 With the pending list brought to this run (`signoff/pending`), `signoff run signoff/fhb.toml
---record` on its databases read SIGNOFF OPEN (1,157 s at 7 threads): 21 passed, every miss on the pending list; `runs/signoff.csv` holds that run's figures.
-Open: routing (259 shorts, 615 on `route_diodes`), antennas (207 nets), drc (398 markers, 499),
-lvs (58 shorts, 85), setup at ss (-2.065 ns, -1.159 on `route_diodes`: the lanes' multipliers,
-FIFO entry gates, descriptor gates and alignment state, behind weak drivers on detoured routes),
-hold at tt (-0.019 ns into bank 7's `addr0[1]`, an estimate), port skew at ss (0.970 ns) and tt
-(0.560 ns against 0.5: lane 1's DUC output registers), slew and capacitance. The routing classes
-gained and the timing classes lost, since no repair runs after the detailed route. The router's last
-markers now lie in the centre slot's west strip just north of the crossing (688) and in the slot's
-rows of stream FIFOs (382), where global placement leaves 40 um bins at 75 to 88% around a mean of
-64.5%: with the blockages counted, the placer's padded cells fill 79% of the free area, above its
-target of 60%. Three other placements (the west crossings only, the slot's west strip as well,
-placement to 5% overflow) were judged at global routing and stopped (`runs/crossings.rst`).
+--record` on its databases read SIGNOFF OPEN (21 passed, every miss pending) and renewed
+`runs/signoff.csv`; the release bars of the same `make signoff` read SIGNOFF FAIL (21 passed), as
+they must with items open. Open: routing (68 shorts, 259 on
+`crossings4`), antennas (19 nets, 207), drc (72 markers, 398), lvs (31 shorts, 58), setup at ss
+(-1.660 ns, -2.065: the lanes' multipliers, FIFO entry and descriptor gates and alignment state,
+behind minimum-size drivers on long routed nets), hold at tt (-0.032 ns into bank 7's `addr0[1]`,
+an estimate), port skew at ss (1.000 ns) and tt (0.580 ns against 0.5: lane 1's DUC output
+registers, behind one 0.348 pF branch net of the clock tree), slew and capacitance. The routing
+classes fell four- to fivefold; the timing classes stay where `crossings4` left them, since no
+repair after the detailed route is kept. The trials of this round (`arms40`, `nopad`, `nopad2`:
+more free area for the slot, or global placement without padding) were judged at global routing or
+in the detailed route's first iterations and stopped (`runs/crossings.rst`).
 
 ## Release 1.0
 
@@ -57,41 +63,41 @@ are `doc/integration.rst`.
 ## Targets and measured results
 
 Figures that pass through a macro rest on the SRAM's typical-only model, derated by 10% at the
-slow and fast corners, and are estimates. "crossings4" is the run of record, on commit 090b11d; rows not yet measured on it name their own run.
+slow and fast corners, and are estimates. "route14" is the run of record, on commit f00d330; rows not yet measured on it name their own run.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Core clock | 75 MHz, ss 1.60 V 100 C | routed, sign-off: -2.065 ns at ss in `func` (70 endpoints, TNS -29.37 ns: 26 in the lanes' multipliers, worst through lane 0's `_3714_` on a 163.6 fF routed net; 29 FIFO entry gates to -0.685; 8 descriptor gates to -0.647; 7 alignment state registers to -0.245), +3.744 at tt, +4.454 at ff; `shift` +2.583, +8.094, +10.142 (estimates); -1.159 ns on `route_diodes` | 090b11d, `crossings4` |
-| Hold | met at ss and ff | routed, sign-off: +0.189 ns at ss, -0.019 at tt (`bank_address[64]` into bank 7's `addr0[1]`), +0.0003 at ff in `func`, the same in `shift` (estimates); met at every corner on `route_diodes` | 090b11d, `crossings4` |
-| Cells | about 37,000 | 37,281 cells at synthesis by sign-off's count (37,289 by `make synth`); 46,378 placed after the wire-length, repair and hold buffers, the clock tree and 466 diodes | 090b11d, `crossings4`; 0eded3c, `make synth` (`runs/ihp_reference.rst`) |
+| Core clock | 75 MHz, ss 1.60 V 100 C | routed, sign-off: -1.660 ns at ss in `func` (67 endpoints, TNS -27.02 ns: 23 in the lanes' multipliers, worst lane 1's `coefficient[86]` into multiplier 4, lane 0's `_3714_` driving 163.4 fF; 29 FIFO entry gates to -0.716; 8 descriptor gates to -0.643; 7 alignment state registers to -0.258), +3.708 at tt, +4.430 at ff; `shift` +2.586, +8.095, +10.143 (estimates); -2.065 ns on `crossings4` | f00d330, `route14` |
+| Hold | met at ss and ff | routed, sign-off: +0.177 ns at ss, -0.032 at tt (`bank_address[64]` into bank 7's `addr0[1]`), +0.002 at ff in `func`, the same in `shift` (estimates) | f00d330, `route14` |
+| Cells | about 37,000 | 37,281 cells at synthesis by sign-off's count (37,289 by `make synth`); 46,597 placed after the wire-length, repair and hold buffers, the clock tree and 685 diodes | f00d330, `route14`; 0eded3c, `make synth` (`runs/ihp_reference.rst`) |
 | Half-band length | 19 to 31 taps | 19 | 09cf403 |
-| Utilization at placement | 46% | 45.7% without the 4,777 wire-length buffers (52,756 um2), 51.1% with them (500,051 um2 of cells and taps) | 090b11d, `crossings4` (`scripts/check_floorplan.tcl` on its `3_place.odb`); CI `make check-floorplan` |
-| Core and die | 1.6:1, die at most 3,500,000 um2 | core 2328.5 x 1455.2 um, die 2353.4 x 1482.4 um (3,488,621 um2) | 090b11d, `crossings4` |
-| `addr0` slew | 40 ps | routed: worst 39.4 ps at ss, none of 72 over (estimate; `build/fhb/reports/6_final_addr0_slew.rpt`) | 090b11d, `crossings4` |
-| Ingress throughput | 256 cycles a symbol | `bench_ingress_cycles` 256 | 090b11d, `crossings4` (signoff bench) |
-| Underruns | 0 | `bench_underruns` 0 | 090b11d, `crossings4` (signoff bench) |
-| Release to first DUC sample | 16 cycles at most | `bench_release_cycles` 15 | 090b11d, `crossings4` (signoff bench) |
-| Coverage | 90% of lines and branches | 100% and 100% | 090b11d, `crossings4` (signoff coverage) |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30 (93.3%), 20 of 20; the two survivors in `doc/verification.rst` | 090b11d, `crossings4` (signoff mutants) |
-| Flop counts, IHP against sky130 | equal outside the wrappers | 6,397 and 6,397, equal in every module, no foreign cell in either netlist; its test passes on a netlist with a foreign cell | 090b11d, `crossings4`, `make signoff` (`make check-port check-port-test`); c60ffc2, CI |
-| Bench on the IHP netlist | passes | all eight runs pass (kit cell models, Verilator); its test fails on a broken netlist | 090b11d, `crossings4` (`make check-gatesim-ihp`) |
-| SRAM read-data register clocked no later than `clk0` | every bank, both corners | met on the routed database, least margin 0.145 ns at ff (bank 2), 0.382 ns at ss (estimate: the macro holds `dout0` as its typical model says) | 090b11d, `crossings4` (`build/fhb/reports/6_final_clock.rpt`) |
-| Clock skew, `clk` | reported | routed: 1.288 ns within the block, insertion 4.211 ns at ss (mean); port skew, sign-off: 0.970 ns at ss and 0.560 at tt against 0.5 (59 and 57 of 560 port registers, lane 1's DUC outputs), met at ff; 0.705 at ss and met at tt on `route_diodes` | 090b11d, `crossings4` |
-| Global routing overflow | none | 176 tracks with the channel crossings held (337 without, `route_diodes`; 5,094 under the first calibration's cuts, `route_buffered`) | 090b11d, `crossings4`; 1881641, `route_diodes`; bcdace0, `route_buffered` |
-| Detailed routing, antennas | clean | 1,279 router markers after ten iterations, 688 at the west crossing and the strip north of it; sign-off: 259 shorts between nets, 207 antenna nets with 466 diodes in place | 090b11d, `crossings4` |
-| Static IR drop | 3% per rail | 0.073% (1.32 mV) at worst, supplies ideal at the met5 pins (estimate) | 090b11d, `crossings4` |
-| Power | reported | 118.1 mW at tt on the bench's workload, 56.7 of it in the macros (estimate) | 090b11d, `crossings4` |
-| DRC, LVS | clean | drc 398 markers (m1.2 288, m2.2 77, m1.7 15, m1.1 9, ct.2 6); lvs 58 shorts | 090b11d, `crossings4` |
-| Netlist checks on the routed database | pass | gatesim, equiv, rtl, crossings, structure pass | 090b11d, `crossings4` |
-| Clock-pin slew at tt | 150 ps | met: 142.3 ps at worst | 090b11d, `crossings4` |
-| Slew and capacitance | kit limits | 201 pins over the slew limit at ss (worst 5.038 ns at lane 0's `_3714_`), 57 over capacitance; no repair after the detailed route | 090b11d, `crossings4` |
-| Scan chains | eight in `clk`, one in `pclk` | 823 x 8 and 77 flops, stitched by location; every chain shifts on the routed database (SCAN-CHECK PASS); its test failed on `crossings4`'s own run for want of a cut on chain 1 and, with the choice of commit bc04c70, fails as it should on the cut chain (`runs/crossings.rst`) | 090b11d, `crossings4` (`make signoff`: `check-scan` on its `final.odb`); bc04c70, `make check-scan check-scan-test` on that `final.odb` |
-| Control outputs after reset | never unknown | met in a four-state Icarus run (X-CHECK PASS) | 090b11d, `crossings4` (`make check-x`, and its test fails as it should) |
+| Utilization at placement | 46% | 45.7% without the 4,777 wire-length buffers (52,756 um2), 51.1% with them (500,051 um2 of cells and taps) | 090b11d, `crossings4` and f00d330, `route14` (the same placement; `scripts/check_floorplan.tcl` on its `3_place.odb`); CI `make check-floorplan` |
+| Core and die | 1.6:1, die at most 3,500,000 um2 | core 2328.5 x 1455.2 um, die 2353.4 x 1482.4 um (3,488,621 um2) | f00d330, `route14` |
+| `addr0` slew | 40 ps | routed: worst 39.4 ps at ss (bank 2's `addr0[1]`), none of 72 over (estimate; `build/fhb/reports/6_final_addr0_slew.rpt`) | f00d330, `route14` |
+| Ingress throughput | 256 cycles a symbol | `bench_ingress_cycles` 256 | f00d330, `route14` (signoff bench) |
+| Underruns | 0 | `bench_underruns` 0 | f00d330, `route14` (signoff bench) |
+| Release to first DUC sample | 16 cycles at most | `bench_release_cycles` 15 | f00d330, `route14` (signoff bench) |
+| Coverage | 90% of lines and branches | 100% and 100% | f00d330, `route14` (signoff coverage) |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30 (93.3%), 20 of 20; the two survivors in `doc/verification.rst` | f00d330, `route14` (signoff mutants) |
+| Flop counts, IHP against sky130 | equal outside the wrappers | 6,397 and 6,397, equal in every module, no foreign cell in either netlist; its test passes on a netlist with a foreign cell | f00d330, `route14`, `make signoff` (`make check-port check-port-test`); 2e5fde1, CI |
+| Bench on the IHP netlist | passes | all eight runs pass (kit cell models, Verilator); its test fails on a broken netlist | f00d330, `route14` (`make check-gatesim-ihp`) |
+| SRAM read-data register clocked no later than `clk0` | every bank, both corners | met on the routed database, least margin 0.145 ns at ff (bank 2), 0.383 ns at ss (estimate: the macro holds `dout0` as its typical model says) | f00d330, `route14` (`build/fhb/reports/6_final_clock.rpt`) |
+| Clock skew, `clk` | reported | routed: 1.318 ns within the block, insertion 4.107 ns at ss (mean); port skew, sign-off: 1.000 ns at ss and 0.580 at tt against 0.5 (59 of 560 port registers, lane 1's DUC outputs behind one 0.348 pF branch net), met at ff | f00d330, `route14` |
+| Global routing overflow | none | 176 tracks with the channel crossings held (337 without, `route_diodes`; 5,094 under the first calibration's cuts, `route_buffered`) | f00d330, `route14`; 1881641, `route_diodes`; bcdace0, `route_buffered` |
+| Detailed routing, antennas | clean | 205 router markers after fourteen iterations, 163 at the west crossing and the alignment unit's strip north of it; 284 after the antenna round; sign-off: 68 shorts between nets, 19 antenna nets with 685 diodes in place | f00d330, `route14` |
+| Static IR drop | 3% per rail | 0.073% (1.32 mV) at worst, supplies ideal at the met5 pins (estimate) | f00d330, `route14` |
+| Power | reported | 118.0 mW at tt on the bench's workload, 56.7 of it in the macros (estimate) | f00d330, `route14` |
+| DRC, LVS | clean | drc 72 markers (m1.2 50, m2.2 15, m1.1 4, ct.2 2, m2.7 1); lvs 31 shorts | f00d330, `route14` |
+| Netlist checks on the routed database | pass | gatesim, equiv, rtl, crossings, structure pass | f00d330, `route14` |
+| Clock-pin slew at tt | 150 ps | met: 143.0 ps at worst | f00d330, `route14` |
+| Slew and capacitance | kit limits | 197 pins over the slew limit at ss (worst 5.031 ns at lane 0's `_3714_`), 54 over capacitance; no repair kept after the detailed route | f00d330, `route14` |
+| Scan chains | eight in `clk`, one in `pclk` | 823 x 8 and 77 flops, stitched by location; every chain shifts on the routed database (SCAN-CHECK PASS), and the check fails as it should on a cut chain 1 | f00d330, `route14` (`make signoff`: `check-scan check-scan-test` on its `final.odb`) |
+| Control outputs after reset | never unknown | met in a four-state Icarus run (X-CHECK PASS) | f00d330, `route14` (`make check-x`, and its test fails as it should) |
 | Hand-off views | every view, timing abstracts equal to flat timing at the ports | GDS, LEF abstract, Liberty and SPEF at ss, tt and ff, netlists with and without supplies, SDC of both modes, from the unsigned routed database; every model within 1.2 ps of flat timing at the ports, each view's test failing on its broken input | 090b11d, `crossings4` (`make views views-test`, `runs/crossings.rst`); release 1.0's from bcdace0, `route_buffered` (`runs/views.rst`) |
 | Release 1.0 | `signoff run --release` | SIGNOFF FAIL: 22 passed; routing, antenna, drc, lvs, slack, clocks and electrical failed; the full sign-off of the same commit reads SIGNOFF OPEN | f87f782, `make signoff` (`build/signoff_release.txt`) |
 
-Open items, each in `signoff/pending` with its figure: detailed routing (1,279 markers, 259
-shorts), antennas (207 nets), DRC and LVS from the unfinished route, setup at ss, hold at tt, port
+Open items, each in `signoff/pending` with its figure: detailed routing (284 markers, 68
+shorts), antennas (19 nets), DRC and LVS from the unfinished route, setup at ss, hold at tt, port
 skew at ss and tt, slew and capacitance, and the project's own target of zero global-routing
 overflow. The next steps are in `runs/crossings.rst` and `doc/integration.rst`, Open items.
 
@@ -123,9 +129,11 @@ took 23 minutes (1,408 s), with an empty HOME (c60ffc2 took 31, d8c3f8d 28).
 `fhb`, then the release bars into a folder of their own (`build/signoff/fhb_release`, verdict in
 `build/signoff_release.txt`), the sign-off of `fhb_ihp` (lock, design, bench and size), every own
 check and its `-test` target, and `make views`, and writes each stage's time to
-`build/signoff_times.txt`. It takes hours and runs outside CI: on run `crossings4` at 7 threads, 2 h 25 min to the
-GDS (1 h 48 min of it detailed routing, ten iterations), 18 minutes of sign-off, 17 of release
-bars and about 15 of checks and views (`runs/crossings.rst`).
+`build/signoff_times.txt`. It takes hours and runs outside CI: on run `route14` at 7 threads, the
+stages to the GDS took 2 h 9 min in all (synthesis about a minute, placement 522 s, tree 117 s,
+global route 336 s, detailed route 5,453 s for fourteen iterations, antennas 499 s, extraction
+58 s, ECO 666 s, final 83 s, GDS 8 s), sign-off 11 minutes, the release bars 11, the own checks 7
+(`runs/crossings.rst`).
 
 | Target | What it does |
 |---|---|
