@@ -445,7 +445,13 @@ east channel's edge, drives one net to twelve buffers in the arm at x 2,077 to 2
 carries 0.348 pF routed (the largest net of the design), and at ss its far loads see a slew of 1.49
 ns and 0.68 ns of wire delay; the path from the clock port to ``duc_data[117]``'s register takes
 4.85 ns at its early arrival. The tree builder put that branch's buffer in the east channel, 430 um or more from each of its
-loads, with the arm's registers behind one net.
+loads, with the arm's registers behind one net. Its route (``final.def``) does not go down through
+the lower east crossing into the arm, 60 um below the driver: it climbs the east channel on met2
+from y = 571 to 945 um (374 um), runs east on met1 along bank 7's top edge from x = 1,648 to 2,341
+um (693 um), comes down bank 7's east edge, the core's edge, on met2 to y = 493 um (453 um), and
+turns back west into the arm: 2,002 um of met1 and met2 in all, round bank 7. Global routing
+overflowed there in this run ((1,680, 400) 13 tracks, the second bin) and most there in trials
+``nopad`` and ``nopad2``, and lane 1's multiplier 3 spreads into that arm.
 
 Next
 ----
@@ -458,7 +464,9 @@ Next
   more free area (the floorplan) are what is left; neither was tried.
 - The lanes' multipliers spread into the channels and arms (``nopad2``, above), and the worst
   setup paths run through minimum-size drivers on their long nets.
-- Lane 1's DUC output registers: a branch buffer in the lower east arm, near its twelve loads,
-  in place of one at the arm's mouth (above), would take the 0.348 pF net off the path.
+- Lane 1's DUC output registers: their branch net goes round bank 7 because the lower east
+  crossing is full (above). Routing the clock nets before the signal nets, or keeping logic out of
+  that crossing and arm, would give it the 60 um path; a branch buffer in the arm, near its twelve
+  loads, would shorten what is left.
 - The hold miss at tt into bank 7's ``addr0[1]`` (-0.032 ns, an estimate) needs the ECO's hold
   repair, which is not kept while the rest of the ECO is not.
