@@ -404,6 +404,15 @@ floorplan check, clock report (every read-data register before its bank's ``clk0
 estimates), four-state reset check, scan shift through all nine chains of ``final.odb`` (its test
 cut chain 1), and the bench on the IHP netlist (eight runs).
 
+The first call of ``make views`` after the ECO stage's change at commit 4ad8701 (the copied
+database now carries the stage's date; at f00d330 make took the copy for older than its parasitics
+and built the stage again) ran the ECO stage again, which again was not kept, and the final stage;
+``final.def`` came out the same to the byte (MD5 7b68e3eb...). ``make views views-test THREADS=7``
+then gave GDS-CHECK and LEF-CHECK PASS and every timing model within 1.4 ps of flat timing at the
+ports (ss 1.4, tt 0.8, ff 0.6 ps; VIEWS-COMPARE PASS), each view's test failing on its broken
+input; the views took 15 s for the abstract and 39 to 49 s for each corner's model, the flat
+timing 38 to 40 s a corner; the GDS is 87.4 MB.
+
 ===============================  ===========================  ===========================
 Sign-off item                    crossings4 (090b11d)         route14 (0ea5ebc, 60fd27c,
                                                               f00d330)
