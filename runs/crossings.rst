@@ -353,7 +353,10 @@ detailed-route iterations), run ``r12`` on a fresh machine with an empty build f
 placement, the tree and global routing reproduced ``crossings4`` to the figure (500,051 um2,
 overflow 176, setup -0.463 ns and hold +0.229 and +0.029 ns after the global-route stage, 466
 diodes), and so did the router's first ten iterations. Stage times at 7 threads: placement 522 s,
-tree 117 s, global route 336 s, detailed route 5,453 s.
+tree 117 s, global route 336 s, detailed route 5,453 s. ``runs/route14_congestion_map.txt`` is the
+density and overflow map of its global routes (``scripts/congestion_map.tcl`` on ``5_1_grt.odb``,
+40 um bins: mean density 0.49 of the free area after repair, 90 bins over 0.8; overflow 207 in 192
+gcells, 9 of them inside banks).
 
 The router's counts by iteration, with each iteration's time::
 
