@@ -359,10 +359,13 @@ Three measures follow from that, in this order:
   that the detailed route takes the diodes in its one pass (trial d2: 403 diodes on 315 nets,
   no cell moved more than 12.8 um; ``runs/route_light.rst``).
 - After detailed routing, each pin still over the rule gets one diode beside it
-  (``insert_diodes``, ``flow/lib/reroute.tcl``), legalized with every other cell locked; the wires
-  of those nets are destroyed and routed again incrementally (four iterations), in up to two
-  rounds, and a pin gets no second diode, on a route with at most 500 markers left
-  (``incremental_route_marker_limit``). One diode lifts a pin from 400 to about 2,770. The kit's
+  (``insert_diodes``, ``flow/lib/reroute.tcl``), legalized with every other cell locked; the nets
+  keep their wires and the router joins the diodes to them incrementally (the first five
+  iterations of its schedule), on a route with at most 500 markers left
+  (``incremental_route_marker_limit``). A pin gets no second diode, and a second round runs only
+  if the first one's route came back to no more markers than the stage started from: on run
+  ``route14`` the first round took the route from 205 to 284 markers, and a second, which could
+  serve 4 nets, took it to 551 (``runs/crossings.rst``). One diode lifts a pin from 400 to about 2,770. The kit's
   own repair puts several diodes at a pin and moves neighbours to legalize them: on the clean run,
   with a ratio margin of 30 on the global routes, it put 12,777 diodes into the design, 23% of its
   cells, and the slowest nets at the slow corner were those with diodes on them; on the first
