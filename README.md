@@ -73,7 +73,7 @@ slow and fast corners, and are estimates. "route14" is the run of record, on com
 | Half-band length | 19 to 31 taps | 19 | 09cf403 |
 | Utilization at placement | 46% | 45.7% without the 4,777 wire-length buffers (52,756 um2), 51.1% with them (500,051 um2 of cells and taps) | 090b11d, `crossings4` and f00d330, `route14` (the same placement; `scripts/check_floorplan.tcl` on its `3_place.odb`); CI `make check-floorplan` |
 | Core and die | 1.6:1, die at most 3,500,000 um2 | core 2328.5 x 1455.2 um, die 2353.4 x 1482.4 um (3,488,621 um2) | f00d330, `route14` |
-| `addr0` slew | 40 ps | routed: worst 39.4 ps at ss (bank 2's `addr0[1]`), none of 72 over (estimate; `build/fhb/reports/6_final_addr0_slew.rpt`) | f00d330, `route14` |
+| `addr0` slew | 40 ps | routed: worst 39.4 ps at ss (bank 2's `addr0[1]`), none of 72 over (estimate; `runs/route14_addr0_slew.txt`) | f00d330, `route14` |
 | Ingress throughput | 256 cycles a symbol | `bench_ingress_cycles` 256 | f00d330, `route14` (signoff bench) |
 | Underruns | 0 | `bench_underruns` 0 | f00d330, `route14` (signoff bench) |
 | Release to first DUC sample | 16 cycles at most | `bench_release_cycles` 15 | f00d330, `route14` (signoff bench) |
