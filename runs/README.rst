@@ -63,6 +63,9 @@ Run                    Commit    Stage       WNS (ns)  TNS (ns)  Hold (ns)  Over
 ``nopad``              ab52a71   global rt.  -1.562    -7.20     -0.119     317       --      502,258
 ``nopad2``             25a3556   det. route  -4.052    -45.84    +0.043     233       17,203  500,953
 ``route14``            0ea5ebc+  det. route  -1.660    -27.02    -0.032     176       284     500,051
+``eco_revert5``        4ad8701+  ECO route   -2.028    -35.51    +0.051     176       758     --
+``eco_revert14``       4ad8701+  ECO route   -1.931    -33.87    +0.051     176       167     --
+``eco14``              4ad8701+  ECO route   -12.043   -956.52   +0.050     176       218     --
 =====================  ========  ==========  ========  ========  =========  ========  ======  ===============
 
 Records: ``synthesis_and_taps.rst`` (the first two rows), ``cts_19taps.rst``,
@@ -88,7 +91,7 @@ after the stage's repair, placement parasitics); ``route_light.rst`` (``route_li
 ``route_diodes``, the row's cuts and the new balancing, the second with diodes on the global routes;
 slacks from the flow's final report on extracted parasitics, hold the worse of ss and ff, DRC the
 router's count after ten iterations, cell area placement's; ``d2``, that global-route stage on
-``route_light``'s tree, slacks on global-route parasitics); ``crossings.rst`` (``crossings_west`` and ``crossings4``: the west or all four channel crossings held to 20% in global placement; ``passslot``: the centre slot's west strip held to 50% as well; ``overflow5``: global placement to 5% overflow, stopped after global routing; ``arms40``: the horizontal channels' arms held to 40% in place of 25%; ``nopad``: global placement without padding, both to global routing at 4 threads; ``nopad2``: the same with the lanes' starting regions kept, slacks after the global-route stage, DRC the router's count after its fourth iteration, where it was stopped; ``route14``: ``crossings4``'s flow with fourteen detailed-route iterations (0ea5ebc) and the antenna and ECO stages of f00d330, routed and signed off: sign-off's slacks, hold the worst of its three corners (tt), DRC the router's count after the antenna round; slacks after the global-route stage on its parasitics, hold the worse of ss and ff, cell area placement's, except ``crossings4``, routed and signed off: sign-off's slacks, hold the worst of its three corners (tt), DRC the router's count after ten iterations; ``crossings_west`` was stopped there, ``passslot`` in its detailed route's third iteration); the placement trials against the overflow of the uncalibrated
+``route_light``'s tree, slacks on global-route parasitics); ``crossings.rst`` (``crossings_west`` and ``crossings4``: the west or all four channel crossings held to 20% in global placement; ``passslot``: the centre slot's west strip held to 50% as well; ``overflow5``: global placement to 5% overflow, stopped after global routing; ``arms40``: the horizontal channels' arms held to 40% in place of 25%; ``nopad``: global placement without padding, both to global routing at 4 threads; ``nopad2``: the same with the lanes' starting regions kept, slacks after the global-route stage, DRC the router's count after its fourth iteration, where it was stopped; ``route14``: ``crossings4``'s flow with fourteen detailed-route iterations (0ea5ebc) and the antenna and ECO stages of f00d330, routed and signed off: sign-off's slacks, hold the worst of its three corners (tt), DRC the router's count after the antenna round; ``eco_revert5``, ``eco_revert14`` and ``eco14``: the ECO stage on ``route14``'s route with resized cells put back where legalization moved them over 5 um (the first two) and five or fourteen router iterations, slacks on the stage's own extraction, hold at ff, DRC the router's last count; slacks after the global-route stage on its parasitics, hold the worse of ss and ff, cell area placement's, except ``crossings4``, routed and signed off: sign-off's slacks, hold the worst of its three corners (tt), DRC the router's count after ten iterations; ``crossings_west`` was stopped there, ``passslot`` in its detailed route's third iteration); the placement trials against the overflow of the uncalibrated
 model are in ``placement_channels.rst``, with their own table. From ``place_main`` on, global
 routing uses the calibrated supply (``global_route_calibration.rst``), so those overflows are not
 comparable with the rows above them, and the stage repairs nothing at that overflow: the slacks are

@@ -465,6 +465,46 @@ turns back west into the arm: 2,002 um of met1 and met2 in all, round bank 7. Gl
 overflowed there in this run ((1,680, 400) 13 tracks, the second bin) and most there in trials
 ``nopad`` and ``nopad2``, and lane 1's multiplier 3 spreads into that arm.
 
+ECO trials on route14's route
+-----------------------------
+
+Three runs of the ECO stage on ``route14``'s ``5_route.odb`` and its parasitics, in scratch
+folders, at 7 threads, with a copy of ``flow/lib/eco.tcl`` (commit 4ad8701) outside the repository
+that (a) puts each resized cell that legalization moved more than a set distance back to its
+master, place and orientation, and (b) takes the incremental route's last iteration from the
+environment. The stage's keep rule judged each one.
+
+=========================  ==============  ==============  ==============  ==============
+Figure                     route14's ECO   eco_revert5     eco_revert14    eco14
+=========================  ==============  ==============  ==============  ==============
+Resized cells moved        kept            put back if     put back if     kept
+                                           over 5 um       over 5 um
+Cells put back             --              70              70              0
+New or resized cells       142             72              72              142
+Nets rerouted              402             312             312             402
+Router iterations          5               5               14              14
+Router markers by          4,737, 1,555,   4,271, 1,757,   4,271 ... 758,  4,737 ... 666,
+iteration                  1,341, 747,     1,589, 966,     616, 563, 498,  614, 585, 529,
+                           666             758             465, 447, 340,  496, 492, 301,
+                                                           246, 226, 167   297, 257, 218
+Route time                 522 s           574 s           3,397 s         3,132 s
+Setup at ss after (ns)     -12.092         -2.028          -1.931          -12.043
+Hold at ss, ff after (ns)  +0.239, +0.049  +0.239, +0.051  +0.239, +0.051  +0.239, +0.050
+Antenna nets after         47              27              28              50
+Kept                       no              no              no              no
+=========================  ==============  ==============  ==============  ==============
+
+Before the ECO: 284 markers, setup -1.660 ns at ss, hold +0.177 and +0.016 ns, 19 antenna nets.
+Half of the resized cells (70 of 142) had been moved more than 5 um by legalization in the packed
+rows; putting them back removes the detour of ``u_align/_2427_``'s net (-12 ns). Fourteen
+iterations take the incremental route below where it started (167 and 218 markers against 284),
+where five leave it at 666 to 758, but they cost 52 to 57 minutes beside another run of 7 threads. What is left in ``eco_revert14`` is setup at -1.931 ns, worst
+from lane 1's ``coefficient[87]`` (sdfrtp_1, 0.104 pF, slew 1.35 ns) through a buf_2 driving 17
+loads at 0.187 pF: a rerouted coefficient net of lane 1 took a longer way, as in trial
+``eco_nowl``; and 28 antenna nets against 19. The hold repair held in every trial. None of these
+is in the flow: the first two changes would go into ``flow/lib/eco.tcl`` together, and what keeps
+the coefficient nets short when they are routed again is not yet known.
+
 Next
 ----
 
@@ -482,3 +522,7 @@ Next
   loads, would shorten what is left.
 - The hold miss at tt into bank 7's ``addr0[1]`` (-0.032 ns, an estimate) needs the ECO's hold
   repair, which is not kept while the rest of the ECO is not.
+- The ECO stage: put back resized cells that legalization moves more than 5 um, give its
+  incremental route the main route's fourteen iterations (``eco_revert14``: 167 markers, hold
+  repaired, setup -1.931 against -1.660 ns), and find why lane 1's rerouted coefficient nets
+  lengthen; or keep the hold repair alone, which moves few cells.

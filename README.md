@@ -32,7 +32,10 @@ when the first one's route came back to no more markers than it started from, ha
 and taken the route to 551. The ECO stage repaired 142 cells, but legalization moved some of them
 in the alignment unit's packed strip and the router took their nets around it: setup at ss fell
 from -1.660 to -12.092 ns and the route went to 666 markers, so the stage now keeps an ECO only if
-it leaves setup no worse and the route within its limit, and this one was not kept.
+it leaves setup no worse and the route within its limit, and this one was not kept. Three trials
+of the stage on the same route (`runs/crossings.rst`) show the way on: with the cells that
+legalization moved put back and fourteen router iterations, the route came to 167 markers and
+hold was repaired, but setup read -1.931 ns, since lane 1's rerouted coefficient nets lengthen.
 
 With the pending list brought to this run (`signoff/pending`), `signoff run signoff/fhb.toml
 --record` on its databases read SIGNOFF OPEN (21 passed, every miss pending) and renewed
@@ -122,8 +125,8 @@ The test command is
 
 It runs the sign-off command's lock, design, bench, coverage and mutant checks, synthesis and
 placement of `fhb`, the early sign-off checks on the placed database and on the IHP netlist, the
-port check and the floorplan check. `.ci/run` calls it on a clean checkout; on commit 2aa0012 it
-took 14 minutes (862 s), with an empty HOME (d465e6f took 23, c60ffc2 31).
+port check and the floorplan check. `.ci/run` calls it on a clean checkout; on commit beeb608 it
+took 13 minutes (808 s), with an empty HOME (2aa0012 took 14, d465e6f 23).
 
 `make signoff` rebuilds everything from a clean checkout to the GDS, runs the full sign-off of
 `fhb`, then the release bars into a folder of their own (`build/signoff/fhb_release`, verdict in
