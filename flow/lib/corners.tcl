@@ -2,25 +2,29 @@
 # Sourced after the block's setup.tcl, whose slow_lib, sram_lib, build_dir
 # and func_sdc it reads.
 
-# Slow and fast cell Liberty; the SRAM's run-time timing view (typical only,
-# without its 0.04 ns max_transition) at both, derated by the SDC. Returns
-# the SDC reader's messages, which a stage treats as a failure.
+# Slow, typical and fast cell Liberty; the SRAM's run-time timing view
+# (typical only, without its 0.04 ns max_transition) at each, derated by the
+# SDC. Returns the SDC reader's messages, which a stage treats as a failure.
+# The typical corner is sign-off's third: on run route14, whose repairs saw
+# only the slow and fast corners, hold at typical was the one hold miss
+# (-0.032 ns into bank 7's addr0[1], +0.002 at fast).
+set timing_corners {slow typical fast}
 proc read_corners {} {
   global slow_lib sram_lib build_dir func_sdc
-  set fast_lib [file join [file dirname $slow_lib] sky130_fd_sc_hd__ff_n40C_1v95.lib]
+  set lib_dir [file dirname $slow_lib]
   set sram_timing_lib $build_dir/kit/[file tail $sram_lib]
-  define_corners slow fast
+  define_corners {*}$::timing_corners
   read_liberty -corner slow $slow_lib
-  read_liberty -corner fast $fast_lib
-  read_liberty -corner slow $sram_timing_lib
-  read_liberty -corner fast $sram_timing_lib
+  read_liberty -corner typical $lib_dir/sky130_fd_sc_hd__tt_025C_1v80.lib
+  read_liberty -corner fast $lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib
+  foreach corner $::timing_corners { read_liberty -corner $corner $sram_timing_lib }
   set ::clock_tree_built 1
   tee -variable messages -quiet [list read_sdc $func_sdc]
   return [string trim $messages]
 }
 
-# Parasitics of each corner from the kit's maximum and minimum extraction
-# rules, written as PREFIX_CORNER.spef and read back. The technology LEF
+# Parasitics of each corner from the kit's maximum, nominal and minimum
+# extraction rules, written as PREFIX_CORNER.spef and read back. The technology LEF
 # gives the cuts no resistance, so each takes the kit's own value in ohms,
 # from its Magic extraction rules.
 proc extract_corners {prefix} {
@@ -30,18 +34,18 @@ proc extract_corners {prefix} {
   }
   set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
   define_process_corner -ext_model_index 0 X
-  foreach {corner bound} {slow max fast min} {
+  foreach {corner bound} {slow max typical nom fast min} {
     extract_parasitics -ext_model_file $rules.$bound.calibre
     write_spef ${prefix}_$corner.spef
   }
-  foreach corner {slow fast} { read_spef -corner $corner ${prefix}_$corner.spef }
+  foreach corner $::timing_corners { read_spef -corner $corner ${prefix}_$corner.spef }
 }
 
 # Worst and total slack per corner, one line each, in functional mode
 proc slack_lines {} {
   set lines {}
-  foreach corner {slow fast} {
-    lappend lines [format "%-4s setup wns %8.3f tns %9.3f   hold wns %8.3f tns %9.3f" $corner \
+  foreach corner $::timing_corners {
+    lappend lines [format "%-7s setup wns %8.3f tns %9.3f   hold wns %8.3f tns %9.3f" $corner \
       [sta::worst_slack -max -scene $corner] [sta::total_negative_slack -max -scene $corner] \
       [sta::worst_slack -min -scene $corner] [sta::total_negative_slack -min -scene $corner]]
   }
@@ -56,5 +60,6 @@ proc timing_report {report} {
   close $file
   tee -file $report -append -quiet {report_checks -scenes slow -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3}
   tee -file $report -append -quiet {report_checks -scenes fast -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 3}
+  tee -file $report -append -quiet {report_checks -scenes typical -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 3}
   tee -file $report -append -quiet {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 }

@@ -32,7 +32,7 @@ source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 placement_padding
 
-foreach corner {slow fast} { read_spef -corner $corner ${eco_spef}_$corner.spef }
+foreach corner $timing_corners { read_spef -corner $corner ${eco_spef}_$corner.spef }
 timing_report $report_dir/5_3_eco_before.rpt
 puts "before the ECO\n[slack_lines]"
 
@@ -53,7 +53,7 @@ foreach net [$block getNets] { dict set pins_before [$net getName] [net_pins $ne
 
 set setup_before [sta::worst_slack -max -scene slow]
 set worst_setup [expr {min([sta::worst_slack -max -scene slow], [sta::worst_slack -max -scene fast])}]
-set worst_hold [expr {min([sta::worst_slack -min -scene slow], [sta::worst_slack -min -scene fast])}]
+set worst_hold [tcl::mathfunc::min {*}[lmap corner $timing_corners { sta::worst_slack -min -scene $corner }]]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 if {$worst_setup >= 0 && $worst_hold >= 0 && $electrical == 0} {
   puts "no setup, hold, slew or capacitance miss: the database is written unchanged"

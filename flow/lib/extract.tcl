@@ -1,4 +1,4 @@
-# Extraction stage: parasitics of the routed database at both corners, in a
+# Extraction stage: parasitics of the routed database at each corner, in a
 # session of its own, since extraction drops the detailed router's patches
 # from the database that it runs on. The ECO stage reads them.
 source $::env(BLOCK_SETUP)

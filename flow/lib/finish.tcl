@@ -32,7 +32,7 @@ puts "renamed $renamed nets that shared a name with a cell"
 write_db $build_dir/final.odb
 write_def $build_dir/final.def
 
-# Timing views at the slow and fast corners, as in the clock tree stage,
+# Timing views at each corner,
 # and the parasitics of each corner
 set messages [read_corners]
 if {$messages ne ""} {
@@ -43,10 +43,10 @@ set start [clock seconds]
 extract_corners $build_dir/final
 puts "extraction took [expr {[clock seconds] - $start}] s"
 
-# Timing at both corners, functional mode
+# Timing at each corner, functional mode
 set report $report_dir/6_final_timing.rpt
 timing_report $report
-puts [exec head -n 2 $report]
+puts [exec head -n [llength $timing_corners] $report]
 
 # addr0 slew at the slow corner against the macro's own limit, which the
 # run-time timing view leaves out, so we read it from the kit's Liberty

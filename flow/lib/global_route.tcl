@@ -151,11 +151,59 @@ foreach inst [$block getInsts] {
 }
 puts "$diodes diodes on the global routes, with legalization and incremental route, in [expr {[clock seconds] - $start}] s"
 
+# A last global route from scratch, which the detailed route follows. An
+# incremental route routes only the nets that changed, around the routes
+# of all others, and in the horizontal channels, where the bank buses take
+# the tracks, it took single nets far round: on trial rccal the diodes'
+# incremental route ran lane 1's _3146_ net (multiplier 4) north over
+# 250 um and back, 0.118 pF, and setup at ss read -4.818 ns; routed again
+# from scratch, the same database read -0.792 ns, and route14's -0.157
+# against -0.463 (runs/global_route_timing.rst). The first route's
+# reports are kept beside it, and the jumpers, which are edits of the
+# routes, go in again on the new ones.
+file rename -force $route_report $report_dir/5_1_global_route_first.rpt
+file delete $report_dir/5_1_congestion_first.rpt
+if {[file exists $congestion_report]} {
+  file rename -force $congestion_report $report_dir/5_1_congestion_first.rpt
+}
+set first_overflow $overflow
+set start [clock seconds]
+tee -file $route_report -quiet [list global_route -congestion_iterations $global_route_iterations -allow_congestion \
+  -congestion_report_file $congestion_report -verbose]
+set file [open $route_report]
+set overflow [overflow [read $file]]
+close $file
+set file [open $report_dir/5_1_overflow.rpt w]
+puts $file "global route overflow $overflow"
+puts $file "first global route overflow $first_overflow"
+close $file
+repair_antennas $antenna_diode -jumper_only -iterations 1 -allow_congestion
+puts "last global route (overflow $overflow, first $first_overflow) and jumpers took [expr {[clock seconds] - $start}] s"
+
+# Hold again on the new routes, with the test controls free, and the hold
+# buffers routed incrementally: on route14's database the route from
+# scratch left hold at fast at -0.052 ns, against +0.029 on the stage's
+# incremental routes.
+estimate_parasitics -global_routing
+set worst_hold [tcl::mathfunc::min {*}[lmap corner $timing_corners { sta::worst_slack -min -scene $corner }]]
+if {$worst_hold < $hold_margin} {
+  set start [clock seconds]
+  unset_case_analysis [get_ports $test_controls]
+  repair_timing -hold -hold_margin $hold_margin
+  set_case_analysis 0 [get_ports $test_controls]
+  global_route -start_incremental
+  placement_padding
+  detailed_placement
+  global_route -end_incremental -congestion_iterations $global_route_iterations -allow_congestion \
+    -congestion_report_file $report_dir/5_1_congestion_hold.rpt
+  puts "hold repair on the last routes and incremental route took [expr {[clock seconds] - $start}] s"
+}
+
 # Timing on global routes, functional mode
 estimate_parasitics -global_routing
 set report $report_dir/5_1_grt_timing.rpt
 timing_report $report
-puts [exec head -n 2 $report]
+puts [exec head -n [llength $timing_corners] $report]
 
 # Legal placement and supplies of the repaired and new cells
 if {[catch {check_placement -verbose} message]} { lappend failures "illegal placement: $message" }
