@@ -318,6 +318,20 @@ the channels beside a bank are full it still draws a net straight through, and e
 path counts as overflow. Clock nets may use met1 to met4 like signals, since limiting them to met3
 and met4 overflowed met3 along the banks' edges.
 
+Repair on global routes
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The global-route stage repairs slew and capacitance, setup at ss and hold at ss, tt and ff on
+estimates from the global routes, routing the changed nets incrementally after each repair, and
+then puts jumpers and diodes on the routes. An incremental route takes only the nets that changed,
+around the routes of all others, and in the horizontal channels, where the bank buses take the
+tracks, it ran single short nets hundreds of microns round. So the stage ends in a global route
+from scratch, which the detailed route follows, puts the jumpers in again on it and repairs hold
+once more. Hold at tt is repaired since run ``route14``, whose one hold miss lay there. The
+estimates understate the routed nets of 20 to 100 fF by about 18% at ss and overstate the short
+ones; a factor on them, which would apply to the clock nets as well, was tried and dropped
+(``runs/global_route_timing.rst``).
+
 
 Clock tree
 ----------

@@ -1,0 +1,127 @@
+Timing on global routes against the routed database
+===================================================
+
+Run ``route14`` reached +0.056 ns of setup at ss after the repairs on global routes, -0.463 ns
+after the antenna repair on them, and -1.660 ns on the extracted routed database. Its worst path,
+lane 1's ``coefficient[86]`` into multiplier 4, runs through seventeen gates, most of them of the
+smallest size, and the capacitance on its nets grew from the global-route estimate to the
+extraction: 0.125 to 0.151 pF on the buffer ``place6608``, 0.040 to 0.053 pF and 0.040 to 0.054
+pF on two NAND and NOR outputs. The global-route stage repairs on those estimates, so it stopped
+short of what the routed nets need. Two causes were measured: the estimate per net, and the
+incremental global routes.
+
+Wire capacitance, estimated and extracted
+-----------------------------------------
+
+``scripts/wire_caps.tcl`` writes each signal net's wire capacitance at the slow, typical and fast
+corners. On ``route14``'s databases it ran twice, at one thread: on ``5_1_grt.odb``, routed again
+globally as the stage routes it and estimated with the kit's layer values (mode
+``global_route``), and on ``5_route.odb``, extracted with the kit's maximum, nominal and minimum
+rules (mode ``extract``). ``scripts/parasitics_calibration.py`` then compares them, leaving out
+nets with under 1 fF of wire on either side. Its output:
+
+========  ==================  ======  =====
+Corner    Class of estimate   Nets    Ratio
+========  ==================  ======  =====
+slow      under 20 fF         29,247  0.908
+slow      20 to 100 fF        9,217   1.180
+slow      100 fF and more     209     0.947
+slow      all                 38,673  1.087
+typical   under 20 fF         29,247  0.817
+typical   20 to 100 fF        9,217   1.081
+typical   100 fF and more     209     0.860
+typical   all                 38,673  0.991
+fast      under 20 fF         29,247  0.721
+fast      20 to 100 fF        9,217   0.953
+fast      100 fF and more     209     0.763
+fast      all                 38,673  0.874
+========  ==================  ======  =====
+
+Ratio is the summed routed capacitance over the summed estimate of the nets in the class. The
+global routes overstate the short nets, which a gcell's centre-to-centre routes lengthen, and
+understate the nets of 20 to 100 fF, which carry most of the wire delay of the setup paths, by
+18% at the slow corner. By unit (the script's second table), the nets of 20 to 100 fF came back
+1.10 to 1.35 times larger, most in the pass-through (1.35), the register file (1.27), lane 1's
+multiplier 4 (1.27) and the alignment unit (1.26).
+
+The flow's estimates are per layer, so a factor per corner would apply to every net of that
+corner, the clock nets too, which are 20 fF and more (0.953 at fast): the short nets' ratios at
+typical and fast, which would suit hold, would make the macros' capture clocks early. A factor at
+the slow corner was tried (below) and is not in the flow.
+
+Trials
+------
+
+All start from ``route14``'s clock tree (``4_cts.odb``, the same stamps), at 7 threads, and add
+the typical corner to every stage after the tree (``flow/lib/corners.tcl``), so that the repairs
+see the corner at which ``route14``'s one hold miss lay. Each was judged at the end of the
+global-route stage (estimates on global routes, setup at ss).
+
+=================  ============================================  ========  ========  ============
+Trial              Change in the global-route stage              Setup     Hold ff   Overflow
+=================  ============================================  ========  ========  ============
+``route14``        (run of record before these)                  -0.463    +0.029    176
+``rccal`` 1        layer factors 1.180, 0.806, 0.712 at slow,    -1.889    -0.024    182
+                   typical, fast; a last sizing repair after
+                   the diodes
+``rcunity`` 1      factors of one; the last sizing repair        -1.908    +0.041    176
+``rccal`` 2        factor 1.180 at slow only                     -4.818    +0.044    182
+``fullgr``         factors of one; a last route from scratch     -0.157    -0.052    209
+                   after the diodes, jumpers again on it
+``fullgrhold``     as ``fullgr``, and hold repaired on the last  -0.157    +0.036    209
+                   routes
+=================  ============================================  ========  ========  ============
+
+``rccal`` 1 used factors from an earlier form of the comparison, which kept nets under 1 fF.
+Slacks in ns; ``rccal``'s are on its scaled estimates. All were stopped after the global-route
+stage or early in detailed routing; ``fullgrhold``'s flow, without the factors, is commit b74345a.
+
+- The last sizing repair resized 11 cells on ``rcunity`` 1 and left setup at +0.053 ns, but
+  legalization moved cells by up to 30.8 um, and the incremental global route took the net of
+  lane 1's ``_3126_`` from 0.040 to 0.151 pF around the congested lane: -1.908 ns. Dropped.
+- On ``rccal`` 2 the repairs took setup to -0.681 ns, but after the antenna repair's diodes were
+  legalized, the incremental global route took the net of lane 1's ``_3146_`` (multiplier 4, in
+  the lower horizontal channel at y 457 um) from a direct run of about 115 um north over 250 um
+  and back, 0.118 pF: -4.818 ns. On ``rcunity`` (466 diodes) that net stayed direct. The factors
+  were dropped.
+
+Incremental global routes
+-------------------------
+
+Each repair in the global-route stage, and the diodes, end in an incremental global route: the
+nets that changed are routed around the routes of all others. In the horizontal channels, where
+the bank buses take the tracks and the lanes' multipliers spread in, such a route can take a
+single short net far round, as on both trials above. The two databases were routed again from
+scratch, with the stage's settings and the kit's layer values, and timed on those routes (for
+``route14``, ``scripts/wire_caps.tcl`` in mode ``global_route`` prints it):
+
+==================================  ================================  ===========================
+Database                            Setup at ss, stage's own routes   Routed again from scratch
+==================================  ================================  ===========================
+``route14``'s ``5_1_grt.odb``       -0.463 ns                         -0.157 ns
+``rccal`` 2                         -4.818 ns (factor 1.180)          -0.792 ns
+==================================  ================================  ===========================
+
+So the stage now ends in a global route from scratch, which the detailed route follows
+(``flow/lib/global_route.tcl``): the first route's reports are kept as ``5_1_global_route_first``
+and ``5_1_congestion_first``, the jumpers go in again on the new routes, and hold is repaired
+again on them, since the new routes left hold at fast at -0.052 ns. The new routes overflow by
+209 tracks, against 176 on the first route: the incremental routes had kept their overflow low by
+running nets round.
+
+ECO with a global route from scratch
+------------------------------------
+
+Trial ``ecofull`` ran the ECO stage of commit b74345a on ``route14``'s routed database and its
+parasitics at the three corners (7 threads), with one change: after the incremental global route
+of the changed nets, the global routes were made again from scratch before the detailed router
+rerouted them, in fourteen iterations. The repair changed 129 cells and destroyed the wires of 389
+nets; legalization moved one cell by 135.7 um. The route came back to 197 markers (3,615 after
+its first iteration, 443 after its tenth), hold was repaired at every corner (+0.239, +0.082 and
++0.049 ns at ss, tt and ff), and setup at ss read -1.832 ns against -1.660 before, so the stage did
+not keep it. The worst path again starts at lane 1's ``coefficient[87]``: its buffer's net came
+back at 0.205 pF for 17 loads and the net of ``_3145_`` at 0.071 pF, in multiplier 4 in the lower
+horizontal channel. With the incremental global route alone (trial ``eco14``) the same stage read
+-12.043 ns, and with the moved cells put back, -1.931 ns (``runs/crossings.rst``). The detours
+there are the detailed router's as well as the global router's: the channel's horizontal tracks
+are taken by the bank buses and by the lane's own logic.
