@@ -115,6 +115,37 @@ if {[sta::worst_slack -max -scene slow] < 0} {
   puts "second setup repair and incremental route took [expr {[clock seconds] - $start}] s"
 }
 
+# A last global route from scratch, which the detailed route follows. An
+# incremental route routes only the nets that changed, around the routes
+# of all others, and in the horizontal channels, where the bank buses take
+# the tracks, it took single nets far round: on trial rccal the diodes'
+# incremental route ran lane 1's _3146_ net (multiplier 4) north over
+# 250 um and back, 0.118 pF, and setup at ss read -4.818 ns; routed again
+# from scratch, the same database read -0.792 ns, and route14's -0.157
+# against -0.463 (runs/global_route_timing.rst). The first route's
+# reports are kept beside it. The antenna repair follows on the new
+# routes: on run lastroute it came before them, and the jumpers and diodes
+# made for the first route left 260 nets over the rule on the new one,
+# 349 after the detailed route, whose antenna round then took the route
+# from 345 to 4,809 markers.
+file rename -force $route_report $report_dir/5_1_global_route_first.rpt
+file delete $report_dir/5_1_congestion_first.rpt
+if {[file exists $congestion_report]} {
+  file rename -force $congestion_report $report_dir/5_1_congestion_first.rpt
+}
+set first_overflow $overflow
+set start [clock seconds]
+tee -file $route_report -quiet [list global_route -congestion_iterations $global_route_iterations -allow_congestion \
+  -congestion_report_file $congestion_report -verbose]
+set file [open $route_report]
+set overflow [overflow [read $file]]
+close $file
+set file [open $report_dir/5_1_overflow.rpt w]
+puts $file "global route overflow $overflow"
+puts $file "first global route overflow $first_overflow"
+close $file
+puts "last global route (overflow $overflow, first $first_overflow) took [expr {[clock seconds] - $start}] s"
+
 # Antennas on the global routes, by jumpers alone, whatever the overflow:
 # diodes wait for the detailed routes (flow/lib/antennas.tcl), where the
 # layers are known. On the 7476c12 placement one pass took 127 s, put 289
@@ -150,35 +181,6 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $antenna_diode} { incr diodes }
 }
 puts "$diodes diodes on the global routes, with legalization and incremental route, in [expr {[clock seconds] - $start}] s"
-
-# A last global route from scratch, which the detailed route follows. An
-# incremental route routes only the nets that changed, around the routes
-# of all others, and in the horizontal channels, where the bank buses take
-# the tracks, it took single nets far round: on trial rccal the diodes'
-# incremental route ran lane 1's _3146_ net (multiplier 4) north over
-# 250 um and back, 0.118 pF, and setup at ss read -4.818 ns; routed again
-# from scratch, the same database read -0.792 ns, and route14's -0.157
-# against -0.463 (runs/global_route_timing.rst). The first route's
-# reports are kept beside it, and the jumpers, which are edits of the
-# routes, go in again on the new ones.
-file rename -force $route_report $report_dir/5_1_global_route_first.rpt
-file delete $report_dir/5_1_congestion_first.rpt
-if {[file exists $congestion_report]} {
-  file rename -force $congestion_report $report_dir/5_1_congestion_first.rpt
-}
-set first_overflow $overflow
-set start [clock seconds]
-tee -file $route_report -quiet [list global_route -congestion_iterations $global_route_iterations -allow_congestion \
-  -congestion_report_file $congestion_report -verbose]
-set file [open $route_report]
-set overflow [overflow [read $file]]
-close $file
-set file [open $report_dir/5_1_overflow.rpt w]
-puts $file "global route overflow $overflow"
-puts $file "first global route overflow $first_overflow"
-close $file
-repair_antennas $antenna_diode -jumper_only -iterations 1 -allow_congestion
-puts "last global route (overflow $overflow, first $first_overflow) and jumpers took [expr {[clock seconds] - $start}] s"
 
 # Hold again on the new routes, with the test controls free, and the hold
 # buffers routed incrementally: on route14's database the route from
