@@ -145,6 +145,11 @@ puts $file "global route overflow $overflow"
 puts $file "first global route overflow $first_overflow"
 close $file
 puts "last global route (overflow $overflow, first $first_overflow) took [expr {[clock seconds] - $start}] s"
+# Parasitics on the new routes, before the repairs below route parts of
+# them again incrementally (without this, the estimate after the diodes'
+# incremental route stopped with EST-0104, inconsistent parasitics state)
+estimate_parasitics -global_routing
+puts "after the last global route\n[slack_lines]"
 
 # Antennas on the global routes, by jumpers alone, whatever the overflow:
 # diodes wait for the detailed routes (flow/lib/antennas.tcl), where the
