@@ -145,9 +145,10 @@ puts $file "global route overflow $overflow"
 puts $file "first global route overflow $first_overflow"
 close $file
 puts "last global route (overflow $overflow, first $first_overflow) took [expr {[clock seconds] - $start}] s"
-# Parasitics on the new routes, before the repairs below route parts of
-# them again incrementally (without this, the estimate after the diodes'
-# incremental route stopped with EST-0104, inconsistent parasitics state)
+# Parasitics on the new routes, estimated again before each repair below
+# that routes parts of them incrementally: after the route from scratch
+# and after the jumpers, a repair without a new estimate stopped with
+# EST-0104 (inconsistent parasitics state)
 estimate_parasitics -global_routing
 puts "after the last global route\n[slack_lines]"
 
@@ -175,6 +176,7 @@ puts "repair_antennas took [expr {[clock seconds] - $start}] s"
 # routed again (trial d1 left 46 padding misses without that; trial d2
 # put 403 diodes on 315 nets and moved no cell more than 12.8 um).
 set start [clock seconds]
+estimate_parasitics -global_routing
 repair_antennas $antenna_diode -diode_only -iterations 1 -allow_congestion
 global_route -start_incremental
 placement_padding
