@@ -62,18 +62,28 @@ $(PNR_BUILD)/reports/4_cts_clock.rpt: $(PNR_STAMPS)/clock_report $(PNR_BUILD)/4_
 
 # Global route, judged before the long detailed route starts
 $(PNR_STAMPS)/grt: pnr-force $(PNR_STAMPS)/cts
-	$(call pnr_stamp,$(PNR_STAMPS)/cts flow/lib/global_route.tcl flow/lib/corners.tcl $(PNR_BLOCK)/setup.tcl $(PNR_BLOCK)/clock.tcl,$(PNR_TOOLS))
+	$(call pnr_stamp,$(PNR_STAMPS)/cts flow/lib/global_route.tcl flow/lib/corners.tcl flow/lib/reroute.tcl \
+	  $(PNR_BLOCK)/setup.tcl $(PNR_BLOCK)/clock.tcl,$(PNR_TOOLS))
 
-$(PNR_BUILD)/5_1_grt.odb: $(PNR_STAMPS)/grt $(PNR_BUILD)/4_cts.odb
+$(PNR_BUILD)/5_1_grt_repair.odb: $(PNR_STAMPS)/grt $(PNR_BUILD)/4_cts.odb
 	$(call pnr_stage,flow/lib/global_route.tcl,5_1_grt)
+
+# Its second part, a route from scratch in a session of its own, with the
+# antenna and hold repair on it
+$(PNR_STAMPS)/grt_last: pnr-force $(PNR_STAMPS)/grt
+	$(call pnr_stamp,$(PNR_STAMPS)/grt flow/lib/global_route_last.tcl flow/lib/corners.tcl flow/lib/reroute.tcl \
+	  $(PNR_BLOCK)/setup.tcl $(PNR_BLOCK)/clock.tcl,$(PNR_TOOLS))
+
+$(PNR_BUILD)/5_1_grt.odb: $(PNR_STAMPS)/grt_last $(PNR_BUILD)/5_1_grt_repair.odb
+	$(call pnr_stage,flow/lib/global_route_last.tcl,5_1_grt_last)
 
 # Detailed route. The routed result depends on the router's thread count,
 # so that is part of the stamp, and routing has a thread count of its own.
 ROUTE_THREADS ?= 12
 $(PNR_STAMPS)/route $(PNR_BUILD)/5_2_route_before_antennas.odb $(PNR_STAMPS)/antennas $(PNR_BUILD)/5_route.odb: private THREADS = $(ROUTE_THREADS)
 
-$(PNR_STAMPS)/route: pnr-force $(PNR_STAMPS)/grt
-	$(call pnr_stamp,$(PNR_STAMPS)/grt flow/lib/route.tcl $(PNR_BLOCK)/setup.tcl,$(THREADS) $(PNR_TOOLS))
+$(PNR_STAMPS)/route: pnr-force $(PNR_STAMPS)/grt_last
+	$(call pnr_stamp,$(PNR_STAMPS)/grt_last flow/lib/route.tcl $(PNR_BLOCK)/setup.tcl,$(THREADS) $(PNR_TOOLS))
 
 $(PNR_BUILD)/5_2_route_before_antennas.odb: $(PNR_STAMPS)/route $(PNR_BUILD)/5_1_grt.odb
 	$(call pnr_stage,flow/lib/route.tcl,5_route)

@@ -63,18 +63,6 @@ foreach inst [$block getInsts] {
 }
 write_db $build_dir/5_route.odb
 
-# Total overflow from the last congestion table in the global router's report
-proc overflow {report} {
-  set file [open $report]
-  set total {}
-  foreach line [split [read $file] \n] {
-    regexp {^Total\s.*\s(\d+)\s*$} $line -> total
-  }
-  close $file
-  if {$total eq {}} { error "no congestion table in $report" }
-  return $total
-}
-
 # Routing summary, from the last route's markers
 set markers [route_markers $drc_report]
 set unrouted {}
@@ -84,7 +72,7 @@ foreach net [$block getNets] {
   if {[$net getWire] eq "NULL"} { lappend unrouted [$net getName] }
 }
 set report [open $report_dir/5_route_summary.rpt w]
-puts $report "global route overflow [overflow $report_dir/5_1_global_route.rpt]"
+puts $report "global route overflow [route_overflow $report_dir/5_1_global_route.rpt]"
 puts $report "detailed route violations $markers"
 puts $report "antenna violations $antenna_violations"
 puts $report "antenna diodes $diodes"

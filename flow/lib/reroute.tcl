@@ -19,6 +19,18 @@
 # from -2.065 to -11.173 ns (runs/crossings.rst, trial eco_nowl).
 set incremental_route_marker_limit 500
 
+# Total overflow from the last congestion table in a global router's report
+proc route_overflow {report} {
+  set file [open $report]
+  set total {}
+  foreach line [split [read $file] \n] {
+    regexp {^Total\s.*\s(\d+)\s*$} $line -> total
+  }
+  close $file
+  if {$total eq {}} { error "no congestion table in $report" }
+  return $total
+}
+
 # Router markers in a marker report
 proc route_markers {report} {
   if {![file readable $report]} { error "no marker report $report" }

@@ -1,0 +1,131 @@
+# Global routing stage, second part: a route from scratch of the repaired
+# database, which the detailed route follows, then antennas and hold on it,
+# and the timing report. It runs in a session of its own: in the session
+# of the repairs, the estimates after a second route from scratch and an
+# incremental route stopped with EST-0104 (inconsistent parasitics state).
+#
+# An incremental route routes only the nets that changed, around the
+# routes of all others, and in the horizontal channels, where the bank
+# buses take the tracks, it took single nets far round: on trial rccal the
+# diodes' incremental route ran lane 1's _3146_ net (multiplier 4) north
+# over 250 um and back, 0.118 pF, and setup at ss read -4.818 ns; routed
+# again from scratch, the same database read -0.792 ns, and route14's
+# -0.157 against -0.463 (runs/global_route_timing.rst). The antenna repair
+# follows on the new routes: on run lastroute it came before them, and the
+# jumpers and diodes made for the first route left 260 nets over the rule
+# on the new one, 349 after the detailed route, whose antenna round then
+# took the route from 345 to 4,809 markers.
+source $::env(BLOCK_SETUP)
+source $block_dir/clock.tcl
+source [file join [file dirname [info script]] reroute.tcl]
+read_db $build_dir/5_1_grt_repair.odb
+set block [ord::get_db_block]
+set failures {}
+
+source [file join [file dirname [info script]] corners.tcl]
+set messages [read_corners]
+if {$messages ne ""} {
+  puts $messages
+  lappend failures "warnings while reading $func_sdc"
+}
+set_dont_use $dont_use_cells
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+placement_padding
+dict for {layer adjustment} $global_route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# The route from scratch; its overflow goes into a report of its own, with
+# the first route's. Detailed routing should start only from none, and the
+# routing summary carries it on.
+set congestion_report $report_dir/5_1_congestion.rpt
+set route_report $report_dir/5_1_global_route.rpt
+file delete $congestion_report
+set start [clock seconds]
+pin_access
+tee -file $route_report -quiet [list global_route -congestion_iterations $global_route_iterations -allow_congestion \
+  -congestion_report_file $congestion_report -verbose]
+set overflow [route_overflow $route_report]
+set first_overflow [route_overflow $report_dir/5_1_global_route_first.rpt]
+set file [open $report_dir/5_1_overflow.rpt w]
+puts $file "global route overflow $overflow"
+puts $file "first global route overflow $first_overflow"
+close $file
+puts "global route from scratch (overflow $overflow, first $first_overflow) took [expr {[clock seconds] - $start}] s"
+if {$overflow > 0} {
+  puts "WARNING: global route overflow $overflow, see $congestion_report"
+}
+estimate_parasitics -global_routing
+puts "on the route from scratch\n[slack_lines]"
+
+# Antennas on the global routes, by jumpers alone, whatever the overflow:
+# diodes wait for the detailed routes (flow/lib/antennas.tcl), where the
+# layers are known. On the 7476c12 placement one pass took 127 s, put 289
+# jumpers on 267 nets and left 672 of the 877 nets that it found over the
+# rule (runs/route_seeded.rst). The nets that placement kept from repair,
+# from the address drivers and tie cells to the bank pins, may need them,
+# so they are released here. The run-time SRAM LEF gives the macro inputs
+# a gate area, so nets into the banks are held to the rule too.
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} { $net setDoNotTouch 0 }
+}
+set start [clock seconds]
+repair_antennas $antenna_diode -jumper_only -iterations 1 -allow_congestion
+puts "repair_antennas took [expr {[clock seconds] - $start}] s"
+
+# Diodes on the nets that the jumpers left over the rule, so that the
+# detailed route takes them in its one pass: each repair after it costs an
+# incremental route of the whole die, which on a route with thousands of
+# markers left did not come back (runs/route_seeded.rst, trials a1, a2).
+# The kit's repair puts each diode beside its pin without the padding of
+# its neighbours, so the cells are legalized after it and the moved nets
+# routed again (trial d1 left 46 padding misses without that; trial d2
+# put 403 diodes on 315 nets and moved no cell more than 12.8 um).
+set start [clock seconds]
+repair_antennas $antenna_diode -diode_only -iterations 1 -allow_congestion
+global_route -start_incremental
+placement_padding
+detailed_placement
+global_route -end_incremental -congestion_iterations $global_route_iterations -allow_congestion \
+  -congestion_report_file $report_dir/5_1_congestion_diodes.rpt
+set diodes 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $antenna_diode} { incr diodes }
+}
+puts "$diodes diodes on the global routes, with legalization and incremental route, in [expr {[clock seconds] - $start}] s"
+
+# Hold again on the new routes, with the test controls free, and the hold
+# buffers routed incrementally: on route14's database the route from
+# scratch left hold at fast at -0.052 ns, against +0.029 on the stage's
+# incremental routes.
+estimate_parasitics -global_routing
+set worst_hold [tcl::mathfunc::min {*}[lmap corner $timing_corners { sta::worst_slack -min -scene $corner }]]
+if {$worst_hold < $hold_margin} {
+  set start [clock seconds]
+  unset_case_analysis [get_ports $test_controls]
+  repair_timing -hold -hold_margin $hold_margin
+  set_case_analysis 0 [get_ports $test_controls]
+  global_route -start_incremental
+  placement_padding
+  detailed_placement
+  global_route -end_incremental -congestion_iterations $global_route_iterations -allow_congestion \
+    -congestion_report_file $report_dir/5_1_congestion_hold.rpt
+  puts "hold repair on the last routes and incremental route took [expr {[clock seconds] - $start}] s"
+}
+
+# Timing on global routes, functional mode
+estimate_parasitics -global_routing
+set report $report_dir/5_1_grt_timing.rpt
+timing_report $report
+puts [exec head -n [llength $timing_corners] $report]
+
+# Legal placement and supplies of the repaired and new cells
+if {[catch {check_placement -verbose} message]} { lappend failures "illegal placement: $message" }
+global_connect
+
+write_db $build_dir/5_1_grt.odb
+if {[llength $failures]} {
+  foreach failure $failures { puts "FAIL: $failure" }
+  exit 1
+}
