@@ -15,31 +15,26 @@
 source $::env(BLOCK_SETUP)
 source $block_dir/clock.tcl
 source flow/lib/corners.tcl
+source flow/lib/reroute.tcl
 read_db $::env(CAPS_DB)
 set block [ord::get_db_block]
-set messages [read_corners]
-if {$messages ne ""} { error "warnings while reading $func_sdc: $messages" }
 switch $::env(CAPS_MODE) {
   global_route {
-    set_dont_use $dont_use_cells
-    source $platform_dir/setRC.tcl
-    set_routing_layers -signal $signal_layers -clock $clock_layers
-    placement_padding
+    set messages [repair_session]
     foreach net [$block getNets] {
       if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL }
     }
-    dict for {layer adjustment} $global_route_adjustments {
-      set_global_routing_layer_adjustment $layer $adjustment
-    }
-    pin_access
-    global_route -congestion_iterations $global_route_iterations -allow_congestion
+    file mkdir [file rootname $::env(CAPS_OUT)]
+    global_route_all [file rootname $::env(CAPS_OUT)]/route.rpt [file rootname $::env(CAPS_OUT)]/congestion.rpt
     estimate_parasitics -global_routing
   }
   extract {
+    set messages [read_corners]
     extract_corners [file rootname $::env(CAPS_OUT)]
   }
   default { error "CAPS_MODE is global_route or extract, not $::env(CAPS_MODE)" }
 }
+if {$messages ne ""} { error "warnings while reading $func_sdc: $messages" }
 puts [slack_lines]
 set out [open $::env(CAPS_OUT) w]
 set count 0

@@ -23,6 +23,20 @@ proc read_corners {} {
   return [string trim $messages]
 }
 
+# A repair session of a stage after the tree: the timing views, the cells
+# that repair may not use, the kit's layer resistance and capacitance, the
+# routing layers and the placement padding. Returns the SDC reader's
+# messages, which a stage treats as a failure.
+proc repair_session {} {
+  global dont_use_cells platform_dir signal_layers clock_layers
+  set messages [read_corners]
+  set_dont_use $dont_use_cells
+  uplevel #0 [list source $platform_dir/setRC.tcl]
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  placement_padding
+  return $messages
+}
+
 # Parasitics of each corner from the kit's maximum, nominal and minimum
 # extraction rules, written as PREFIX_CORNER.spef and read back. The technology LEF
 # gives the cuts no resistance, so each takes the kit's own value in ohms,

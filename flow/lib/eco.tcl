@@ -22,15 +22,11 @@ read_db $eco_in
 set block [ord::get_db_block]
 set failures {}
 
-set messages [read_corners]
+set messages [repair_session]
 if {$messages ne ""} {
   puts $messages
   lappend failures "warnings while reading $func_sdc"
 }
-set_dont_use $dont_use_cells
-source $platform_dir/setRC.tcl
-set_routing_layers -signal $signal_layers -clock $clock_layers
-placement_padding
 
 foreach corner $timing_corners { read_spef -corner $corner ${eco_spef}_$corner.spef }
 timing_report $report_dir/5_3_eco_before.rpt

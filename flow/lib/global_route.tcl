@@ -11,17 +11,13 @@ read_db $build_dir/4_cts.odb
 set block [ord::get_db_block]
 set failures {}
 
-# Timing views at the slow and fast corners, as in the clock tree stage
+# Timing views at each corner and the repair settings
 source [file join [file dirname [info script]] corners.tcl]
-set messages [read_corners]
+set messages [repair_session]
 if {$messages ne ""} {
   puts $messages
   lappend failures "warnings while reading $func_sdc"
 }
-set_dont_use $dont_use_cells
-source $platform_dir/setRC.tcl
-set_routing_layers -signal $signal_layers -clock $clock_layers
-placement_padding
 
 # The tree's root nets carry the tree builder's non-default rule. Where
 # they cross congested gcells the global router drops the rule one net at
@@ -33,19 +29,10 @@ foreach net [$block getNets] {
 }
 
 # Global route, with the block's layer adjustments
-dict for {layer adjustment} $global_route_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-
 set congestion_report $report_dir/5_1_congestion_first.rpt
-set route_report $report_dir/5_1_global_route_first.rpt
-file delete $congestion_report
 set start [clock seconds]
-pin_access
-tee -file $route_report -quiet [list global_route -congestion_iterations $global_route_iterations -allow_congestion \
-  -congestion_report_file $congestion_report -verbose]
+set overflow [global_route_all $report_dir/5_1_global_route_first.rpt $congestion_report]
 puts "global_route took [expr {[clock seconds] - $start}] s"
-set overflow [route_overflow $route_report]
 if {$overflow > 0} {
   puts "WARNING: global route overflow $overflow, see $congestion_report"
 }

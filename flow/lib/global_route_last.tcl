@@ -23,30 +23,18 @@ set block [ord::get_db_block]
 set failures {}
 
 source [file join [file dirname [info script]] corners.tcl]
-set messages [read_corners]
+set messages [repair_session]
 if {$messages ne ""} {
   puts $messages
   lappend failures "warnings while reading $func_sdc"
-}
-set_dont_use $dont_use_cells
-source $platform_dir/setRC.tcl
-set_routing_layers -signal $signal_layers -clock $clock_layers
-placement_padding
-dict for {layer adjustment} $global_route_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
 }
 
 # The route from scratch; its overflow goes into a report of its own, with
 # the first route's. Detailed routing should start only from none, and the
 # routing summary carries it on.
 set congestion_report $report_dir/5_1_congestion.rpt
-set route_report $report_dir/5_1_global_route.rpt
-file delete $congestion_report
 set start [clock seconds]
-pin_access
-tee -file $route_report -quiet [list global_route -congestion_iterations $global_route_iterations -allow_congestion \
-  -congestion_report_file $congestion_report -verbose]
-set overflow [route_overflow $route_report]
+set overflow [global_route_all $report_dir/5_1_global_route.rpt $congestion_report]
 set first_overflow [route_overflow $report_dir/5_1_global_route_first.rpt]
 set file [open $report_dir/5_1_overflow.rpt w]
 puts $file "global route overflow $overflow"

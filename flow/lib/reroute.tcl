@@ -31,6 +31,21 @@ proc route_overflow {report} {
   return $total
 }
 
+# A global route of the whole database with the block's layer
+# adjustments, its log into ROUTE_REPORT and its congestion into
+# CONGESTION_REPORT. Returns its overflow.
+proc global_route_all {route_report congestion_report} {
+  global global_route_adjustments global_route_iterations
+  dict for {layer adjustment} $global_route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  file delete $congestion_report
+  pin_access
+  tee -file $route_report -quiet [list global_route -congestion_iterations $global_route_iterations -allow_congestion \
+    -congestion_report_file $congestion_report -verbose]
+  return [route_overflow $route_report]
+}
+
 # Router markers in a marker report
 proc route_markers {report} {
   if {![file readable $report]} { error "no marker report $report" }
