@@ -322,12 +322,12 @@ Repair on global routes
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The global-route stage repairs slew and capacitance, setup at ss and hold at ss, tt and ff on
-estimates from the global routes, routing the changed nets incrementally after each repair, and
-then puts jumpers and diodes on the routes. An incremental route takes only the nets that changed,
+estimates from the global routes, routing the changed nets incrementally after each repair. An
+incremental route takes only the nets that changed,
 around the routes of all others, and in the horizontal channels, where the bank buses take the
-tracks, it ran single short nets hundreds of microns round. So the stage ends in a global route
-from scratch, which the detailed route follows, puts the jumpers in again on it and repairs hold
-once more. Hold at tt is repaired since run ``route14``, whose one hold miss lay there. The
+tracks, it ran single short nets hundreds of microns round. So the stage ends, in a session of
+its own (``flow/lib/global_route_last.tcl``), in a global route from scratch, which the detailed
+route follows, and repairs antennas (jumpers, then diodes) and hold on it. Hold at tt is repaired since run ``route14``, whose one hold miss lay there. The
 estimates understate the routed nets of 20 to 100 fF by about 18% at ss and overstate the short
 ones; a factor on them, which would apply to the clock nets as well, was tried and dropped
 (``runs/global_route_timing.rst``).

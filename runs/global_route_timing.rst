@@ -102,12 +102,11 @@ Database                            Setup at ss, stage's own routes   Routed aga
 ``rccal`` 2                         -4.818 ns (factor 1.180)          -0.792 ns
 ==================================  ================================  ===========================
 
-So the stage now ends in a global route from scratch, which the detailed route follows
-(``flow/lib/global_route.tcl``): the first route's reports are kept as ``5_1_global_route_first``
-and ``5_1_congestion_first``, the jumpers go in again on the new routes, and hold is repaired
-again on them, since the new routes left hold at fast at -0.052 ns. The new routes overflow by
-209 tracks, against 176 on the first route: the incremental routes had kept their overflow low by
-running nets round.
+So the stage now ends in a global route from scratch, which the detailed route follows, and hold
+is repaired again on it, since the new routes left hold at fast at -0.052 ns. The new routes
+overflow by 209 tracks, against 176 on the first route: the incremental routes had kept their
+overflow low by running nets round. (From commit b74345a; the antenna repair moved onto the new
+routes later, below.)
 
 ECO with a global route from scratch
 ------------------------------------
@@ -125,3 +124,45 @@ horizontal channel. With the incremental global route alone (trial ``eco14``) th
 -12.043 ns, and with the moved cells put back, -1.931 ns (``runs/crossings.rst``). The detours
 there are the detailed router's as well as the global router's: the channel's horizontal tracks
 are taken by the bank buses and by the lane's own logic.
+
+Run lastroute
+-------------
+
+``make signoff THREADS=7`` at commit b74345a in a clean clone whose build held ``route14``'s
+databases, so that placement and the tree are ``route14``'s and every stage from global routing on
+ran again. The stage's last route from scratch overflowed by 209 and left setup at ss at -0.157
+ns on its estimate, hold at +0.036 ns (ff) after the hold repair on it. But the jumpers and diodes
+had been made for the first route: the jumpers went in again on the new one (235 on 230 nets) and
+left 260 nets over the rule with no diode. Stage times: global route 483 s, detailed route 6,694 s
+(fourteen iterations, 44,938 to 345 markers, against 205 on ``route14``), antennas 947 s.
+
+The antenna stage found 349 nets over the rule (208 on ``route14``), put 370 diodes on them, and
+its five router iterations left 4,809 markers, over the ECO stage's limit, so no ECO ran. Sign-off
+(``make signoff`` against ``route14``'s pending list): SIGNOFF FAIL, 21 passed. Against
+``route14``:
+
+=============================  =====================================  ====================================
+Item                           ``route14``                            ``lastroute``
+=============================  =====================================  ====================================
+setup at ss                    -1.660 ns, 67 endpoints, TNS -27.02    -1.177 ns, 56 endpoints, TNS -21.64
+worst setup path               lane 1 multiplier 4                    FIFO entry gate of stream 2 (lane 1
+                                                                      multiplier 4 at -0.971 on the flow's
+                                                                      own extraction)
+hold                           tt -0.032 (bank 7 ``addr0[1]``)        ff -0.047, tt -0.026 (``fh_data``
+                                                                      into ``u_ingress``, 16 endpoints)
+port skew, ss and tt           1.000, 0.580 ns                        0.889, 0.527 ns
+routing shorts                 68                                     122
+antenna nets                   19                                     17
+LVS shorts                     31                                     54
+=============================  =====================================  ====================================
+
+The route from scratch gained 0.48 ns of setup and the hold miss at tt into the banks, but the
+antenna repair made for the other route cost the detailed route. Commit 202ad05 moves the antenna
+repair, jumpers then diodes, onto the last route. In the session of the repairs, the estimates
+after that second route from scratch and the diodes' incremental route then stopped with EST-0104
+(inconsistent parasitics state), twice, with a new estimate added after the route and after the
+jumpers, so commit c6ca063 splits the stage: ``flow/lib/global_route.tcl`` routes and repairs and
+writes ``5_1_grt_repair.odb``, and ``flow/lib/global_route_last.tcl``, in a session of its own,
+routes that from scratch, repairs antennas and hold on it and writes ``5_1_grt.odb``. Run
+``lastantennas`` (``make signoff THREADS=10`` at commit 8a0938c, from ``route14``'s tree) was in
+detailed routing when this record was written.

@@ -51,6 +51,21 @@ repair after the detailed route is kept. The trials of this round (`arms40`, `no
 more free area for the slot, or global placement without padding) were judged at global routing or
 in the detailed route's first iterations and stopped (`runs/crossings.rst`).
 
+The flow at the head is not the run of record's. Measured on `route14`
+(`runs/global_route_timing.rst`): the global-route stage's estimates understate the routed nets of
+20 to 100 fF by 18% at ss, and its incremental routes, after each repair, ran single short nets
+hundreds of microns round in the horizontal channels, where the bank buses take the tracks. Routed
+again from scratch, `route14`'s global-route database reads -0.157 ns of setup at ss against
+-0.463. Run `lastroute` (commit b74345a, from `route14`'s tree) ended the stage in such a route,
+with hold repaired at tt as well: sign-off read setup at ss -1.177 ns (TNS -21.64) and port skew
+0.889 and 0.527 ns, but its antenna repair had been made for the first route, and the antenna round
+after the detailed route left 4,809 markers, so it is a trial, not the run of record (122 shorts,
+hold -0.047 ns at ff on `fh_data` inputs). The head (commit 8a0938c) repairs antennas and hold on the
+route from scratch, in a session of its own (`flow/lib/global_route_last.tcl`); its run,
+`lastantennas`, was in detailed routing when this was written. An ECO stage with its global routes
+made from scratch (`ecofull`) brought `route14`'s route to 197 markers with hold met, but setup at
+-1.832 ns, so it was not kept.
+
 ## Release 1.0
 
 Release 1.0 is commit f87f782, handed off **not signed off**, from the best routed database that
