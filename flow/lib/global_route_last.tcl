@@ -47,6 +47,27 @@ if {$overflow > 0} {
 estimate_parasitics -global_routing
 puts "on the route from scratch\n[slack_lines]"
 
+# Hold again on the new routes, with the test controls free, and the hold
+# buffers routed incrementally: on route14's database the route from
+# scratch left hold at fast at -0.052 ns, against +0.029 on the stage's
+# incremental routes. It comes before the antenna repair: a repair after
+# the diodes' incremental route stopped with EST-0104 (inconsistent
+# parasitics state), even with the parasitics estimated again.
+set worst_hold [tcl::mathfunc::min {*}[lmap corner $timing_corners { sta::worst_slack -min -scene $corner }]]
+if {$worst_hold < $hold_margin} {
+  set start [clock seconds]
+  unset_case_analysis [get_ports $test_controls]
+  repair_timing -hold -hold_margin $hold_margin
+  set_case_analysis 0 [get_ports $test_controls]
+  global_route -start_incremental
+  placement_padding
+  detailed_placement
+  global_route -end_incremental -congestion_iterations $global_route_iterations -allow_congestion \
+    -congestion_report_file $report_dir/5_1_congestion_hold.rpt
+  puts "hold repair on the last routes and incremental route took [expr {[clock seconds] - $start}] s"
+}
+
+
 # Antennas on the global routes, by jumpers alone, whatever the overflow:
 # diodes wait for the detailed routes (flow/lib/antennas.tcl), where the
 # layers are known. On the 7476c12 placement one pass took 127 s, put 289
@@ -71,6 +92,7 @@ puts "repair_antennas took [expr {[clock seconds] - $start}] s"
 # routed again (trial d1 left 46 padding misses without that; trial d2
 # put 403 diodes on 315 nets and moved no cell more than 12.8 um).
 set start [clock seconds]
+estimate_parasitics -global_routing
 repair_antennas $antenna_diode -diode_only -iterations 1 -allow_congestion
 global_route -start_incremental
 placement_padding
@@ -82,25 +104,6 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $antenna_diode} { incr diodes }
 }
 puts "$diodes diodes on the global routes, with legalization and incremental route, in [expr {[clock seconds] - $start}] s"
-
-# Hold again on the new routes, with the test controls free, and the hold
-# buffers routed incrementally: on route14's database the route from
-# scratch left hold at fast at -0.052 ns, against +0.029 on the stage's
-# incremental routes.
-estimate_parasitics -global_routing
-set worst_hold [tcl::mathfunc::min {*}[lmap corner $timing_corners { sta::worst_slack -min -scene $corner }]]
-if {$worst_hold < $hold_margin} {
-  set start [clock seconds]
-  unset_case_analysis [get_ports $test_controls]
-  repair_timing -hold -hold_margin $hold_margin
-  set_case_analysis 0 [get_ports $test_controls]
-  global_route -start_incremental
-  placement_padding
-  detailed_placement
-  global_route -end_incremental -congestion_iterations $global_route_iterations -allow_congestion \
-    -congestion_report_file $report_dir/5_1_congestion_hold.rpt
-  puts "hold repair on the last routes and incremental route took [expr {[clock seconds] - $start}] s"
-}
 
 # Timing on global routes, functional mode
 estimate_parasitics -global_routing
