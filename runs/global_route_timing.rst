@@ -163,6 +163,10 @@ after that second route from scratch and the diodes' incremental route then stop
 (inconsistent parasitics state), twice, with a new estimate added after the route and after the
 jumpers, so commit c6ca063 splits the stage: ``flow/lib/global_route.tcl`` routes and repairs and
 writes ``5_1_grt_repair.odb``, and ``flow/lib/global_route_last.tcl``, in a session of its own,
-routes that from scratch, repairs antennas and hold on it and writes ``5_1_grt.odb``. Run
-``lastantennas`` (``make signoff THREADS=10`` at commit 8a0938c, from ``route14``'s tree) was in
-detailed routing when this record was written.
+routes that from scratch, repairs antennas and hold on it and writes ``5_1_grt.odb``. There a
+hold repair after the diodes' incremental route stopped with EST-0104 once more, so commit c4f9a00
+repairs hold first. Run ``lastantennas`` (``make signoff THREADS=10`` at commit c4f9a00, from
+``route14``'s tree): the route from scratch overflowed by 200 and read -0.229 ns of setup at ss;
+after the hold repair, 236 jumpers and 472 diodes, whose incremental route took the net of lane 1's
+``_2550_`` (multiplier 4) to 0.069 pF, the stage ended at -0.770 ns, hold met at every corner
+(+0.044 ns at ff). It was in detailed routing when this record was written.

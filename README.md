@@ -60,9 +60,11 @@ again from scratch, `route14`'s global-route database reads -0.157 ns of setup a
 with hold repaired at tt as well: sign-off read setup at ss -1.177 ns (TNS -21.64) and port skew
 0.889 and 0.527 ns, but its antenna repair had been made for the first route, and the antenna round
 after the detailed route left 4,809 markers, so it is a trial, not the run of record (122 shorts,
-hold -0.047 ns at ff on `fh_data` inputs). The head (commit 8a0938c) repairs antennas and hold on the
+hold -0.047 ns at ff on `fh_data` inputs). The head (commit c4f9a00) repairs hold and antennas on the
 route from scratch, in a session of its own (`flow/lib/global_route_last.tcl`); its run,
-`lastantennas`, was in detailed routing when this was written. An ECO stage with its global routes
+`lastantennas`, ended the global-route stage at -0.770 ns (the diodes' incremental route again ran
+a net of lane 1's multiplier 4 round) with hold met, and was in detailed routing when this was
+written. An ECO stage with its global routes
 made from scratch (`ecofull`) brought `route14`'s route to 197 markers with hold met, but setup at
 -1.832 ns, so it was not kept.
 
