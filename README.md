@@ -142,8 +142,8 @@ The test command is
 
 It runs the sign-off command's lock, design, bench, coverage and mutant checks, synthesis and
 placement of `fhb`, the early sign-off checks on the placed database and on the IHP netlist, the
-port check and the floorplan check. `.ci/run` calls it on a clean checkout; on commit beeb608 it
-took 13 minutes (808 s), with an empty HOME (2aa0012 took 14, d465e6f 23).
+port check and the floorplan check. `.ci/run` calls it on a clean checkout; on commit c92b37a it
+took 15 minutes (884 s), with an empty HOME (beeb608 took 13, d465e6f 23).
 
 `make signoff` rebuilds everything from a clean checkout to the GDS, runs the full sign-off of
 `fhb`, then the release bars into a folder of their own (`build/signoff/fhb_release`, verdict in
