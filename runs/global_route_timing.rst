@@ -169,4 +169,28 @@ repairs hold first. Run ``lastantennas`` (``make signoff THREADS=10`` at commit 
 ``route14``'s tree): the route from scratch overflowed by 200 and read -0.229 ns of setup at ss;
 after the hold repair, 236 jumpers and 472 diodes, whose incremental route took the net of lane 1's
 ``_2550_`` (multiplier 4) to 0.069 pF, the stage ended at -0.770 ns, hold met at every corner
-(+0.044 ns at ff). It was in detailed routing when this record was written.
+(+0.044 ns at ff). Stage times at 10 threads: global route 297 s and 205 s (its two sessions),
+detailed route 6,101 s (45,227 to 347 markers after fourteen iterations), antennas 569 s: 198 nets
+over the rule (208 on ``route14``, 349 on ``lastroute``), 211 diodes, and the five router
+iterations after them left 1,019 markers, over the ECO stage's limit, so no ECO ran. Sign-off
+(``make signoff`` against ``route14``'s pending list): SIGNOFF FAIL, 21 passed.
+
+=============================  =====================================  ====================================
+Item                           ``route14``                            ``lastantennas``
+=============================  =====================================  ====================================
+setup at ss                    -1.660 ns, 67 endpoints, TNS -27.02    -1.240 ns, 58 endpoints, TNS -22.34
+                               (lane 1 multiplier 4)                  (lane 1 multiplier 4)
+hold                           tt -0.032                              met at every corner
+port skew, ss and tt           1.000, 0.580 ns                        1.038, 0.604 ns
+slew and capacitance at ss     197 and 54 pins                        181 and 49 pins
+routing shorts                 68                                     83
+antenna nets                   19                                     21
+LVS shorts                     31                                     37
+DRC                            72 (m1.2 50, m2.2 15)                  142 (m1.2 98, m2.2 40, ct.2 3,
+                                                                      m3.2 1)
+=============================  =====================================  ====================================
+
+Setup and hold are better, the routing classes, which the closure issue orders first, are worse.
+The sign-off's first listed shorts and spacing markers lie at x 750 to 850 um, y 540 to 600 um, in
+the alignment unit's strip, as on ``route14``. So ``route14`` stays the run of record; the head's
+flow is that of ``lastantennas``.

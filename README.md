@@ -63,8 +63,10 @@ after the detailed route left 4,809 markers, so it is a trial, not the run of re
 hold -0.047 ns at ff on `fh_data` inputs). The head (commit c4f9a00) repairs hold and antennas on the
 route from scratch, in a session of its own (`flow/lib/global_route_last.tcl`); its run,
 `lastantennas`, ended the global-route stage at -0.770 ns (the diodes' incremental route again ran
-a net of lane 1's multiplier 4 round) with hold met, and was in detailed routing when this was
-written. An ECO stage with its global routes
+a net of lane 1's multiplier 4 round) with hold met. Its sign-off read setup at ss -1.240 ns (TNS
+-22.34), hold met at every corner, slew and capacitance a little better, but routing a little
+worse than `route14`'s (the antenna round left 1,019 markers; 83 shorts, 37 LVS shorts, 142 DRC
+markers), so `route14` stays the run of record. An ECO stage with its global routes
 made from scratch (`ecofull`) brought `route14`'s route to 197 markers with hold met, but setup at
 -1.832 ns, so it was not kept.
 
