@@ -34,7 +34,7 @@ $(BACKEND_TIMING_LIB): $(PNR_STAMPS)/sram_lib
 
 # Clock tree, macro clocks and repair after the tree
 BACKEND_CTS_INPUTS = $(PNR_STAMPS)/place $(PNR_STAMPS)/sram_lib $(PNR_SDC) flow/lib/cts.tcl \
-  $(PNR_BLOCK)/setup.tcl $(PNR_BLOCK)/clock.tcl
+  flow/lib/corners.tcl $(BACKEND_PLATFORM)/setRC.tcl $(PNR_BLOCK)/setup.tcl $(PNR_BLOCK)/clock.tcl
 
 $(PNR_STAMPS)/cts: pnr-force $(PNR_STAMPS)/place $(PNR_STAMPS)/sram_lib
 	$(call pnr_stamp,$(BACKEND_CTS_INPUTS),$(PNR_TOOLS))

@@ -80,7 +80,7 @@ $(PNR_BUILD)/2_floorplan.odb: $(PNR_STAMPS)/pdn $(PNR_BUILD)/2_1_floorplan.odb
 
 # Global placement, scan chains, repair and the placed timing report
 PNR_PLACE_INPUTS = $(PNR_STAMPS)/pdn $(PNR_SDC) flow/lib/place.tcl flow/lib/libraries.tcl \
-  $(PNR_BLOCK)/setup.tcl $(PNR_BLOCK)/pre_place.tcl $(PNR_BLOCK)/place.tcl $(PNR_BLOCK)/report.tcl
+  flow/lib/corners.tcl $(FLOW_HOME)/platforms/sky130hd/setRC.tcl $(PNR_BLOCK)/setup.tcl $(PNR_BLOCK)/pre_place.tcl $(PNR_BLOCK)/place.tcl $(PNR_BLOCK)/report.tcl
 
 $(PNR_STAMPS)/place: pnr-force $(PNR_STAMPS)/pdn $(PNR_SDC)
 	$(call pnr_stamp,$(PNR_PLACE_INPUTS),$(PNR_TOOLS))

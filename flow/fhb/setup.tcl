@@ -53,6 +53,17 @@ set address_buffer_master sky130_fd_sc_hd__buf_8
 
 # Routing
 set signal_layers met1-met4
+# Scale of the kit's wire resistance and capacitance (its setRC.tcl,
+# correlated with the nominal extraction) in the estimates at each corner,
+# as {resistance capacitance} (flow/lib/corners.tcl, corner_wire_rc).
+# Sign-off extracts the slow corner with the kit's maximum rules and the
+# fast one with its minimum rules. On run repeaters' routed database the
+# slow extraction held 1.172 times the nominal one's total wire resistance
+# and 1.094 times its capacitance, the fast one 0.879 and 0.883; with the
+# kit's values at every corner the global-route estimate read the worst
+# clock-gate enable at ss 1.07 ns more optimistic than the slow extraction
+# (-0.078 against -1.147 ns), and 0.19 ns at tt (runs/global_route_timing.rst).
+set wire_rc_scale {slow {1.172 1.094} typical {1.0 1.0} fast {0.879 0.883}}
 set clock_layers met1-met4
 # Global routing's cut of each layer's track supply, from the geometry of
 # a row: on met1 the rails take about 5.6 of a 6.9 um gcell's 18.6 counted

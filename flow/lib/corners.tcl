@@ -31,10 +31,40 @@ proc repair_session {} {
   global dont_use_cells platform_dir signal_layers clock_layers
   set messages [read_corners]
   set_dont_use $dont_use_cells
-  uplevel #0 [list source $platform_dir/setRC.tcl]
+  corner_wire_rc $::timing_corners $::timing_corners
   set_routing_layers -signal $signal_layers -clock $clock_layers
   placement_padding
   return $messages
+}
+
+# The kit's layer and via resistance and capacitance (its setRC.tcl) at
+# each corner of CORNERS, scaled by the block's wire_rc_scale for the scale
+# named SCALES (one to one). A corner named {} is the default one of a
+# session without corners. The estimates of placement, repair and global
+# routing read these; sign-off reads extractions. A line of the kit's file
+# that is not read here stops the stage.
+proc corner_wire_rc {corners scales} {
+  global platform_dir wire_rc_scale
+  set file [open $platform_dir/setRC.tcl]
+  set lines [split [read $file] \n]
+  close $file
+  foreach corner $corners scale $scales {
+    lassign [dict get $wire_rc_scale $scale] r_scale c_scale
+    set option [expr {$corner eq {} ? {} : [list -corner $corner]}]
+    foreach line $lines {
+      set line [string trim $line]
+      if {$line eq {} || [string index $line 0] eq "#"} continue
+      if {[regexp {^set_layer_rc -layer (\S+) -capacitance (\S+) -resistance (\S+)$} $line -> layer c r]} {
+        set_layer_rc {*}$option -layer $layer -capacitance [expr {$c * $c_scale}] -resistance [expr {$r * $r_scale}]
+      } elseif {[regexp {^set_layer_rc -via (\S+) -resistance (\S+)$} $line -> via r]} {
+        set_layer_rc {*}$option -via $via -resistance [expr {$r * $r_scale}]
+      } elseif {[regexp {^set_wire_rc (-signal|-clock) -layer (\S+)$} $line -> kind layer]} {
+        set_wire_rc {*}$option $kind -layer $layer
+      } else {
+        error "corner_wire_rc: unread line in $platform_dir/setRC.tcl: $line"
+      }
+    }
+  }
 }
 
 # Parasitics of each corner from the kit's maximum, nominal and minimum

@@ -47,7 +47,8 @@ if {[string trim $sdc_messages] ne ""} {
   puts $sdc_messages
   lappend failures "warnings while reading $func_sdc before the tree"
 }
-source $platform_dir/setRC.tcl
+source [file join [file dirname [info script]] corners.tcl]
+corner_wire_rc {slow fast} {slow fast}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Macro clock pins leave the tree builder's sinks

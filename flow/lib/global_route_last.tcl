@@ -32,6 +32,83 @@ if {$messages ne ""} {
   lappend failures "warnings while reading $func_sdc"
 }
 
+# Diodes by the kit's repair on the global routes in memory, every placed
+# cell fixed while the repair and the legalization after it place them,
+# and those carried farther than antenna_diode_reach from every input pin
+# of their net taken out again. LABEL names the pass in the log. Returns
+# the number of placed cells that moved, which must be none.
+proc place_diodes {label incremental} {
+  global antenna_diode antenna_ratio_margin antenna_diode_reach
+  set block [ord::get_db_block]
+  set placed {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    dict set placed $inst [list [$inst getPlacementStatus] [$inst getLocation]]
+    $inst setPlacementStatus FIRM
+  }
+  repair_antennas $antenna_diode -diode_only -iterations 1 -allow_congestion -ratio_margin $antenna_ratio_margin
+  set made {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $antenna_diode && ![dict exists $placed $inst]} {
+      dict set made $inst [$inst getLocation]
+    }
+  }
+  if {$incremental} { global_route -start_incremental }
+  placement_padding
+  detailed_placement
+  dict for {inst state} $placed { $inst setPlacementStatus [lindex $state 0] }
+  # A diode that the repair could place no nearer than antenna_diode_reach
+  # to any input pin of its net is taken out again: with every other cell
+  # fixed, the repair puts a diode in the nearest free site, and its own
+  # wire runs that far on any layer, so it serves the pin little and adds
+  # load and routing. With the ratio margin, on firmroute's global routes,
+  # 294 of the repair's 1,375 diodes stood more than 20 um from every input
+  # pin of their net and 84 more than 50 um (trial antmargin,
+  # runs/global_route_timing.rst).
+  set dbu [$block getDbUnitsPerMicron]
+  set far 0
+  dict for {inst location} $made {
+    set diode_pin [lindex [$inst getITerms] 0]
+    foreach iterm [$inst getITerms] { if {[$iterm getNet] ne "NULL"} { set diode_pin $iterm } }
+    set net [$diode_pin getNet]
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set nearest inf
+    if {$net ne "NULL"} {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] getName] eq $antenna_diode} continue
+        set pin [$iterm getBBox]
+        set distance [expr {abs(([$pin xMin] + [$pin xMax]) / 2 - $x) + abs(([$pin yMin] + [$pin yMax]) / 2 - $y)}]
+        set nearest [expr {min($nearest, $distance)}]
+      }
+    }
+    if {$nearest > $antenna_diode_reach * $dbu} {
+      foreach iterm [$inst getITerms] { if {[$iterm getNet] ne "NULL"} { $iterm disconnect } }
+      odb::dbInst_destroy $inst
+      incr far
+    }
+  }
+  if {$incremental} {
+    global_route -end_incremental -congestion_iterations $::global_route_iterations -allow_congestion \
+      -congestion_report_file $::report_dir/5_1_congestion_diodes.rpt
+  }
+  puts "$label: [expr {[dict size $made] - $far}] diodes kept, $far taken out again, over $antenna_diode_reach um from every input pin of their net"
+  set moved 0
+  dict for {inst state} $placed {
+    if {[$inst getLocation] ne [lindex $state 1]} { incr moved }
+  }
+  return $moved
+}
+
+proc diode_count {} {
+  set diodes 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $::antenna_diode} { incr diodes }
+  }
+  return $diodes
+}
+
 # The route from scratch; its overflow goes into a report of its own, with
 # the first route's. Detailed routing should start only from none, and the
 # routing summary carries it on.
@@ -94,65 +171,9 @@ puts "repair_antennas took [expr {[clock seconds] - $start}] s"
 # padding misses without one).
 set start [clock seconds]
 estimate_parasitics -global_routing
-set placed {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} continue
-  dict set placed $inst [list [$inst getPlacementStatus] [$inst getLocation]]
-  $inst setPlacementStatus FIRM
-}
-repair_antennas $antenna_diode -diode_only -iterations 1 -allow_congestion -ratio_margin $antenna_ratio_margin
-set made {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $antenna_diode && ![dict exists $placed $inst]} {
-    dict set made $inst [$inst getLocation]
-  }
-}
-placement_padding
-detailed_placement
-dict for {inst state} $placed { $inst setPlacementStatus [lindex $state 0] }
-# A diode that the repair could place no nearer than antenna_diode_reach
-# to any input pin of its net is taken out again: with every other cell
-# fixed, the repair puts a diode in the nearest free site, and its own
-# wire runs that far on any layer, so it serves the pin little and adds
-# load and routing. With the ratio margin, on firmroute's global routes,
-# 294 of the repair's 1,375 diodes stood more than 20 um from every input
-# pin of their net and 84 more than 50 um (trial antmargin,
-# runs/global_route_timing.rst).
-set dbu [$block getDbUnitsPerMicron]
-set far 0
-dict for {inst location} $made {
-  set diode_pin [lindex [$inst getITerms] 0]
-  foreach iterm [$inst getITerms] { if {[$iterm getNet] ne "NULL"} { set diode_pin $iterm } }
-  set net [$diode_pin getNet]
-  set box [$inst getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set nearest inf
-  if {$net ne "NULL"} {
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] getName] eq $antenna_diode} continue
-      set pin [$iterm getBBox]
-      set distance [expr {abs(([$pin xMin] + [$pin xMax]) / 2 - $x) + abs(([$pin yMin] + [$pin yMax]) / 2 - $y)}]
-      set nearest [expr {min($nearest, $distance)}]
-    }
-  }
-  if {$nearest > $antenna_diode_reach * $dbu} {
-    foreach iterm [$inst getITerms] { if {[$iterm getNet] ne "NULL"} { $iterm disconnect } }
-    odb::dbInst_destroy $inst
-    incr far
-  }
-}
-puts "[expr {[dict size $made] - $far}] diodes kept, $far taken out again, over $antenna_diode_reach um from every input pin of their net"
-set moved 0
-dict for {inst state} $placed {
-  if {[$inst getLocation] ne [lindex $state 1]} { incr moved }
-}
+set moved [place_diodes "route from scratch" 0]
 if {$moved} { lappend failures "$moved placed cells moved while the diodes went in" }
-set diodes 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $antenna_diode} { incr diodes }
-}
-puts "$diodes diodes on the global routes, with legalization, in [expr {[clock seconds] - $start}] s"
+puts "[diode_count] diodes on the global routes, with legalization, in [expr {[clock seconds] - $start}] s"
 
 # The route that the detailed router follows: from scratch again, with the
 # diodes, and jumpers on it. Routed incrementally, the antenna nets took
@@ -173,6 +194,22 @@ if {$overflow > 0} {
 }
 repair_antennas $antenna_diode -jumper_only -iterations 1 -allow_congestion
 puts "global route from scratch with the diodes (overflow $overflow) and jumpers took [expr {[clock seconds] - $start}] s"
+
+# Diodes again, on the nets that this route's jumpers left over the rule,
+# and the diodes' nets routed incrementally, the rest of the route kept.
+# The first diodes served the first route's nets, but the route from
+# scratch and its jumpers leave others over the rule: on repeaters'
+# repaired database (trial antgr) the first route's jumpers left 319 nets
+# over the rule and this route's 174, only 9 of them the same, and of the
+# 262 nets over the rule after the detailed route (trial m0) 146 were
+# among this route's 174 and 9 among the first's 319. The second diodes
+# took this route's 174 to 11 (trial antB, runs/global_route_timing.rst).
+set start [clock seconds]
+puts "nets over the rule before the second diodes: [check_antennas]"
+estimate_parasitics -global_routing
+set moved [place_diodes "last route" 1]
+if {$moved} { lappend failures "$moved placed cells moved while the second diodes went in" }
+puts "[diode_count] diodes after the second pass; nets over the rule [check_antennas -report_file $report_dir/5_1_antennas.rpt], in [expr {[clock seconds] - $start}] s"
 
 # Timing on global routes, functional mode
 estimate_parasitics -global_routing

@@ -22,7 +22,10 @@ if {[string trim $sdc_messages] ne ""} {
   lappend failures "warnings while reading $func_sdc"
 }
 
-source $platform_dir/setRC.tcl
+# Wire resistance and capacitance of the slow corner, whose cells are the
+# only ones read here (flow/lib/corners.tcl)
+source flow/lib/corners.tcl
+corner_wire_rc {{}} {slow}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # The test controls are held by case analysis in the functional SDC. The
