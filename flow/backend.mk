@@ -90,7 +90,7 @@ $(PNR_BUILD)/5_2_route_before_antennas.odb: $(PNR_STAMPS)/route $(PNR_BUILD)/5_1
 
 # Antennas and the routing summary
 $(PNR_STAMPS)/antennas: pnr-force $(PNR_STAMPS)/route
-	$(call pnr_stamp,$(PNR_STAMPS)/route flow/lib/antennas.tcl flow/lib/reroute.tcl $(PNR_BLOCK)/setup.tcl,$(THREADS) $(PNR_TOOLS))
+	$(call pnr_stamp,$(PNR_STAMPS)/route flow/lib/antennas.tcl flow/lib/reroute.tcl flow/lib/guides.tcl $(PNR_BLOCK)/setup.tcl,$(THREADS) $(PNR_TOOLS))
 
 $(PNR_BUILD)/5_route.odb: $(PNR_STAMPS)/antennas $(PNR_BUILD)/5_2_route_before_antennas.odb
 	$(call pnr_stage,flow/lib/antennas.tcl,5_2_antennas)
@@ -109,7 +109,7 @@ $(PNR_BUILD)/5_route_slow.spef: $(PNR_STAMPS)/extract $(PNR_BUILD)/5_route.odb
 $(PNR_STAMPS)/eco $(PNR_BUILD)/5_3_eco.odb: private THREADS = $(ROUTE_THREADS)
 
 $(PNR_STAMPS)/eco: pnr-force $(PNR_STAMPS)/extract
-	$(call pnr_stamp,$(PNR_STAMPS)/extract flow/lib/eco.tcl flow/lib/corners.tcl flow/lib/reroute.tcl $(PNR_BLOCK)/setup.tcl \
+	$(call pnr_stamp,$(PNR_STAMPS)/extract flow/lib/eco.tcl flow/lib/corners.tcl flow/lib/reroute.tcl flow/lib/guides.tcl $(PNR_BLOCK)/setup.tcl \
 	  $(PNR_BLOCK)/clock.tcl $(PNR_BLOCK)/eco.tcl,$(THREADS) $(PNR_TOOLS))
 
 $(PNR_BUILD)/5_3_eco.odb: private PNR_ENV += ECO_IN=$(PNR_BUILD)/5_route.odb ECO_SPEF=$(PNR_BUILD)/5_route

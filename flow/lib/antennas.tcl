@@ -1,6 +1,7 @@
 # Antenna stage: antennas on the detailed routes, and the routing summary
 source $::env(BLOCK_SETUP)
 source [file join [file dirname [info script]] reroute.tcl]
+source [file join [file dirname [info script]] guides.tcl]
 read_db $build_dir/5_2_route_before_antennas.odb
 set block [ord::get_db_block]
 set failures {}
@@ -83,7 +84,7 @@ for {set round 1} {$round <= $rounds && $antenna_violations > 0} {incr round} {
   }
   puts "antenna round $round: $antenna_violations nets"
   set start [clock seconds]
-  if {[insert_diodes $antenna_report $antenna_violations $antenna_diode] == 0} break
+  if {[insert_guided_diodes $antenna_report $antenna_violations $antenna_diode] == 0} break
   set drc_report $report_dir/5_2_antennas_drc.rpt
   incremental_route $drc_report $incremental_route_iterations
   puts "antenna round $round took [expr {[clock seconds] - $start}] s"

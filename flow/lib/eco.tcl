@@ -11,6 +11,7 @@ source $::env(BLOCK_SETUP)
 source $block_dir/clock.tcl
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] reroute.tcl]
+source [file join [file dirname [info script]] guides.tcl]
 # The input is the routed database with the parasitics that the extraction
 # stage took from it in another session: extraction drops the detailed
 # router's patches from the database that it runs on.
@@ -18,6 +19,9 @@ set eco_in [expr {[info exists ::env(ECO_IN)] ? $::env(ECO_IN) : "$build_dir/5_r
 set eco_spef [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : "$build_dir/5_route"}]
 set eco_out [expr {[info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "$build_dir/5_3_eco.odb"}]
 set eco_dir [file dirname $eco_out]
+# How far beside a new or resized cell the placed cells of its row may
+# shift while it is legalized, in um
+set eco_neighbour_window 10.0
 read_db $eco_in
 set block [ord::get_db_block]
 set failures {}
@@ -89,14 +93,40 @@ set_case_analysis 0 [get_ports $test_controls]
 source $block_dir/eco.tcl
 puts "repair took [expr {[clock seconds] - $start}] s"
 
-# Legalize the new and resized cells only
+# Legalize the new and resized cells, with the placed cells of their rows
+# within eco_neighbour_window of them free to shift, and every other cell
+# locked. With only the changed cells free, legalization on run
+# repeaters' route carried the 91 changed cells up to 60.4 um (829 um in
+# all) to the nearest free sites of the packed alignment unit, and their
+# nets came back three to four times as long (trial ecotest,
+# runs/global_route_timing.rst).
 set changed {}
-set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
     dict set changed $name 1
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+  }
+}
+set dbu [$block getDbUnitsPerMicron]
+set window [expr {round($eco_neighbour_window * $dbu)}]
+set rows {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED" || [dict exists $changed [$inst getName]]} continue
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set free {}
+dict for {name _} $changed {
+  set box [[$block findInst $name] getBBox]
+  if {![dict exists $rows [$box yMin]]} continue
+  foreach cell [dict get $rows [$box yMin]] {
+    lassign $cell x0 x1 inst
+    if {$x1 >= [$box xMin] - $window && $x0 <= [$box xMax] + $window} { dict set free $inst 1 }
+  }
+}
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed [$inst getName]] && ![dict exists $free $inst]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -104,6 +134,23 @@ foreach inst [$block getInsts] {
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 if {[catch {check_placement -verbose} message]} { lappend failures "illegal placement: $message" }
+set shifted 0
+set shift_total 0.0
+set shift_most 0.0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} continue
+  lassign [dict get $before $name] master x y
+  lassign [$inst getLocation] x1 y1
+  set shift [expr {(abs($x1 - $x) + abs($y1 - $y)) / double($dbu)}]
+  if {$shift > 0} {
+    incr shifted
+    set shift_total [expr {$shift_total + $shift}]
+    set shift_most [expr {max($shift_most, $shift)}]
+  }
+}
+puts [format "legalization: %d cells free beside the %d changed ones; %d placed cells moved, %.1f um in all, at most %.1f um" \
+  [dict size $free] [dict size $changed] $shifted $shift_total $shift_most]
 
 # Wires of each net that touches a new, resized or moved cell, or whose
 # pins changed, are destroyed so that the routers route it again
@@ -128,7 +175,18 @@ foreach net [$block getNets] {
   }
 }
 puts "[dict size $changed] new or resized cells, wires of $rerouted nets destroyed"
+# Guides of the rerouted nets: the box of each net's pins on every signal
+# layer, in place of the incremental global route's (flow/lib/guides.tcl)
 global_route -end_incremental -congestion_iterations $global_route_iterations -allow_congestion
+set guided 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] ne "NULL"} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  $net clearGuides
+  add_box_guides $net [pins_box [concat [$net getITerms] [$net getBTerms]]]
+  incr guided
+}
+puts "box guides on $guided rerouted nets"
 global_connect
 
 # Incremental routes stop after as many iterations as the antenna stage's
