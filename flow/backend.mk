@@ -79,8 +79,11 @@ $(PNR_BUILD)/5_1_grt.odb: $(PNR_STAMPS)/grt_last $(PNR_BUILD)/5_1_grt_repair.odb
 
 # Detailed route. The routed result depends on the router's thread count,
 # so that is part of the stamp, and routing has a thread count of its own.
+# It overrides a THREADS given on make's command line, which would
+# otherwise win over these targets' own: run repeaters, made with
+# THREADS=7 ROUTE_THREADS=8, routed at 7 threads.
 ROUTE_THREADS ?= 12
-$(PNR_STAMPS)/route $(PNR_BUILD)/5_2_route_before_antennas.odb $(PNR_STAMPS)/antennas $(PNR_BUILD)/5_route.odb: private THREADS = $(ROUTE_THREADS)
+$(PNR_STAMPS)/route $(PNR_BUILD)/5_2_route_before_antennas.odb $(PNR_STAMPS)/antennas $(PNR_BUILD)/5_route.odb: private override THREADS = $(ROUTE_THREADS)
 
 $(PNR_STAMPS)/route: pnr-force $(PNR_STAMPS)/grt_last
 	$(call pnr_stamp,$(PNR_STAMPS)/grt_last flow/lib/route.tcl $(PNR_BLOCK)/setup.tcl,$(THREADS) $(PNR_TOOLS))
@@ -106,7 +109,7 @@ $(PNR_BUILD)/5_route_slow.spef: $(PNR_STAMPS)/extract $(PNR_BUILD)/5_route.odb
 
 # ECO on the routed database: repair on those parasitics and incremental
 # routing of the changed nets. Like routing, it depends on the thread count.
-$(PNR_STAMPS)/eco $(PNR_BUILD)/5_3_eco.odb: private THREADS = $(ROUTE_THREADS)
+$(PNR_STAMPS)/eco $(PNR_BUILD)/5_3_eco.odb: private override THREADS = $(ROUTE_THREADS)
 
 $(PNR_STAMPS)/eco: pnr-force $(PNR_STAMPS)/extract
 	$(call pnr_stamp,$(PNR_STAMPS)/extract flow/lib/eco.tcl flow/lib/corners.tcl flow/lib/reroute.tcl flow/lib/guides.tcl $(PNR_BLOCK)/setup.tcl \
