@@ -189,9 +189,12 @@ foreach net [$block getNets] {
 puts "box guides on $guided rerouted nets"
 global_connect
 
-# Incremental routes stop after as many iterations as the antenna stage's
+# The incremental route runs as many iterations as the main route: with
+# the box guides, on run repeaters' route, four left 1,331 markers of the
+# first iteration's 5,175 (trial eco2, runs/global_route_timing.rst). The
+# router stops earlier once it reaches none.
 set drc_report $report_dir/5_3_eco_drc.rpt
-set incremental_route_iterations 4
+set incremental_route_iterations [expr {$detailed_route_iterations + 4}]
 set start [clock seconds]
 incremental_route $drc_report $incremental_route_iterations
 # No antenna round here: each would cost another incremental route over

@@ -69,6 +69,11 @@ set_case_analysis 0 [get_ports $test_controls]
 puts "repair took [expr {[clock seconds] - $start}] s"
 set start [clock seconds]
 global_route -start_incremental
+# The padding again, so that the cells that repair made get theirs: the
+# next stage pads every cell that matches, and on trial rc1's database its
+# placement check failed on five repair cells of the multipliers and the
+# read crossbar that legalization had left beside their neighbours.
+placement_padding
 detailed_placement
 global_route -end_incremental -congestion_iterations $global_route_iterations -allow_congestion \
   -congestion_report_file $report_dir/5_1_congestion_repair.rpt
@@ -82,6 +87,7 @@ if {[sta::worst_slack -max -scene slow] < 0} {
   set start [clock seconds]
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering -skip_gate_cloning
   global_route -start_incremental
+  placement_padding
   detailed_placement
   global_route -end_incremental -congestion_iterations $global_route_iterations -allow_congestion \
     -congestion_report_file $report_dir/5_1_congestion_sizing.rpt
