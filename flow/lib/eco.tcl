@@ -175,15 +175,16 @@ foreach net [$block getNets] {
   }
 }
 puts "[dict size $changed] new or resized cells, wires of $rerouted nets destroyed"
-# Guides of the rerouted nets: the box of each net's pins on every signal
-# layer, in place of the incremental global route's (flow/lib/guides.tcl)
+# Guides of the rerouted nets: the box of each net's pins, in place of the
+# incremental global route's (flow/lib/guides.tcl)
 global_route -end_incremental -congestion_iterations $global_route_iterations -allow_congestion
 set guided 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] ne "NULL"} continue
   if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
   $net clearGuides
-  add_box_guides $net [pins_box [concat [$net getITerms] [$net getBTerms]]]
+  set terms [concat [$net getITerms] [$net getBTerms]]
+  add_box_guides $net [pins_box $terms] $terms
   incr guided
 }
 puts "box guides on $guided rerouted nets"

@@ -39,17 +39,31 @@ proc pins_box {terms} {
   return [list $x0 $y0 $x1 $y1]
 }
 
-# A guide on every signal layer over BOX (x0 y0 x1 y1), widened by
-# guide_box_margin and kept inside the die
-proc add_box_guides {net box} {
-  lassign $box x0 y0 x1 y1
+# Guides over BOX (x0 y0 x1 y1) on every signal layer above the lowest,
+# and on the lowest only over each of TERMS, each widened by
+# guide_box_margin and kept inside the die. The lowest layer (met1) is
+# the rows' own and the most taken; with the whole box on every layer the
+# ECO's rerouted nets on run repeaters' route left 575 met1 shorts of
+# 1,331 markers after four router iterations, most on long nets of the
+# read crossbar and the lanes (trial eco2, runs/global_route_timing.rst).
+proc add_box_guides {net box terms} {
   set block [ord::get_db_block]
   set margin [expr {round($::guide_box_margin * [$block getDbUnitsPerMicron])}]
   set die [$block getDieArea]
-  set x0 [expr {max([$die xMin], $x0 - $margin)}]; set y0 [expr {max([$die yMin], $y0 - $margin)}]
-  set x1 [expr {min([$die xMax], $x1 + $margin)}]; set y1 [expr {min([$die yMax], $y1 + $margin)}]
-  foreach layer [signal_guide_layers] {
-    odb::dbGuide_create $net $layer $layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
+  set layers [signal_guide_layers]
+  set boxes [list [list $box [lrange $layers 1 end]]]
+  foreach term $terms {
+    set pin [$term getBBox]
+    lappend boxes [list [list [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]] $layers]
+  }
+  foreach item $boxes {
+    lassign $item area on
+    lassign $area x0 y0 x1 y1
+    set x0 [expr {max([$die xMin], $x0 - $margin)}]; set y0 [expr {max([$die yMin], $y0 - $margin)}]
+    set x1 [expr {min([$die xMax], $x1 + $margin)}]; set y1 [expr {min([$die yMax], $y1 + $margin)}]
+    foreach layer $on {
+      odb::dbGuide_create $net $layer $layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
+    }
   }
 }
 
@@ -107,7 +121,8 @@ proc insert_guided_diodes {report violations diode_master} {
     set pin_name [[odb::dbStringProperty_find $inst antenna_pin] getValue]
     set separator [string last / $pin_name]
     set iterm [[$block findInst [string range $pin_name 0 $separator-1]] findITerm [string range $pin_name $separator+1 end]]
-    add_box_guides [$iterm getNet] [pins_box [list $iterm [$inst findITerm DIODE]]]
+    set terms [list $iterm [$inst findITerm DIODE]]
+    add_box_guides [$iterm getNet] [pins_box $terms] $terms
   }
   return $inserted
 }
