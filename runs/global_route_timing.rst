@@ -592,3 +592,77 @@ run's ``5_2_route_before_antennas.odb``): the same 275 diodes on 255 nets, and t
 3,423, 1,217, 1,183, 793, 768, 746, 700, 681, 681, 681, 658, 656, 656 and 656 markers (1,151 s),
 with 20 nets left over the rule, so the round was undone as in the run. On a route of 25 markers,
 more passes do not bring the round's route back either.
+
+Diodes on the last global route
+-------------------------------
+
+Trial ``antgr``: the global-route stage's second session of commit 0298fea (no ratio margin) on
+run ``repeaters``' repaired database, at 4 threads, with a ``check_antennas`` report after the
+first route's jumpers and after the last route's (a copy of the stage outside the repository). It
+repeats trial ``m0`` exactly (319 nets after the first route's jumpers, 377 diodes, 345 kept,
+overflow 116, 174 nets after the last route's jumpers), so ``m0``'s detailed route stands for its
+own. Of the 262 nets over the rule after ``m0``'s detailed route, 146 were among the last route's
+174 and 9 among the first route's 319; the last route's 174 and the first's 319 share 9. The
+diodes served the first route's nets, and the route from scratch with them, and its jumpers, leave
+others over the rule, which detailed routing keeps.
+
+Trial ``antB``: the same session with diodes placed a second time, on the last route's nets over
+the rule, every placed cell fixed as for the first, and those nets routed incrementally
+(``place_diodes`` in ``flow/lib/global_route_last.tcl``), then the detailed route at 7 threads,
+outside ``make``. The second pass inserted 211 diodes, of which 38 stood over 20 um from every input
+pin of their net and were taken out: 518 diodes, and 11 nets over the rule on the global routes.
+Setup at ss at the stage's end -0.246 ns (``m0``: -0.166). Detailed route 4,074 s: 40,228, 26,791,
+25,666, 6,938, 2,566, 1,519, 977, 716, 615, 477, 169, 109, 82 and 6 markers. ``check_antennas`` on
+it: 126 nets over the rule, against ``m0``'s 262.
+
+Trial ``antB2``: the antenna stage with the box guides (below) on ``antB``'s route, at 4 threads:
+136 diodes on the 126 nets; the round's route read 1,396, 506, 429, 286 and 278 markers (856 s),
+268 of the 278 on the diode nets themselves, and 16 nets stayed over the rule. The stage kept the
+round, since 278 is within the ECO stage's limit of 500. On ``repeaters``' route the same round
+with the incremental global route's guides (275 diodes) had gone from 25 to 768.
+
+Wire resistance and capacitance per corner
+------------------------------------------
+
+On run ``repeaters``' routed database, ``5_route.odb`` was timed twice at ss in one session: on
+its global-route guides with the kit's layer values (``estimate_parasitics -global_routing``), and
+on the slow extraction (script outside the repository, 1 thread), comparing the worst path to each
+of 5,829 endpoints. The 48 endpoints that fail on the extraction read on average 0.630 ns better on
+the estimate, 1.074 at most (the worst, stream 1's FIFO entry gate 7: -0.078 against -1.147 ns).
+At tt the same endpoint read 5.982 on the estimate and 5.796 on the typical extraction, 0.19 ns
+apart: most of the gap is the slow corner's extraction rules. The slow extraction holds 1.172
+times the nominal one's total wire resistance and 1.094 times its capacitance, the fast one 0.879
+and 0.883 (sums over the three SPEF files). With the kit's values scaled by those ratios at the
+slow and fast corners (``corner_wire_rc``, ``flow/lib/corners.tcl``), the failing endpoints read on
+average 0.181 ns better than the extraction (0.552 at most, the worst -0.594 against -1.147), and
+the rest 0.12 to 0.26 ns worse on average. Every stage from placement on now estimates with the
+scaled values. (Trial ``rccal`` above scaled the slow corner by 1.180 on the stage's incremental
+routes, whose detours hid the effect; the stage has routed from scratch since.)
+
+ECO with box guides
+-------------------
+
+Trial ``eco2``: the ECO stage on ``repeaters``' route (the same database and parasitics as
+``ecotest``), at 4 threads, with two changes. Legalization leaves the placed cells of a changed
+cell's row within 10 um of it free to shift, and the rerouted nets get guides over the box of their
+pins on every signal layer, widened by 10 um, in place of the incremental global route's
+(``flow/lib/guides.tcl``). The repair changed 92 cells; legalization moved 118 placed cells, 522.9
+um in all and 30.9 um at most (``ecotest``: 91 cells, 829 um, 60.4 um), and the wires of 490 nets
+were destroyed (264). After four router iterations (5,175, 1,993, 1,870, 1,469, 1,331 markers) the
+stage's own extraction read setup at ss +0.051 ns (``ecotest``: -3.588), tt +4.319, ff +4.934, hold
+met at each corner; the ECO was not kept, with 1,331 markers over the limit of 500. Trial ``eco3``,
+the same with fifteen iterations, read 5,175, 1,993, 1,870, 1,469, 1,331, 1,281 and 1,243 and was
+stopped there.
+
+Placement check after the second diodes
+---------------------------------------
+
+The first ``make signoff`` of trial ``rc1`` (commit ab7e16a: the second diode pass and the scaled
+wire values, from the floorplan, at 7 threads) stopped in the global-route stage's second session:
+its placement check failed on the padding of five cells, two wire and rebuffer cells of lane 0's
+multipliers and two hold buffers of the read crossbar, all made by the first session's repair.
+``placement_padding`` runs at the start of a session, before repair makes those cells, so the first
+session legalized them without padding, and the second session, which pads every cell that
+matches, found them beside their neighbours. Padding the diodes too (trial ``pad``) did not touch
+them, and the check failed on the same five; the first session now pads again before each
+legalization (commit 8a21132).

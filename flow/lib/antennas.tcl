@@ -42,13 +42,11 @@ if {$route_left > $incremental_route_marker_limit && $antenna_violations > 0} {
 # its route went to 551 markers, over the ECO stage's limit, for 4 nets
 # (runs/crossings.rst).
 #
-# A round is kept only if its route ends with no more markers than the
-# stage started from, or within the ECO stage's limit (flow/lib/reroute.tcl):
-# above it no ECO runs. On run lastantennas the one round (211 diodes on
-# 198 nets) took the route from 347 markers to 1,019, and nine router
-# passes in place of five still left 929 (runs/global_route_timing.rst,
-# trial ant8). A round that is undone leaves the database, the marker and
-# antenna reports and the summary as the last kept state had them.
+# On run lastantennas the one round (211 diodes on 198 nets) took the route
+# from 347 markers to 1,019, and nine router passes in place of five still
+# left 929 (runs/global_route_timing.rst, trial ant8). A round that is
+# undone leaves the database, the marker and antenna reports and the
+# summary as the last kept state had them.
 proc unrouted_nets {} {
   set unrouted {}
   foreach net [[ord::get_db_block] getNets] {
@@ -66,7 +64,15 @@ proc diode_count {} {
   return $diodes
 }
 set route_start $route_left
-set route_limit [expr {max($route_start, $incremental_route_marker_limit)}]
+# A round is kept only if its route ends with no more markers than the
+# stage started from: a short or spacing marker on the route is a defect of
+# the layout, where a net over the antenna rule is a risk to the gates that
+# it drives, so no round trades the one for the other. On trial antB's
+# route (6 markers, 126 nets over the rule) the round with box guides took
+# the nets to 16 and the route to 278 markers, 268 of them on the diodes'
+# own nets (trial antB2, runs/global_route_timing.rst); the limit of the
+# ECO stage would have kept it.
+set route_limit $route_start
 set kept_db $build_dir/5_2_route_before_antennas.odb
 set kept_drc_report $report_dir/5_2_antennas_kept_drc.rpt
 set kept_antenna_report $report_dir/5_2_antennas_kept.rpt

@@ -175,27 +175,42 @@ foreach net [$block getNets] {
   }
 }
 puts "[dict size $changed] new or resized cells, wires of $rerouted nets destroyed"
-# Guides of the rerouted nets: the box of each net's pins, in place of the
-# incremental global route's (flow/lib/guides.tcl)
-global_route -end_incremental -congestion_iterations $global_route_iterations -allow_congestion
-set guided 0
+# Guides of the rerouted nets, in place of the incremental global route's
+# (flow/lib/guides.tcl): a net that had guides keeps them, with a box over
+# each of its pins, since its cells moved by a few um at most or were
+# resized in place; a new net gets the box of its pins. With the box of
+# the pins on every net, the route on run repeaters' database stalled at
+# about 1,200 markers (trials eco2 to eco4, runs/global_route_timing.rst).
+set rerouted_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] ne "NULL"} continue
   if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-  $net clearGuides
-  set terms [concat [$net getITerms] [$net getBTerms]]
-  add_box_guides $net [pins_box $terms] $terms
-  incr guided
+  lappend rerouted_nets [$net getName]
 }
-puts "box guides on $guided rerouted nets"
+set saved [nets_guides $rerouted_nets]
+global_route -end_incremental -congestion_iterations $global_route_iterations -allow_congestion
+set kept_guides 0
+foreach name $rerouted_nets {
+  set net [$block findNet $name]
+  set terms [concat [$net getITerms] [$net getBTerms]]
+  if {[llength [dict get $saved $name]]} {
+    set_nets_guides [dict create $name [dict get $saved $name]]
+    add_box_guides $net {} $terms
+    incr kept_guides
+  } else {
+    $net clearGuides
+    add_box_guides $net [pins_box $terms] $terms
+  }
+}
+puts "guides of [llength $rerouted_nets] rerouted nets: $kept_guides their own with boxes over their pins, [expr {[llength $rerouted_nets] - $kept_guides}] the box of their pins"
 global_connect
 
-# The incremental route runs as many iterations as the main route: with
-# the box guides, on run repeaters' route, four left 1,331 markers of the
-# first iteration's 5,175 (trial eco2, runs/global_route_timing.rst). The
-# router stops earlier once it reaches none.
+# Incremental routes stop after as many iterations as the antenna stage's.
+# More do not bring the route back: on run repeaters' route, with the
+# nets' own guides, the router read 3,888, 1,434, 1,281, 1,034, 937, 901
+# and 878 markers in seven (trial eco5, runs/global_route_timing.rst).
 set drc_report $report_dir/5_3_eco_drc.rpt
-set incremental_route_iterations [expr {$detailed_route_iterations + 4}]
+set incremental_route_iterations 4
 set start [clock seconds]
 incremental_route $drc_report $incremental_route_iterations
 # No antenna round here: each would cost another incremental route over

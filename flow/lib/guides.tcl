@@ -4,8 +4,9 @@
 # full: on run repeaters' route the ECO's incremental global route took
 # u_align/net6311 from 117 x 90 um of guides to 317 x 269 um, and its wire
 # from 282 to 1,182 um (trial ecotest, runs/global_route_timing.rst). A
-# box over the pins, on every signal layer, leaves the detailed router to
-# find room beside the existing wires. Sourced after flow/lib/reroute.tcl.
+# rerouted net keeps the guides that it had, with boxes over its pins, and
+# a new net gets the box over its pins; the detailed router finds room
+# beside the existing wires. Sourced after flow/lib/reroute.tcl.
 
 # How far the box guides reach beyond the pins, in um (about one and a half
 # gcells)
@@ -39,8 +40,8 @@ proc pins_box {terms} {
   return [list $x0 $y0 $x1 $y1]
 }
 
-# Guides over BOX (x0 y0 x1 y1) on every signal layer above the lowest,
-# and on the lowest only over each of TERMS, each widened by
+# Guides over BOX (x0 y0 x1 y1, or none if empty) on every signal layer
+# above the lowest, and on every layer over each of TERMS, each widened by
 # guide_box_margin and kept inside the die. The lowest layer (met1) is
 # the rows' own and the most taken; with the whole box on every layer the
 # ECO's rerouted nets on run repeaters' route left 575 met1 shorts of
@@ -51,7 +52,8 @@ proc add_box_guides {net box terms} {
   set margin [expr {round($::guide_box_margin * [$block getDbUnitsPerMicron])}]
   set die [$block getDieArea]
   set layers [signal_guide_layers]
-  set boxes [list [list $box [lrange $layers 1 end]]]
+  set boxes {}
+  if {$box ne {}} { lappend boxes [list $box [lrange $layers 1 end]] }
   foreach term $terms {
     set pin [$term getBBox]
     lappend boxes [list [list [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]] $layers]
