@@ -666,3 +666,13 @@ session legalized them without padding, and the second session, which pads every
 matches, found them beside their neighbours. Padding the diodes too (trial ``pad``) did not touch
 them, and the check failed on the same five; the first session now pads again before each
 legalization (commit 8a21132).
+
+Trial ``eco4`` gave only the pins' boxes met1 (the whole box on met2 to met4): 4,932, 2,019, 1,697,
+1,384, 1,336, 1,248, 1,188 and 1,166 markers, stopped there. Trial ``eco5`` let each rerouted net
+that had guides keep them, with a box over each of its pins on every signal layer, and gave only
+the 17 new nets the box of their pins (commit 8438ad8, with fifteen iterations in a copy outside the
+repository, at 6 threads): 3,888, 1,434, 1,281, 1,034, 937, 901, 878, 848, 840, 833, then down to
+737 after the fifteenth (1,860 s). Its extraction read setup at ss -0.005 ns (TNS -0.005), tt
++4.318, ff +4.934, hold met at each corner: the nets' own guides keep the ECO's timing, as the
+boxes did, but the route does not come back under the limit, so the ECO was not kept. The stage
+keeps its five passes (last iteration 4; the same route after them: 937).
