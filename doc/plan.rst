@@ -334,7 +334,8 @@ around the routes of all others, and in the horizontal channels, where the bank 
 tracks, it ran single short nets hundreds of microns round. So the stage ends, in a session of
 its own (``flow/lib/global_route_last.tcl``), in a global route from scratch, repairs hold and
 antennas (jumpers, then diodes) on it, and routes from scratch once more with the diodes in, which
-is the route that the detailed router follows, with its own jumpers. Hold at tt is repaired since
+is the route that the detailed router follows, with its own jumpers and a second pass of diodes
+on the nets that they leave over the rule (Antennas). Hold at tt is repaired since
 run ``route14``, whose one hold miss lay there. The diodes go in with every other cell fixed: the
 kit's repair legalizes its diodes by moving neighbours, and the incremental route of the moved
 cells' nets cost 0.54 ns of setup at ss on run ``lastantennas``' database; with the cells fixed the
@@ -342,8 +343,15 @@ same diodes fit and the stage kept its setup (trial ``firmdiodes``). Routed incr
 diodes' nets took the same detours as other repairs (trial ``antmargin``: one net of lane 1's
 multiplier 3 at 0.180 pF, -0.539 ns against -0.219 with the second route from scratch). The
 estimates understate the routed nets of 20 to 100 fF by about 18% at ss and overstate the short
-ones; a factor on them, which would apply to the clock nets as well, was tried and dropped
-(``runs/global_route_timing.rst``).
+ones; a factor at ss on the stage's incremental routes was tried and dropped, since their detours
+hid its effect (``runs/global_route_timing.rst``). With the routes from scratch the estimates now
+use the kit's layer values scaled per corner to the extraction rules that sign-off reads, from
+placement on (``corner_wire_rc``, ``flow/lib/corners.tcl``; 1.172 on resistance and 1.094 on
+capacitance at ss, 0.879 and 0.883 at ff, the ratios of the extractions on run ``repeaters``).
+On that run's routed database the kit's values read the failing clock-gate enables up to
+1.07 ns better than the slow extraction, the scaled ones 0.55 ns at most; on run ``rc1``,
+estimated with them throughout, setup at ss after routing was -0.734 ns against ``repeaters``'
+-1.147, its worst path no longer a FIFO clock-gate enable.
 
 
 Clock tree
@@ -392,16 +400,25 @@ Three measures follow from that, in this order:
   lower the count after detailed routing (255 nets with 903 diodes on run ``repeaters``, 262
   with 345 and no margin on the same database, trial ``m0``; 321 against 171 on ``firmroute``'s
   placement, trial ``antmargin``), so it is 0: the nets that the detailed route takes over the
-  rule are mostly ones that the global routes keep well under it.
+  rule are mostly ones that the global routes keep well under it. Those are the last route's:
+  of the 262 nets over the rule after ``m0``'s detailed route, 146 were among the 174 that the
+  last route's jumpers left over it, and 9 among the first route's 319 (trial ``antgr``). So the
+  stage places diodes a second time, the same way, on the last route's nets over the rule, and
+  routes those nets incrementally: 501 diodes on run ``rc1``, 130 nets over the rule after
+  detailed routing.
 - After detailed routing, each pin still over the rule gets one diode beside it
   (``insert_diodes``, ``flow/lib/reroute.tcl``), legalized with every other cell locked; the nets
-  keep their wires and the router joins the diodes to them incrementally (the first five
+  keep their wires and their own guides, with a box over the diode and its pin
+  (``flow/lib/guides.tcl``), and the router joins the diodes to them incrementally (the first five
   iterations of its schedule), on a route with at most 500 markers left
-  (``incremental_route_marker_limit``). A pin gets no second diode, and a second round runs only
+  (``incremental_route_marker_limit``). A round is kept only if its route ends with no more
+  markers than the stage started from: a marker is a defect of the layout, a net over the rule a
+  risk to its gates, and no round trades the one for the other. On run ``rc1`` the round (135
+  diodes) took the route from 6 markers to 608, and was undone. A pin gets no second diode, and a second round runs only
   if the first one's route came back to no more markers than the stage started from: on run
   ``route14`` the first round took the route from 205 to 284 markers, and a second, which could
   serve 4 nets, took it to 551 (``runs/crossings.rst``). A round whose route ends with more
-  markers than the stage started from and more than 500 is undone, since no ECO runs after it: on
+  markers than the stage started from is undone: on
   run ``lastantennas`` the one round took the route from 347 to 1,019 markers, and nine router
   passes still left 929 (trial ``ant8``). One diode lifts a pin from 400 to about 2,770. The kit's
   own repair puts several diodes at a pin and moves neighbours to legalize them: on the clean run,

@@ -10,50 +10,53 @@ IHP SG13G2, cycle-identical to it at 75 MHz. IHP is synthesized only, as the ref
 
 ![Routed fhb on sky130hd: eight SRAM banks in a 3 x 3 grid, logic in the centre and the channels](runs/fhb_layout.png)
 
-The picture is the final database of run `repeaters` (`make signoff THREADS=7 ROUTE_THREADS=8`
-in a clone of commit bbbc3a6, `runs/global_route_timing.rst`), drawn by `runs/layout_picture.tcl`
-on its `build/fhb/final.odb`: the route left 25 router markers, so it is not clean.
+The picture is the final database of run `rc1` (`make signoff THREADS=7 ROUTE_THREADS=7` in a
+clone of commit 8438ad8, `runs/global_route_timing.rst`), drawn by `runs/layout_picture.tcl` on
+its `build/fhb/final.odb`: the route left 6 router markers, so it is not clean.
 
 **Status: not signed off.** The RTL was frozen at commit 09cf403 and changed once after that: each
 half-band lane keeps a registered copy of the coefficients (commit ec49e60, design review L1), so
 that the coefficient nets no longer cross the centre slot to all ten multipliers. The bench, the
 bench on the IHP netlist, coverage, mutants and both port checks pass on it.
 
-The run of record is `repeaters`: `make signoff THREADS=7 ROUTE_THREADS=8` in a clone of commit
-bbbc3a6, from the floorplan on. Each pass-through run between its two stages gets two buf_8
-repeaters 200 um inside the stages, in the west channel's sections beside the top and bottom rows,
-and the scan chains are ordered after the stages have their places. On `firmroute`'s placement,
-repair had put 1,066 buffers on the pass-through's nets, some 440 of them beside the middle row and
-90 among the alignment unit's cells, where most of that route's last markers lay; now the
-pass-through has 287, placement's repair inserts 3,633 buffers in place of 4,996, and the west
-channel beside the middle row holds 57.4% cell area in place of 63.5%. The global-route stage puts
-diodes on the nets over 70% of the antenna rule (903 kept) and routes from scratch again with them:
-111 tracks of overflow (`firmroute` 200), every one in the gcell rows that cut the banks' pin
-edges, and -0.078 ns of setup at ss at the stage's end. Detailed routing left 25 markers after
-fourteen iterations (`firmroute` 275), all in the centre slot's strip at y 720 to 880 um, on the
-read crossbar's nets, none at the west crossing. The antenna stage's round (275 diodes on 255 nets)
-took the route to 768 markers and was undone; the ECO stage changed 91 cells, but its rerouted nets
-took setup at ss from -1.147 to -3.588 ns, so it was not kept: no repair runs after the detailed
-route.
+The run of record is `rc1`: `make signoff THREADS=7 ROUTE_THREADS=7` from the floorplan in one
+clone, at the trial commits ab7e16a (floorplan to clock tree), 8a21132 (global and detailed
+routing) and 8438ad8 (antenna stage on); every stage's inputs are those of 8438ad8, and its
+`make signoff` ran the antenna stage and the later ones again at 8438ad8 with the same results
+(`runs/global_route_timing.rst`). Against `repeaters` it changes four things:
+
+- Every estimate from placement on uses the kit's wire resistance and capacitance scaled per
+  corner to the extraction rules that sign-off reads (1.172 and 1.094 at ss, 0.879 and 0.883 at
+  ff). On `repeaters`' routed database the kit's values read the failing clock-gate enables up to
+  1.07 ns better than the slow extraction; the scaled ones, 0.55 ns at most.
+- The global-route stage places diodes a second time, on the nets that its last route's jumpers
+  leave over the rule, and routes them incrementally: 501 diodes, and 130 nets over the rule after
+  detailed routing, where the first pass alone left 262 (trials `antgr`, `m0`, `antB`).
+- The antenna round and the ECO route their changed nets on the nets' own guides, with boxes over
+  their pins, in place of an incremental global route, whose detours had taken the ECO on
+  `repeaters`' route from -1.147 to -3.588 ns; on the same route the guided ECO reached -0.005 ns
+  (trial `eco5`). An antenna round is kept only if its route ends with no more markers than it
+  started with.
+- The global-route stage pads again before each legalization, so that repair's new cells get their
+  padding (the second diodes had exposed five that lacked it).
+
+Detailed routing left 6 markers after fourteen iterations (`repeaters`: 25), all in the read
+crossbar's strip at y 785 to 815 um. The antenna round (135 diodes on 130 nets) took the route to
+608 markers and was undone. The ECO changed 37 cells and took setup at ss from -0.734 to -0.055 ns
+on its own extraction, but its route stayed at 1,156 markers after five passes, so it was not kept:
+the incremental detailed route, not the repair, is what the ECO still lacks.
 
 With the pending list brought to this run (`signoff/pending`), `signoff run signoff/fhb.toml
---record` on its databases (its own `--out`, at 7 threads) read SIGNOFF OPEN (22 passed, every miss pending; clocks now pass) and renewed
-`runs/signoff.csv`; the `make signoff` of the run itself, against `firmroute`'s pending list, read
-SIGNOFF FAIL (21 passed), and its release bars SIGNOFF FAIL (21 passed), as they must with items open.
-Against `firmroute`, the run of record until this one: router markers 25 against 275, routing
-shorts 4 against 37, DRC markers 22 against 144, LVS shorts 3 against 23; hold met at every corner
-(+0.076 ns at tt against -0.021); port skew met at every corner (0.268 ns at ss against 0.985);
-clock skew within the block 0.547 ns against 1.274; capacitance over on 43 pins against 51; power
-114.4 mW against 117.9. Worse: setup at ss -1.147 ns (TNS -16.78, 48 endpoints) against -0.917
-(-18.10, 49), from the air-time registers into stream 1's FIFO entry clock gates; 255 antenna nets
-against 171, since the margin on the global routes does not cover the nets that detailed routing
-takes over the rule (trial `antmargin`, on `firmroute`'s placement: 321); slew over at ss on 147
-pins against 144. Open: routing, antennas, DRC, LVS, setup at ss, slew and capacitance.
-
-After the run, the flow takes the antenna ratio margin out again: on `repeaters`' repaired
-database, without it (trial `m0`, through detailed routing only, not signed off) the global routes
-got 345 diodes in place of 903, the detailed route ended at 1 marker, and 262 nets were over the
-antenna rule against 255, so the margin served nothing (`runs/global_route_timing.rst`).
+--record` on its databases (its own `--out`, at 7 threads) read RECORD_VERDICT and renewed
+`runs/signoff.csv`; the `make signoff` of the run itself, against `repeaters`' pending list, read
+SIGNOFF FAIL (22 passed), and its release bars SIGNOFF FAIL (22 passed), as they must with items
+open. Against `repeaters`: setup at ss -0.734 ns (15 endpoints, TNS -3.315) against -1.147 (48,
+-16.78), the worst path now lane 1's `coefficient[86]` into its multiplier 4, no longer a FIFO
+clock-gate enable; router markers 6 against 25; routing shorts 1 against 4; DRC markers 6
+against 22; LVS shorts 1 against 3; antenna nets 130 against 255; slew over at ss on 57 pins
+against 147, capacitance on 17 against 43. Hold is met at every corner (+0.048 ns at ff), and the
+clocks class passes (port skew 0.358 ns at ss against 0.268, clock-pin slew 137.3 ps). Open:
+routing, antennas, DRC, LVS, setup at ss, slew and capacitance.
 
 ## Release 1.0
 
@@ -70,44 +73,46 @@ are `doc/integration.rst`.
 ## Targets and measured results
 
 Figures that pass through a macro rest on the SRAM's typical-only model, derated by 10% at the
-slow and fast corners, and are estimates. `repeaters` is the run of record, on commit bbbc3a6 from the floorplan on; rows not yet measured on it name their own run.
+slow and fast corners, and are estimates. `rc1` is the run of record, on commit 8438ad8 from the floorplan on; rows not yet measured on it name their own run.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Core clock | 75 MHz, ss 1.60 V 100 C | routed, sign-off: -1.147 ns at ss in `func` (48 endpoints, TNS -16.78 ns; worst `air_sample[8]` into stream 1's FIFO entry gate 7: the air-time registers through wire-length buffers and the alignment unit's deadline compare into FIFO entry and descriptor clock gates), +4.455 at tt, +4.935 at ff; `shift` +2.720, +8.162, +10.183 (estimates); -0.917 ns on `firmroute` | bbbc3a6, `repeaters` |
-| Hold | met at ss and ff | routed, sign-off: met at every corner, +0.229 ns at ss (into bank 0's `din0[27]`, estimate), +0.076 at tt, +0.016 at ff (`fh_data[32]` into the ingress register), the same in `shift` | bbbc3a6, `repeaters` |
-| Cells | about 37,000 | 37,281 cells at synthesis by sign-off's count (37,289 by `make synth`); 45,671 placed after the wire-length, repair and hold buffers, the pass-through's 272 repeaters, the clock tree and 903 diodes | bbbc3a6, `repeaters`; 0eded3c, `make synth` (`runs/ihp_reference.rst`) |
+| Core clock | 75 MHz, ss 1.60 V 100 C | routed, sign-off: -0.734 ns at ss in `func` (15 endpoints, TNS -3.315 ns; worst lane 1's `coefficient[86]` into its multiplier 4's `high_partial[24]`, seventeen gates behind a coefficient register of one drive that loads 13 pins), +4.075 at tt, +4.788 at ff; `shift` +3.667, +8.656, +10.484 (estimates); -1.147 ns on `repeaters`; the ECO that reached -0.055 ns was not kept for its route | 8438ad8, `rc1` |
+| Hold | met at ss and ff | routed, sign-off: met at every corner, +0.283 ns at ss, +0.114 at tt, +0.048 at ff; in `shift` +0.236, +0.114, +0.048 | 8438ad8, `rc1` |
+| Cells | about 37,000 | 37,281 cells at synthesis by sign-off's count (37,289 by `make synth`); 45,368 placed after the wire-length, repair and hold buffers, the pass-through's 272 repeaters, the clock tree and 501 diodes | 8438ad8, `rc1`; 0eded3c, `make synth` (`runs/ihp_reference.rst`) |
 | Half-band length | 19 to 31 taps | 19 | 09cf403 |
-| Utilization at placement | 46% | 46.0% without the 3,417 wire-length buffers (38,681 um2), 50.0% with them (489,149 um2 of cells and taps) | bbbc3a6, `repeaters` (`scripts/check_floorplan.tcl` on its `3_place.odb`); CI `make check-floorplan` |
-| Core and die | 1.6:1, die at most 3,500,000 um2 | core 2328.5 x 1455.2 um, die 2353.4 x 1482.4 um (3,488,621 um2) | bbbc3a6, `repeaters` |
-| `addr0` slew | 40 ps | routed: worst 39.2 ps at ss (bank 2's `addr0[1]`), none of 72 over (estimate; `runs/repeaters_addr0_slew.txt`) | bbbc3a6, `repeaters` |
-| Ingress throughput | 256 cycles a symbol | `bench_ingress_cycles` 256 | bbbc3a6, `repeaters` (signoff bench) |
-| Underruns | 0 | `bench_underruns` 0 | bbbc3a6, `repeaters` (signoff bench) |
-| Release to first DUC sample | 16 cycles at most | `bench_release_cycles` 15 | bbbc3a6, `repeaters` (signoff bench) |
-| Coverage | 90% of lines and branches | 100% and 100% | bbbc3a6, `repeaters` (signoff coverage) |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30 (93.3%), 20 of 20; the two survivors in `doc/verification.rst` | bbbc3a6, `repeaters` (signoff mutants) |
-| Flop counts, IHP against sky130 | equal outside the wrappers | 6,397 and 6,397, equal in every module, no foreign cell in either netlist; its test passes on a netlist with a foreign cell | bbbc3a6, `repeaters`, `make signoff` (`make check-port check-port-test`); 2e5fde1, CI |
-| Bench on the IHP netlist | passes | all eight runs pass (kit cell models, Verilator); its test fails on a broken netlist | bbbc3a6, `repeaters` (`make check-gatesim-ihp`) |
-| SRAM read-data register clocked no later than `clk0` | every bank, both corners | met on the routed database, least margin 0.126 ns at ff (bank 2), 0.334 ns at ss (estimate: the macro holds `dout0` as its typical model says) | bbbc3a6, `repeaters` (`build/fhb/reports/6_final_clock.rpt`) |
-| Clock skew, `clk` | reported | routed: 0.547 ns within the block, insertion 3.915 ns at ss (mean); port skew, sign-off: 0.268 ns at ss, 0.172 at tt, 0.108 at ff against 0.5, none of 559 port registers over (`firmroute`: 0.985 at ss) | bbbc3a6, `repeaters` |
-| Global routing overflow | none | 111 tracks on the route from scratch that detailed routing follows (107 on the stage's first route), every one in the gcell rows that cut the banks' pin edges; 200 without the pass-through's repeaters (`firmroute`), 337 without the channel crossings held (`route_diodes`), 5,094 under the first calibration's cuts (`route_buffered`) | bbbc3a6, `repeaters`; 727a3ed, `firmroute`; 1881641, `route_diodes`; bcdace0, `route_buffered` |
-| Detailed routing, antennas | clean | 25 router markers after fourteen iterations, all in the centre slot's strip at y 720 to 880 um on the read crossbar's nets (`firmroute`: 275); the antenna round (275 diodes, 768 markers) undone; sign-off: 4 shorts between nets, 255 antenna nets with the global routes' 903 diodes in place (`firmroute`: 37 shorts, 171 antenna nets) | bbbc3a6, `repeaters` |
-| Static IR drop | 3% per rail | 0.0801% (1.44 mV) at worst, on VSS, supplies ideal at the met5 pins (estimate) | bbbc3a6, `repeaters` |
-| Power | reported | 114.4 mW at tt on the bench's workload, 56.7 of it in the macros (estimate) | bbbc3a6, `repeaters` |
-| DRC, LVS | clean | drc 22 markers (m1.2, in the read crossbar's cells); lvs 3 shorts (`firmroute`: 144, 23) | bbbc3a6, `repeaters` |
-| Netlist checks on the routed database | pass | gatesim, equiv, rtl, crossings, structure pass | bbbc3a6, `repeaters` |
-| Clock-pin slew at tt | 150 ps | met: 140.1 ps at worst | bbbc3a6, `repeaters` |
-| Slew and capacitance | kit limits | 147 pins over the slew limit at ss (worst 2.395 ns at lane 0 multiplier 4's `_3571_`, on a net with a diode), 43 over capacitance; no repair kept after the detailed route | bbbc3a6, `repeaters` |
-| Scan chains | eight in `clk`, one in `pclk` | 823 x 8 and 77 flops, stitched by location; every chain shifts on the routed database (SCAN-CHECK PASS), and the check fails as it should on a cut chain 1 | bbbc3a6, `repeaters` (`make signoff`: `check-scan check-scan-test` on its `final.odb`) |
-| Control outputs after reset | never unknown | met in a four-state Icarus run (X-CHECK PASS) | bbbc3a6, `repeaters` (`make check-x`, and its test fails as it should) |
+| Utilization at placement | 46% | 46.2% without the 3,479 wire-length buffers (40,902 um2), 50.3% with them (492,731 um2 of cells and taps) | 8438ad8, `rc1` (`scripts/check_floorplan.tcl` on its `3_place.odb`); CI `make check-floorplan` |
+| Core and die | 1.6:1, die at most 3,500,000 um2 | core 2328.5 x 1455.2 um, die 2353.4 x 1482.4 um (3,488,621 um2) | 8438ad8, `rc1` |
+| `addr0` slew | 40 ps | routed: worst 40.0 ps at ss (bank 3's `addr0[1]`, at the limit), none of 72 over (estimate; `runs/rc1_addr0_slew.txt`) | 8438ad8, `rc1` |
+| Ingress throughput | 256 cycles a symbol | `bench_ingress_cycles` 256 | 8438ad8, `rc1` (signoff bench) |
+| Underruns | 0 | `bench_underruns` 0 | 8438ad8, `rc1` (signoff bench) |
+| Release to first DUC sample | 16 cycles at most | `bench_release_cycles` 15 | 8438ad8, `rc1` (signoff bench) |
+| Coverage | 90% of lines and branches | 100% and 100% | 8438ad8, `rc1` (signoff coverage) |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30 (93.3%), 20 of 20; the two survivors in `doc/verification.rst` | 8438ad8, `rc1` (signoff mutants) |
+| Flop counts, IHP against sky130 | equal outside the wrappers | 6,397 and 6,397, equal in every module, no foreign cell in either netlist; its test passes on a netlist with a foreign cell | 8438ad8, `rc1`, `make signoff` (`make check-port check-port-test`); 2e5fde1, CI |
+| Bench on the IHP netlist | passes | all eight runs pass (kit cell models, Verilator); its test fails on a broken netlist | 8438ad8, `rc1` (`make check-gatesim-ihp`) |
+| SRAM read-data register clocked no later than `clk0` | every bank, both corners | met on the routed database, least margin 0.121 ns at ff (bank 2), 0.320 ns at ss (bank 2) (estimate: the macro holds `dout0` as its typical model says) | 8438ad8, `rc1` (`build/fhb/reports/6_final_clock.rpt`) |
+| Clock skew, `clk` | reported | routed: 0.614 ns within the block, insertion 3.727 ns at ss (mean); port skew, sign-off: 0.358 ns at ss, 0.181 at tt, 0.116 at ff against 0.5, none of 558 port registers over (`repeaters`: 0.268 at ss) | 8438ad8, `rc1` |
+| Global routing overflow | none | 121 tracks on the route from scratch that detailed routing follows (110 on the stage's first route), all but two in the gcell rows that cut the banks' pin edges; 111 on `repeaters`, 200 without the pass-through's repeaters (`firmroute`), 337 without the channel crossings held (`route_diodes`), 5,094 under the first calibration's cuts (`route_buffered`) | 8438ad8, `rc1`; bbbc3a6, `repeaters`; 727a3ed, `firmroute`; 1881641, `route_diodes`; bcdace0, `route_buffered` |
+| Detailed routing, antennas | clean | 6 router markers after fourteen iterations, all in the read crossbar's strip at y 785 to 815 um (`repeaters`: 25); the antenna round (135 diodes, 608 markers) undone; sign-off: 1 short between nets, 130 antenna nets with the global routes' 501 diodes in place, worst the tie net into bank 2's `addr1[1]` on met4 (`repeaters`: 4 shorts, 255 antenna nets) | 8438ad8, `rc1` |
+| Static IR drop | 3% per rail | 0.0834% (1.50 mV) at worst, on VSS, supplies ideal at the met5 pins (estimate) | 8438ad8, `rc1` |
+| Power | reported | 114.3 mW at tt on the bench's workload, 56.7 of it in the macros (estimate) | 8438ad8, `rc1` |
+| DRC, LVS | clean | drc 6 markers (m1.2, in the read crossbar's strip); lvs 1 short (`repeaters`: 22, 3) | 8438ad8, `rc1` |
+| Netlist checks on the routed database | pass | gatesim, equiv, rtl, crossings, structure pass | 8438ad8, `rc1` |
+| Clock-pin slew at tt | 150 ps | met: 137.3 ps at worst | 8438ad8, `rc1` |
+| Slew and capacitance | kit limits | 57 pins over the slew limit at ss (worst 1.831 ns at lane 1 multiplier 3's `_2599_`), 17 over capacitance (worst 91.97 fF at lane 0's `_3240_`); 12 and 11 over the slew limit at tt and ff, the port-1 address pins tied to constants; no repair kept after the detailed route (`repeaters`: 147 and 43 at ss) | 8438ad8, `rc1` |
+| Scan chains | eight in `clk`, one in `pclk` | 823 x 8 and 77 flops, stitched by location; every chain shifts on the routed database (SCAN-CHECK PASS), and the check fails as it should on a cut chain 1 | 8438ad8, `rc1` (`make signoff`: `check-scan check-scan-test` on its `final.odb`) |
+| Control outputs after reset | never unknown | met in a four-state Icarus run (X-CHECK PASS) | 8438ad8, `rc1` (`make check-x`, and its test fails as it should) |
 | Hand-off views | every view, timing abstracts equal to flat timing at the ports | GDS (84.2 MB), LEF abstract, Liberty and SPEF at ss, tt and ff, netlists with and without supplies, SDC of both modes, from the unsigned routed database; GDS-CHECK and LEF-CHECK PASS, every model within 1.1 ps of flat timing at the ports (VIEWS-COMPARE PASS at each corner), each view's test failing on its broken input | bbbc3a6, `repeaters` (`make views views-test` in its `make signoff`); release 1.0's from bcdace0, `route_buffered` (`runs/views.rst`) |
 | Release 1.0 | `signoff run --release` | SIGNOFF FAIL: 22 passed; routing, antenna, drc, lvs, slack, clocks and electrical failed; the full sign-off of the same commit reads SIGNOFF OPEN | f87f782, `make signoff` (`build/signoff_release.txt`) |
 
-Open items, each in `signoff/pending` with its figure: detailed routing (25 markers and 4 shorts
-on the read crossbar's nets), antennas (255 nets), DRC and LVS from the unfinished route, setup at
-ss, slew and capacitance, and the project's own target of zero global-routing overflow (111 tracks,
-all at the banks' pin edges). The next steps are in `runs/global_route_timing.rst` (run
-`repeaters`) and `doc/integration.rst`, Open items.
+Open items, each in `signoff/pending` with its figure: detailed routing (6 markers and 1 short on
+the read crossbar's nets), antennas (130 nets), DRC and LVS from the unfinished route, setup at
+ss, slew and capacitance, and the project's own target of zero global-routing overflow (121
+tracks, all but two at the banks' pin edges). The ECO closes setup at ss on its own extraction
+but its incremental detailed route does not come back, and the antenna round's route does not
+either; the next steps are in `runs/global_route_timing.rst` (run `rc1`) and
+`doc/integration.rst`, Open items.
 
 ## Layout of the repository
 
