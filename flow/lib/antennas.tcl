@@ -57,11 +57,7 @@ proc unrouted_nets {} {
   return $unrouted
 }
 proc diode_count {} {
-  set diodes 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] eq $::antenna_diode} { incr diodes }
-  }
-  return $diodes
+  llength [lsearch -all -exact [lmap inst [[ord::get_db_block] getInsts] {[$inst getMaster] getName}] $::antenna_diode]
 }
 set route_start $route_left
 # A round is kept only if its route ends with no more markers than the
