@@ -47,7 +47,8 @@ on its own extraction, but its route stayed at 1,156 markers after five passes, 
 the incremental detailed route, not the repair, is what the ECO still lacks.
 
 With the pending list brought to this run (`signoff/pending`), `signoff run signoff/fhb.toml
---record` on its databases (its own `--out`, at 7 threads) read RECORD_VERDICT and renewed
+--record` on its databases (its own `--out`, at 7 threads, in the run's clone at commit bf1c3e1)
+read SIGNOFF OPEN (22 passed; open: routing, antenna, drc, lvs, slack, electrical) and renewed
 `runs/signoff.csv`; the `make signoff` of the run itself, against `repeaters`' pending list, read
 SIGNOFF FAIL (22 passed), and its release bars SIGNOFF FAIL (22 passed), as they must with items
 open. Against `repeaters`: setup at ss -0.734 ns (15 endpoints, TNS -3.315) against -1.147 (48,
@@ -103,7 +104,7 @@ slow and fast corners, and are estimates. `rc1` is the run of record, on commit 
 | Slew and capacitance | kit limits | 57 pins over the slew limit at ss (worst 1.831 ns at lane 1 multiplier 3's `_2599_`), 17 over capacitance (worst 91.97 fF at lane 0's `_3240_`); 12 and 11 over the slew limit at tt and ff, the port-1 address pins tied to constants; no repair kept after the detailed route (`repeaters`: 147 and 43 at ss) | 8438ad8, `rc1` |
 | Scan chains | eight in `clk`, one in `pclk` | 823 x 8 and 77 flops, stitched by location; every chain shifts on the routed database (SCAN-CHECK PASS), and the check fails as it should on a cut chain 1 | 8438ad8, `rc1` (`make signoff`: `check-scan check-scan-test` on its `final.odb`) |
 | Control outputs after reset | never unknown | met in a four-state Icarus run (X-CHECK PASS) | 8438ad8, `rc1` (`make check-x`, and its test fails as it should) |
-| Hand-off views | every view, timing abstracts equal to flat timing at the ports | GDS (84.2 MB), LEF abstract, Liberty and SPEF at ss, tt and ff, netlists with and without supplies, SDC of both modes, from the unsigned routed database; GDS-CHECK and LEF-CHECK PASS, every model within 1.1 ps of flat timing at the ports (VIEWS-COMPARE PASS at each corner), each view's test failing on its broken input | bbbc3a6, `repeaters` (`make views views-test` in its `make signoff`); release 1.0's from bcdace0, `route_buffered` (`runs/views.rst`) |
+| Hand-off views | every view, timing abstracts equal to flat timing at the ports | GDS (84.4 MB), LEF abstract, Liberty and SPEF at ss, tt and ff, netlists with and without supplies, SDC of both modes, from the unsigned routed database; GDS-CHECK and LEF-CHECK PASS, every model within 1.1 ps of flat timing at the ports (VIEWS-COMPARE PASS at each corner), each view's test failing on its broken input | 8438ad8, `rc1` (`make views views-test` in its `make signoff`); release 1.0's from bcdace0, `route_buffered` (`runs/views.rst`) |
 | Release 1.0 | `signoff run --release` | SIGNOFF FAIL: 22 passed; routing, antenna, drc, lvs, slack, clocks and electrical failed; the full sign-off of the same commit reads SIGNOFF OPEN | f87f782, `make signoff` (`build/signoff_release.txt`) |
 
 Open items, each in `signoff/pending` with its figure: detailed routing (6 markers and 1 short on
@@ -148,10 +149,14 @@ check and its `-test` target, and `make views`, and writes each stage's time to
 stages to the GDS took 2 h 9 min in all (synthesis about a minute, placement 522 s, tree 117 s,
 global route 336 s, detailed route 5,453 s for fourteen iterations, antennas 499 s, extraction
 58 s, ECO 666 s, final 83 s, GDS 8 s), sign-off 11 minutes, the release bars 11, the own checks 7
-(`runs/crossings.rst`). On run `repeaters` at 7 threads (8 for routing), from the floorplan:
-placement 487 s, tree 129 s, global route 320 and 408 s, detailed route 4,314 s, antennas 616 s
-(the round undone), extraction 104 s, ECO 810 s (not kept), final 117 s, GDS 6 s, 7,367 s to the
-GDS in all, sign-off 732 s (`runs/global_route_timing.rst`).
+(`runs/crossings.rst`). On run `repeaters` at 7 threads, from the floorplan: placement 487 s,
+tree 129 s, global route 320 and 408 s, detailed route 4,314 s, antennas 616 s (the round undone),
+extraction 104 s, ECO 810 s (not kept), final 117 s, GDS 6 s, 7,367 s to the GDS in all, sign-off
+732 s. On run `rc1` at 7 threads: placement 468 s, tree 142 s, global route 391 and 515 s,
+detailed route 4,029 s, antennas 668 s (the round undone), extraction 108 s, ECO 1,065 s (not
+kept), final 133 s, GDS 8 s, sign-off 736 s, the release bars 788 s (`runs/global_route_timing.rst`).
+With `THREADS` on make's command line, `ROUTE_THREADS` sets the routing and ECO stages' count only
+from commit 69f1624 on; before it, those stages ran at `THREADS`.
 
 | Target | What it does |
 |---|---|
