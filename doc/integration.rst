@@ -354,8 +354,9 @@ banks.
 Open items
 ----------
 
-``signoff/pending`` lists every miss of run ``route_buffered`` with its figure, and the
-handed-over database carries all of them:
+At release 1.0 (commit f87f782), ``signoff/pending`` listed every miss of run ``route_buffered``
+with its figure, and the handed-over database carries all of them (the README names the later
+run of record and its open items):
 
 - Global routing overflows by 5,094 tracks under the calibrated supply, and detailed routing left
   5,814 router markers after eight iterations, in the lower channel's middle, in banks 7, 3, 5 and
