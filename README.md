@@ -138,8 +138,8 @@ It runs the sign-off command's lock, design, bench, coverage and mutant checks, 
 placement of `fhb`, the early sign-off checks on the placed database and on the IHP netlist, the
 port check and the floorplan check. `.ci/run` calls it on a clean checkout; on commit c92b37a it
 took 15 minutes (884 s), with an empty HOME (beeb608 took 13, d465e6f 23); on cde44c6, with
-THREADS=4 in its environment, 12 minutes (709 s); on aea0fc0, with THREADS=6, 15 minutes, and on
-0298fea 878 s.
+THREADS=4 in its environment, 12 minutes (709 s); on aea0fc0, with THREADS=6, 15 minutes, on
+0298fea 878 s, and on 18572d5 (run `rc1`'s flow) 914 s.
 
 `make signoff` rebuilds everything from a clean checkout to the GDS, runs the full sign-off of
 `fhb`, then the release bars into a folder of their own (`build/signoff/fhb_release`, verdict in
