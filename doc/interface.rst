@@ -393,8 +393,9 @@ symbols from its own ticks and headers and compares every delay-phase sample.
      - ``apb_resets`` playout, in which stream 0 loses its first read twice and then meets
        stream 3
    * - The last read of a half and the first write of the next symbol into that half
-     - Cannot meet. The half is free only after its last read is granted, and the header that
-       takes it is judged in a later cycle.
+     - Cannot meet. A half is free only after its last read is granted, or from the cycle after
+       a release that ends its symbol, when no read of it is asked any more. The header that takes
+       it is judged in a later cycle.
      - ``workload``, which reuses every half from one symbol to the next
    * - A header judged in the cycle in which a tick frees a half of its stream
      - The half is not yet free, so rule 6 can apply.
